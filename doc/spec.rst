@@ -1,0 +1,418 @@
+.. ==========================================================================
+.. spec.rst
+.. Lysekil-AWC functional and physical specification
+.. ==========================================================================
+
+==========================================
+Lysekil-AWC waveform combiner: specification
+==========================================
+
+1 Design
+========
+
+Lysekil-AWC plays stored waveforms on four DAC lanes. Each channel waits for
+a shared trigger, then plays a program of up to 64 segments. A segment reads
+8-bit samples from a shared waveform store of 32,768 samples, delays them by
+an integer number of samples and a fractional phase, filters them through a
+fractional-delay FIR whose taps also equalize the modulator, scales them by a
+gain that ramps linearly across each seam, and rounds them to 8 bits. Every
+channel delivers 4 samples per core cycle (5.6 GS/s at 1.4 GHz) on a 32-bit
+lane. Firmware loads waveforms over a 64-bit valid/ready port, and programs
+descriptors, taps and control over 32-bit AHB-Lite on the fabric clock.
+
+The block is one flat level, ``lysekil_awc``, on ASAP7 with 24 kit SRAM
+macros. The FIR length ``FIR_TAPS`` in the package ``awc_pkg`` sets the size
+of the design and not its throughput. Section 10 records the value chosen
+after trial synthesis.
+
+1.1 Data formats
+----------------
+
+Samples are 8-bit two's complement values. A waveform sample address is 15
+bits wide, with the bank in bits 14:11, the word in bits 10:3 and the sample
+within the word in bits 2:0. A 64-bit word holds 8 samples, sample k in bits
+8k+7:8k. A bank holds 2,048 contiguous samples.
+
+A tap is a signed value of ``TAP_W`` bits with ``TAP_FRAC`` fractional bits.
+``TAP_W`` is 16 for ``FIR_TAPS`` up to 4 and 12 for 5 taps, and ``TAP_FRAC``
+is ``TAP_W`` - 2, so 1.0 is 16,384 with 16-bit taps. A tap word holds the taps
+of one phase, tap k in bits ``TAP_W`` * k + ``TAP_W`` - 1 down to
+``TAP_W`` * k. Unused upper bits are ignored.
+
+A gain is a 12-bit unsigned value with 11 fractional bits, so 2,048 is 1.0
+and 4,095 is just under 2.0.
+
+1.2 Segment descriptor
+----------------------
+
+Each channel holds 64 descriptors of 64 bits. The fields are listed below.
+
+======  ========  ===============================================================
+Bits    Field     Meaning
+======  ========  ===============================================================
+14:0    start     Sample address of the first stored sample of the segment
+24:15   length    Slot length in core cycles, minus 1 (1 to 1,024 cycles)
+32:25   delay     Integer delay d in samples (0 to 255)
+39:33   phase     Fractional phase in 1/128 sample, the tap word address
+51:40   gain      Target gain G of the segment
+63:52   slope     Gain step S per output sample
+======  ========  ===============================================================
+
+A program is descriptors 0 to ``seg_last`` of the channel, where ``seg_last``
+is the field of the channel's CTRL register at the time of the arm command.
+
+2 Output definition
+===================
+
+This section defines each lane's output sample by sample. The reference model
+implements it exactly.
+
+2.1 Slots and the sample stream
+-------------------------------
+
+Segment s of the program owns a slot of ``4 * L(s)`` output samples, where
+L(s) is its length in cycles. Slots follow each other without gaps, so slot s
+begins at stream position P(s), the sum of ``4 * L(j)`` over j < s. Because
+every slot is a whole number of cycles, each core cycle of output belongs to
+exactly one segment. The program has N = P(seg_last + 1) output samples.
+
+The integer delay moves the segment's stored samples later inside its own
+slot. The first d positions of the slot are filled with zeros, the stored
+samples follow, and the slot keeps its length, so the last d stored samples of
+a length-limited segment are not played and later segments do not move. For
+0 <= i < 4 * L(s), the stream sample at position m = P(s) + i is::
+
+    x[m] = 0                                        if i < d(s)
+    x[m] = store[(start(s) + i - d(s)) mod 32768]   otherwise
+
+Stream positions before 0 hold 0, because arming clears the filter history.
+
+2.2 Filter
+----------
+
+The filter is one continuous FIR over the stream, with the tap set chosen by
+the segment of the output sample. Its window therefore spans each seam, and
+the first outputs of a segment take the last samples of the previous one as
+history. For output position n in slot s::
+
+    f[n] = sum over k = 0 .. FIR_TAPS-1 of tap(phase(s), k) * x[n - k]
+
+The sum is exact, at most 26 bits wide.
+
+2.3 Gain envelope and rounding
+------------------------------
+
+The gain moves one step per output sample toward the target gain of the
+current segment, at the current segment's slope, and stops at the target.
+With g[-1] = 0 at arm::
+
+    g[n] = min(g[n-1] + S(s), G(s))   if g[n-1] < G(s)
+    g[n] = max(g[n-1] - S(s), G(s))   otherwise
+
+A seam between two channels' slices is formed by complementary ramps on the
+two channels, which the optical combiner adds. Inside a channel the samples
+switch at the seam while the gain ramps from the old target to the new one.
+
+The output sample is the rounded and saturated product::
+
+    y[n] = clamp((f[n] * g[n] + 2^(TAP_FRAC + 10)) >>> (TAP_FRAC + 11), -128, 127)
+
+where ``>>>`` is an arithmetic shift, so halves round toward positive values.
+
+2.4 Timing of the lanes
+-----------------------
+
+The pin register samples ``trigger`` at every ``clk_core`` edge. A trigger
+event is an edge E0 at which the pin register changes from 0 to 1. Every
+channel that is armed at E0 starts, and the others ignore the event. On a
+started channel, the lane register after edge E0 + 14 + c holds samples
+y[4c] to y[4c+3] in bits 7:0 to 31:24, for 0 <= c < N/4. At every other edge
+the lane holds 0. The trigger latency is therefore 14 core cycles for every
+channel and every program, and the latency spread between channels is 0.
+
+3 Pipeline and fetch schedule
+=============================
+
+3.1 Pipeline
+------------
+
+The channel pipeline is listed below by core edge after E0. Edges 5 and 6
+load the first two fetches; the first output group leaves the FIFO at edge 7.
+
+=====  ===============================================================
+Edge   Stage
+=====  ===============================================================
+0      ``trigger`` pin register
+1      sequencer start, request register holds fetch 0
+2      bank macro samples fetch 0, request register holds fetch 1
+3      read data register at the bank band holds fetch 0
+4      transport register in the channel column holds fetch 0
+5      gather FIFO holds fetch 0
+6      gather FIFO holds fetch 1
+7      window register, a copy for each lane
+8-10   FIR partial products, compression, carry-propagate sum
+11-12  gain product
+13     rounding and saturation
+14     DAC output register beside the pins
+=====  ===============================================================
+
+3.2 Fetches
+-----------
+
+Each channel reads its stream as fetches. A fetch covers one virtual word of
+the slot, where the virtual address of slot position i is
+``(start(s) - d(s) + i) mod 32768``. The first fetch of a slot runs from
+position 0 to the end of the virtual word that holds it, so it covers
+``8 - ((start - d) mod 8)`` positions, clipped to the slot. Each later fetch
+covers the next 8 positions, and the last is clipped to the slot. Fetches
+never cross a slot boundary, and a slot of 4 or more samples always gives at
+least 4 samples in its first two fetches.
+
+For positions at or beyond d, the virtual address equals the store address, so
+a fetch reads the store word that holds its virtual word. Positions below d
+are masked to 0. A fetch whose positions are all below d makes no bank access.
+Any other fetch addresses the bank and word of its virtual word, and this is
+the access that conflict detection sees.
+
+3.3 Fetch credit
+----------------
+
+The gather FIFO holds C = 32 samples. The sequencer keeps a credit count K of
+free FIFO places, less the samples of fetches in flight. K is 32 at the start
+of the program. At each core edge from E0 + 1 onward, the sequencer issues
+the next fetch of the program if K >= 8 before the edge and a fetch remains.
+At the same edge K loses the issued fetch's sample count and gains 4 if the
+window register loads a group at that edge. The window register loads one
+group of 4 samples at every edge from E0 + 7 to E0 + 6 + N/4.
+
+A fetch issued at edge e holds the request register after e, addresses its
+bank in the cycle that follows, and enters the FIFO at edge e + 4. A group
+loaded into the window at edge t takes its samples from the FIFO contents
+after edge t - 1.
+
+3.4 Minimum segment length and underrun
+---------------------------------------
+
+Playback is gapless for every program whose slots are all at least 4 cycles
+long. A shorter slot can empty the FIFO. The window register then loads a
+group while the FIFO holds fewer than 4 samples, the channel's sticky
+underrun flag is set, and the samples of that program are no longer
+specified. The flag is cleared by the next arm of the channel.
+
+3.5 Bank occupancy
+------------------
+
+The credit rule keeps fetches at most 32 samples ahead of the window. The
+fetch that holds stream position m is therefore issued no earlier than edge
+E0 + floor(m/4) - 1, and it must be issued no later than edge
+E0 + floor(m/4) + 2 for the window to find it. Firmware keeps concurrent
+channels on different banks over these intervals. A segment on bank b
+occupies b from 8 cycles before its first group leaves the FIFO until 5
+cycles before its last group leaves.
+
+3.6 Bank conflicts
+------------------
+
+A conflict is two started channels that address one bank with different words
+in the same cycle. The lower channel number wins. Every losing channel
+receives the winner's word in place of its own, with its own mask and
+offset, and its sticky conflict flag is set. A core cycle with one or more
+conflicts increments the conflict counter, which is 16 bits wide and
+saturates at 65,535. Two channels that address one word of one bank in the
+same cycle share the read, which is not a conflict. The flags and the counter
+are cleared by a core reset, and a channel's flag by its next arm.
+
+4 Channel states and commands
+=============================
+
+Each channel is in one of the states below. The code is reported in the
+channel's STATUS register.
+
+====  ==========  ============================================================
+Code  State       Meaning
+====  ==========  ============================================================
+0     IDLE        No program; the lane holds 0
+1     ARMING      Reading the first descriptors and tap word, waiting for the
+                  load pipeline to drain
+2     ARMED       Waiting for a trigger event
+3     RUNNING     Fetching and playing
+4     DRAINING    The last group has left the FIFO; the pipeline is emptying
+====  ==========  ============================================================
+
+An arm command moves an IDLE channel to ARMING and records ``seg_last``.
+ARMING lasts until the first descriptors and the first tap word are held and
+the load pipeline is empty, at most 16 core cycles. A trigger event that
+finds the channel in ARMING is ignored. RUNNING ends at the edge that loads
+the last group into the window, DRAINING lasts 7 cycles, and the channel is
+then IDLE again.
+
+A stop command moves the channel to IDLE from any state at the core edge at
+which the core takes it. No new group enters the window after that edge, the
+groups already in the pipeline are played, and the lane holds 0 at most 8
+core cycles later. A stop of an IDLE channel does nothing.
+
+5 Memories
+==========
+
+The 24 macros are the kit's abstract views, used in place. The project keeps
+its own simulation models of all three, because the kit's bank model ORs each
+write into the old word, its tap memory model is an empty stub, and its
+register file model has other ports than its LEF. Timing that rests on their
+typical-only views is an estimate.
+
+=================  =====================  =====  =========================  ============================================
+Role               Macro                  Count  Clock                      Access
+=================  =====================  =====  =========================  ============================================
+Waveform bank      ``fakeram_256x64``     16     ``clk_core``               Written from the load port, read by channels
+Tap memory         ``fakeram7_128x64``    4      ``clk_core``               Written and read through the crossing
+Descriptors        ``fakeregfile_64x64``  4      write ``clk_fabric``,      Written from AHB in 32-bit halves, read by
+                                                 read ``clk_core``          the sequencer and through the crossing
+=================  =====================  =====  =========================  ============================================
+
+The tap memory has no write mask. Firmware writes a tap word as its low half
+(offset 0) and then its high half (offset 4). The core holds the most recent
+low half written to the channel's tap space, and a high-half write stores the
+whole word, the new high half over the held low half, at the high half's
+address. A low-half write alone changes no tap word. A read returns the
+stored word's half, never the held value.
+
+The descriptor memory has a bit mask, so each 32-bit write stores its half
+directly on ``clk_fabric``.
+
+6 Load port
+===========
+
+A beat is transferred at a ``clk_core`` edge at which ``load_valid`` and
+``load_ready`` are both 1. It writes ``load_data`` to word
+``load_addr[7:0]`` of bank ``load_addr[11:8]``. The write reaches the bank
+at most 3 edges later, so a program that is armed after the last beat reads
+the new data.
+
+``load_ready`` is 1 only while the core is out of reset and every channel is
+IDLE with no arm command pending. An arm command that the core takes at edge
+e makes ``load_ready`` fall after edge e + 1, so a beat can still be taken at
+that edge. The channel stays in ARMING until that beat is written. During a
+core reset ``load_ready`` falls at once, without waiting for a clock edge,
+so no beat is accepted while the reset is asserted.
+
+7 Clocks, resets and crossings
+==============================
+
+7.1 Clocks
+----------
+
+``clk_core`` runs at 1.4 GHz and ``clk_fabric`` at 350 MHz, and the two are
+unrelated. In scan shift both are driven at 100 MHz. Each channel has one
+clock gate, which gates only its window, FIR and gain stages. Its enable is
+the core reset or a channel state other than IDLE, and its test enable is
+``scan_en``. The sequencer, the memory wrappers and the DAC output register
+run on the free clock.
+
+7.2 Resets
+----------
+
+Both resets are active low and may be asserted at any time. Each is
+synchronized in its own domain and into the other one by two-flop
+synchronizers that synchronize assertion as well as release, so every flop
+that uses a reset sees it change at the same edge. Only the gate of
+``load_ready`` uses a copy whose assertion is asynchronous. With
+``test_mode`` at 1 the synchronizer outputs follow the reset pins.
+
+The minimum length of each reset is 8 periods of ``clk_fabric`` (22.9 ns)
+with both clocks running. That covers the synchronizers of both domains and
+the reset exchange of the crossing in section 7.3.
+
+A core reset alone, within 4 core cycles of reaching the core, makes every
+channel IDLE, drives 0 on every lane, clears the flags and the conflict
+counter, and keeps the contents of all memories. A crossing access that is
+pending in the fabric ends with an ERROR response, and every channel's busy
+bit is set. The AHB slave keeps serving CSR accesses.
+
+A fabric reset alone clears the AHB slave and the fabric registers (CTRL,
+IRQ_ENABLE, IRQ_STATUS and the held status), sets every busy bit and leaves a
+running channel running. The AHB slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` low during the reset and takes no transfer.
+
+7.3 Crossing
+------------
+
+All traffic between the domains, but the descriptor data inside its two-clock
+macro, uses one request channel. The fabric side sends one transaction at a
+time as a four-phase level handshake: it raises a request with its payload
+held, the core acts and raises an acknowledge with its reply held, the fabric
+takes the reply and drops the request, and the core drops the acknowledge.
+A level handshake cannot invent a transaction when either side is reset,
+because a reset only ever lowers a request.
+
+The crossing flops of each side are reset while the reset of either domain is
+asserted. In addition, the core side stays in reset until it has seen the
+fabric side in reset and out of it again, so a request that was pending when
+a reset arrived is dropped on both sides and never replayed.
+
+The transactions are listed below. Every reply carries a status snapshot:
+each channel's state code, conflict flag and underrun flag, and the conflict
+counter. When no AHB access needs the crossing, the fabric sends STATUS
+transactions one after another.
+
+=============  ==============================================================
+Transaction    Core action
+=============  ==============================================================
+STATUS         Reply with the snapshot
+ARM            Arm the channel with ``seg_last``, if it is IDLE
+STOP           Stop the channel
+DESC_READ      Read one half of a descriptor, if the channel is IDLE
+TAP_READ       Read one half of a tap word, if the channel is IDLE
+TAP_WRITE      Write one half of a tap word, if the channel is IDLE
+=============  ==============================================================
+
+A space transaction to a channel that is not IDLE in the core returns an
+error, and the AHB access ends with ERROR.
+
+7.4 Busy bit
+------------
+
+Each channel has a busy bit in the fabric domain. It is set by an arm write,
+by a core reset and by a fabric reset. It is cleared only when a transaction
+that was sent after the setting event completes with a snapshot in which the
+channel is IDLE. Descriptor and tap accesses and arm commands to a busy
+channel end with ERROR and never reach a memory. The clearing of a busy bit
+that was set by an arm write also sets the channel's done bit in IRQ_STATUS.
+
+8 Floorplan and power
+=====================
+
+The die is a rectangle 3:2 wider than tall, sized for 63% starting
+utilization by the first synthesis (section 10). From north to south it has
+a strip for the AHB slave, the fabric side of the crossing and the trigger
+register, a band of 16 banks in four groups of four, and a band of four
+channel columns. Bank group g sits above channel column g. Each descriptor
+memory sits beside its group next to its sequencer, and each tap memory
+beside its FIR. The read data registers sit in the middle of the bank band,
+so that no wire from a bank to its register is longer than half the band,
+and the transport register carries the word down into the column.
+
+The DAC lanes and the load port sit on the south edge in the serializer's
+order, channel 0 at the west end, LSB first, and the load port east of lane
+3. The trigger, AHB-Lite, clocks, resets and scan ports sit on the north
+edge. The committed pin order file is a hand-off view.
+
+The power grid has M1 and M2 followpins, M5 straps over the macros and the
+cell bands, and meshes on M8 and M9. The drop analysis adds 3 mW for each
+bank, 1 mW for each tap memory and 0.5 mW for each descriptor memory to the
+cells' power from the sustained workload. The static drop stays within 3%
+per rail.
+
+9 Test
+======
+
+Scan uses ASAP7 mux-D flops on 8 chains, stitched by location within each
+clock domain, with a lockup latch where a chain changes clock. Chain lengths
+stay within 10% of each other, and no chain ends on a synchronizer's first
+stage. The macros are outside the chains. ``test_mode`` bypasses the reset
+synchronizers and ``scan_en`` enables the clock gates.
+
+10 Sizing
+=========
+
+The figures of the first synthesis and the choice of ``FIR_TAPS`` are
+recorded here once trial synthesis has run.

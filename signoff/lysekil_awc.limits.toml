@@ -1,0 +1,100 @@
+# Lysekil-AWC: the specification's limits for the one flat level.
+kind = "block"
+kit = "asap7"
+cells = 170000                     # ceiling: twice the planned 85,000
+
+[limits]
+clock_slew_ps = 50                 # 50 ps at SS implies no more at typical
+ir_drop_pct = 3                    # static drop per rail
+
+[timing]
+max_slew_ns = 0.090                # data nets at SS
+
+# clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.714                  # 1.4 GHz
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk_fabric"
+modes = ["func"]
+period_ns = 2.857                  # 350 MHz, asynchronous to clk_core
+uncertainty_ns = [0.008, 0.070]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.070]
+
+# port budgets
+[[timing.port]]
+name = "dac*"
+modes = ["func"]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "load_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "trigger"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.430]
+output_ns = [0.0, 1.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# layers
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# macro power for the drop analysis
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_128x64 = 1.0
+macro_mw.fakeregfile_64x64 = 0.5
+
+# throughput and latency, from the sustained workload
+[[goal]]
+figure = "bench_samples_per_kcycle"
+min = 16000
+
+[[goal]]
+figure = "bench_trigger_latency_cycles"
+max = 14
+
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0
