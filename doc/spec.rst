@@ -214,13 +214,21 @@ cycles before its last group leaves.
 ------------------
 
 A conflict is two started channels that address one bank with different words
-in the same cycle. The lower channel number wins. Every losing channel
-receives the winner's word in place of its own, with its own mask and
-offset, and its sticky conflict flag is set. A core cycle with one or more
-conflicts increments the conflict counter, which is 16 bits wide and
-saturates at 65,535. Two channels that address one word of one bank in the
-same cycle share the read, which is not a conflict. The flags and the counter
-are cleared by a core reset, and a channel's flag by its next arm.
+in the same cycle. The lowest channel that addresses a bank in a cycle wins
+it, and the bank reads the winner's word. Any other channel on that bank whose
+word differs from the winner's loses. A losing channel receives the winner's
+word in place of its own, with its own mask and offset, and its sticky
+conflict flag is set. A channel whose word equals the winner's shares the
+read, which is not a conflict. A core cycle with one or more losing channels
+increments the conflict counter, which is 16 bits wide and saturates at
+65,535. The flags and the counter are cleared by a core reset, and a
+channel's flag by its next arm.
+
+The bank network is a crossbar of per-channel 16-to-1 selects, because a
+crossbar broadcasts and has no internal conflicts, and its cost of N squared
+switches is small at 4 by 16 (Interconnection Network Design, section
+Crossbars). A multistage network would add conflicts inside the network to
+those between channels.
 
 4 Channel states and commands
 =============================
@@ -401,6 +409,35 @@ cell bands, and meshes on M8 and M9. The drop analysis adds 3 mW for each
 bank, 1 mW for each tap memory and 0.5 mW for each descriptor memory to the
 cells' power from the sustained workload. The static drop stays within 3%
 per rail.
+
+8.1 Bank read budget
+--------------------
+
+The one-cycle bank read runs from the bank macro's clock to the read data
+register in the middle of the bank band. The first select level sits on each
+group's spine and the last one beside the registers, so the longest wire is
+about 120 um across the band plus 40 um up and down it. The budget at SS with
+the end-of-life derate is given below.
+
+==============================================================  ======
+Item                                                            ps
+==============================================================  ======
+Period                                                          714
+Setup uncertainty                                               20
+Skew between macro and read data register                       30
+Clock OCV on the unshared tree, estimate                        25
+Macro clock to output, 218 x 1.16 (typical view, estimate)      253
+16-to-1 select, 4 levels of AO22 at 45                          180
+Wire, 160 um with repeaters at 0.67 ps/um                       107
+Register setup                                                  20
+Margin                                                          79
+==============================================================  ======
+
+The transport register in the channel column takes the word on the next edge,
+over at most 190 um, with more than 400 ps to spare. A real memory must reach
+its read data within 253 ps at the slow corner including its derate; the
+margin and up to 50 ps of useful skew on the read data registers absorb a
+slower one.
 
 9 Test
 ======
