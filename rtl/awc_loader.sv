@@ -18,4 +18,44 @@ module awc_loader (
   output logic [63:0] wr_data,
   output logic        load_busy
 );
+
+  // ready register at the pin
+  logic ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= channels_idle;
+    end
+  end
+
+  // The reset gate follows the register because the reset asserts between
+  // edges, and a beat must not be taken at the edge it arrives.
+  assign load_ready = ready_q & ~rst_async;
+
+  // beat registers
+  logic        beat_valid_q;
+  logic [11:0] beat_addr_q;
+  logic [63:0] beat_data_q;
+
+  // The valid bit needs no reset, because load_ready is 0 while rst is 1.
+  always_ff @(posedge clk) begin
+    beat_valid_q <= load_valid & load_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid & load_ready) begin
+      beat_addr_q <= load_addr;
+      beat_data_q <= load_data;
+    end
+  end
+
+  // bank write
+  assign wr_valid  = beat_valid_q;
+  assign wr_bank   = beat_addr_q[11:8];
+  assign wr_word   = beat_addr_q[7:0];
+  assign wr_data   = beat_data_q;
+  assign load_busy = beat_valid_q;
+
 endmodule

@@ -11,4 +11,39 @@ module awc_reset_sync #(
   input  logic test_mode,
   output logic rst_out
 );
+
+  logic synced;
+
+  if (ASYNC_ASSERT) begin : g_async
+
+    // These are the only flops with an asynchronous clear. They hold the
+    // release, so the clear asserts the reset at once.
+    logic [1:0] release_q;
+
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        release_q <= 2'b00;
+      end else begin
+        release_q <= {release_q[0], 1'b1};
+      end
+    end
+
+    assign synced = ~release_q[1];
+
+  end else begin : g_sync
+
+    // The pin level is sampled without a clear, so assertion is synchronized
+    // as well as release and every flop on this reset sees it at one edge.
+    logic [1:0] stage_q;
+
+    always_ff @(posedge clk) begin
+      stage_q <= {stage_q[0], ~rst_n_in};
+    end
+
+    assign synced = stage_q[1];
+
+  end
+
+  assign rst_out = test_mode ? ~rst_n_in : synced;
+
 endmodule
