@@ -44,6 +44,27 @@ module awc_reset_sync #(
 
   end
 
-  assign rst_out = test_mode ? ~rst_n_in : synced;
+  // Test bypass from kit cells, so that synthesis keeps the select as
+  // written and case analysis on test_mode cuts the pin in functional mode.
+  logic test_mode_n;
+  logic rst_pin;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  INVx1_ASAP7_75t_R u_rst_pin_inv (
+    .A (rst_n_in),
+    .Y (rst_pin)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin),
+    .B1 (test_mode_n),
+    .B2 (synced),
+    .Y  (rst_out)
+  );
 
 endmodule

@@ -25,6 +25,67 @@ name = "shift"
 sdc  = ["constraints/lysekil_awc_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Ports not covered by the specification's entries: clock and reset drivers,
+# the functional ports in shift (held to their functional budgets), and the
+# scan ports in func
+# --------------------------------------------------------------------------
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dac*"
+modes = ["shift"]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "load_*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "trigger"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.430]
+output_ns = [0.0, 1.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 1.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
