@@ -180,7 +180,8 @@ the access that conflict detection sees.
 The gather FIFO holds C = 32 samples. The sequencer keeps a credit count K of
 free FIFO places, less the samples of fetches in flight. K is 32 at the start
 of the program. At each core edge from E0 + 1 onward, the sequencer issues
-the next fetch of the program if K >= 8 before the edge and a fetch remains.
+the next fetch of the program if, before the edge, a fetch remains and K is at
+least that fetch's sample count.
 At the same edge K loses the issued fetch's sample count and gains 4 if the
 window register loads a group at that edge. The window register loads one
 group of 4 samples at every edge from E0 + 7 to E0 + 6 + N/4.
@@ -193,21 +194,23 @@ after edge t - 1.
 3.4 Minimum segment length and underrun
 ---------------------------------------
 
-Playback is gapless for every program whose slots are all at least 4 cycles
-long. A shorter slot can empty the FIFO. The window register then loads a
-group while the FIFO holds fewer than 4 samples, the channel's sticky
-underrun flag is set, and the samples of that program are no longer
-specified. The flag is cleared by the next arm of the channel.
+Playback is gapless for every program whose slots are all at least 2 cycles
+long, and the specification requires at least 4 cycles, which leaves margin.
+A shorter slot can empty the FIFO. The window register then loads a group
+while the FIFO holds fewer than 4 samples, and the channel's sticky underrun
+flag is set. The samples of that program and the end of its RUNNING state
+are then no longer specified, but the channel still returns to IDLE with its
+lane at 0. The flag is cleared by the next arm of the channel.
 
 3.5 Bank occupancy
 ------------------
 
 The credit rule keeps fetches at most 32 samples ahead of the window. The
 fetch that holds stream position m is therefore issued no earlier than edge
-E0 + floor(m/4) - 1, and it must be issued no later than edge
+E0 + floor(m/4) - 2, and it must be issued no later than edge
 E0 + floor(m/4) + 2 for the window to find it. Firmware keeps concurrent
 channels on different banks over these intervals. A segment on bank b
-occupies b from 8 cycles before its first group leaves the FIFO until 5
+occupies b from 9 cycles before its first group leaves the FIFO until 5
 cycles before its last group leaves.
 
 3.6 Bank conflicts
@@ -312,8 +315,9 @@ so no beat is accepted while the reset is asserted.
 ``clk_core`` runs at 1.4 GHz and ``clk_fabric`` at 350 MHz, and the two are
 unrelated. In scan shift both are driven at 100 MHz. Each channel has one
 clock gate, which gates only its window, FIR and gain stages. Its enable is
-the core reset or a channel state other than IDLE, and its test enable is
-``scan_en``. The sequencer, the memory wrappers and the DAC output register
+the core reset, a channel state other than IDLE, or a valid group in any of
+those stages, so that groups in flight after a stop still play out. Its test
+enable is ``scan_en``. The sequencer, the memory wrappers and the DAC output register
 run on the free clock.
 
 7.2 Resets

@@ -1,0 +1,20 @@
+// ==========================================================================
+// awc_clock_gate.sv
+// Integrated clock gate wrapper
+// ==========================================================================
+
+module awc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
