@@ -455,5 +455,22 @@ synchronizers and ``scan_en`` enables the clock gates.
 10 Sizing
 =========
 
-The figures of the first synthesis and the choice of ``FIR_TAPS`` are
-recorded here once trial synthesis has run.
+The first full synthesis, at the slow corner with the functional constraints,
+gave the counts below. The placed count is that of the first placement run,
+after scan replacement and the repairs of placement.
+
+==========  =================  =========  ===========  =============
+FIR_TAPS    Synthesized cells  Registers  Cell area    Placed cells
+==========  =================  =========  ===========  =============
+4           79,553             12,727     11,113 um2   90,413
+3           71,016             12,023     9,987 um2    about 80,700
+==========  =================  =========  ===========  =============
+
+Placement added 13.7% to the cells at 4 taps, so 3 taps give about 80,700
+placed cells, which is nearer to the planned 85,000 than the 90,413 of 4
+taps, and the clock tree and hold repair still add to both. ``FIR_TAPS`` is
+therefore 3, with 16-bit taps. The window holds 6 samples, and each output
+sample costs three 8 by 16 products. Throughput does not change.
+
+The die is then sized for 63% starting utilization. The floorplan's rows hold
+40,600 um2, and the macros 13,617 um2, giving a die of 249.48 by 166.32 um.
