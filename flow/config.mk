@@ -1,0 +1,84 @@
+# ===========================================================================
+# config.mk
+# Layout flow settings for lysekil_awc
+# ===========================================================================
+
+HOOK_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(HOOK_DIR)/..)
+
+export DESIGN_NAME = lysekil_awc
+export PLATFORM    = asap7
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/lysekil_awc.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/lysekil_awc_func.sdc
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+# LVT first, so flops, ties, taps and fillers come from it
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# A 3:2 die with the core 1.08 um inside it on every side (4580 sites by
+# 608 rows), which holds the memories and the synthesized cells, counted as
+# scan flops, at 63%.
+export DIE_AREA  = 0 0 249.48 166.32
+export CORE_AREA = 1.08 1.08 248.40 165.24
+
+export POST_FLOORPLAN_TCL  = $(HOOK_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(HOOK_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HOOK_DIR)/regions.tcl
+export TAPCELL_TCL         = $(HOOK_DIR)/taps.tcl
+export PDN_TCL             = $(HOOK_DIR)/grid.tcl
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Timing repair at the floorplan runs on wire load estimates, which put the
+# core clock 12 ns short, and it traded most SLVT cells away. Only the
+# synthesis buffers are removed here, and repair waits for placement.
+export REMOVE_ABC_BUFFERS = 1
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.72
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The placer would keep the buffers of its timing passes where cells of no
+# group may stand, which is outside every region. Repair after placement
+# buffers along the routes instead, and legalization may put those buffers
+# inside regions.
+export GPL_KEEP_OVERFLOW      = 0
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(HOOK_DIR)/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL         = $(HOOK_DIR)/placement_report.tcl
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,136 @@
+# ===========================================================================
+# scan_enable.tcl
+# Buffer tree of its own for the scan enable
+# ===========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/query.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set fanout 24
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set old_buffers {}
+
+# The tree starts behind the port buffer, if the flow has put one there.
+set root [[$block findBTerm scan_en] getNet]
+set loads [$root getITerms]
+if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set port_buffer [[lindex $loads 0] getInst]
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root [$iterm getNet]
+    }
+  }
+}
+
+# Buffers that placement has put on the net give way to the tree below. An
+# odd number of inverters before a sink would be an error of the netlist.
+set sinks {}
+set nets [list [list $root 0]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach item $nets {
+    lassign $item net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[passed_input $inst] ne $iterm} {
+        if {$inverted} {
+          utl::error FLW 852 "[plain_name $inst] sees scan_en inverted"
+        }
+        lappend sinks $iterm
+        continue
+      }
+      set invert [string match INV* [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend next [list [$output getNet] [expr {$inverted ^ $invert}]]
+        }
+      }
+      lappend old_buffers $inst
+    }
+  }
+  set nets $next
+}
+set old_count 0
+foreach inst [lsort -unique $old_buffers] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      foreach load [$net getITerms] {
+        $load disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr old_count
+}
+set sinks [lmap iterm $sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  list $iterm $x $y
+}]
+
+# Sinks are cut across their longer side into as few clusters as the
+# fanout allows, each side taking its share of whole clusters.
+proc clusters {points limit} {
+  set count [llength $points]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  if {$parts <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  set cut [expr {round(double($count) * ($parts / 2) / $parts)}]
+  return [concat [clusters [lrange $sorted 0 $cut-1] $limit] \
+                 [clusters [lrange $sorted $cut end] $limit]]
+}
+
+set sink_count [llength $sinks]
+
+# Leaves first, then each level drives the one below, up to the root.
+set level 0
+set count 0
+while {[llength $sinks] > $fanout} {
+  set drivers {}
+  foreach cluster [clusters $sinks $fanout] {
+    set name "scan_enable_buffer_${level}_$count"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    set xs [lmap point $cluster {lindex $point 1}]
+    set ys [lmap point $cluster {lindex $point 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    foreach point $cluster {
+      set sink [lindex $point 0]
+      if {[$sink getNet] ne "NULL"} {
+        $sink disconnect
+      }
+      $sink connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $root
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [list [$buffer findITerm A] $x $y]
+    incr count
+  }
+  set sinks $drivers
+  incr level
+}
+foreach point $sinks {
+  set sink [lindex $point 0]
+  if {[$sink getNet] ne $root} {
+    $sink connect $root
+  }
+}
+
+# supplies of the new buffers
+global_connect
+utl::info FLW 851 "scan enable: $sink_count sinks under $count buffers in $level levels, $old_count placement buffers removed"
