@@ -295,9 +295,10 @@ directly on ``clk_fabric``.
 
 A beat is transferred at a ``clk_core`` edge at which ``load_valid`` and
 ``load_ready`` are both 1. It writes ``load_data`` to word
-``load_addr[7:0]`` of bank ``load_addr[11:8]``. The write reaches the bank
-at most 3 edges later, so a program that is armed after the last beat reads
-the new data.
+``load_addr[7:0]`` of bank ``load_addr[11:8]``. The beat is held in the pin
+register, then in a write register in the middle of the bank band, and the
+bank writes it 2 edges after the beat was taken, so a program that is armed
+after the last beat reads the new data.
 
 ``load_ready`` is 1 only while the core is out of reset and every channel is
 IDLE with no arm command pending. An arm command that the core takes at edge

@@ -51,11 +51,26 @@ module awc_loader (
     end
   end
 
+  // Write register in the middle of the bank band, so that the beat crosses
+  // the die in two cycles. The bank writes one edge after it.
+  logic        write_valid_q;
+  logic [11:0] write_addr_q;
+  logic [63:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    write_valid_q <= beat_valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr_q <= beat_addr_q;
+    write_data_q <= beat_data_q;
+  end
+
   // bank write
-  assign wr_valid  = beat_valid_q;
-  assign wr_bank   = beat_addr_q[11:8];
-  assign wr_word   = beat_addr_q[7:0];
-  assign wr_data   = beat_data_q;
-  assign load_busy = beat_valid_q;
+  assign wr_valid  = write_valid_q;
+  assign wr_bank   = write_addr_q[11:8];
+  assign wr_word   = write_addr_q[7:0];
+  assign wr_data   = write_data_q;
+  assign load_busy = beat_valid_q | write_valid_q;
 
 endmodule
