@@ -1,0 +1,96 @@
+# ===========================================================================
+# checks.mk
+# The project's own checks beside the sign-off command
+# ===========================================================================
+
+include tools/own_checks.mk
+
+CHECKS_OUT     ?= $(or $(BUILD),build)/checks
+CHECKS_THREADS ?= 3
+CHECKS_RESULTS ?= $(or $(BUILD),build)/layout/results/asap7/lysekil_awc/base
+CHECKS_FINAL   ?= $(or $(BUILD),build)/layout/final
+CHECKS_DEF     ?= $(CHECKS_FINAL)/lysekil_awc.def
+CHECKS_NETLIST ?= $(CHECKS_FINAL)/lysekil_awc.v
+CHECKS_SPEF    ?= $(CHECKS_OUT)/lysekil_awc.spef
+CHECKS_CHAINS  ?= $(CHECKS_RESULTS)/scan_chains.txt
+CHECKS_ORDER   ?= $(CHECKS_RESULTS)/scan_order.txt
+CHECKS_TIMER   ?= openroad
+CHECKS_STA     ?= sta
+
+CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
+
+.PHONY: own-checks check-scan-shift check-reset-x check-clock-slew check-clock-skew \
+        check-clock-layers check-cell-mix check-derates
+
+# Every check runs on the final layout, then on its bad input, which it must
+# be seen to fail.
+own-checks: check-scan-shift check-reset-x check-clock-slew check-clock-skew \
+            check-clock-layers check-cell-mix check-derates
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+$(CHECKS_SPEF): $(CHECKS_DEF) tests/extract.tcl
+	mkdir -p $(CHECKS_OUT)
+	CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$@ \
+	  $(CHECKS_TIMER) -no_init -threads $(CHECKS_THREADS) -exit tests/extract.tcl \
+	  > $(CHECKS_OUT)/extract.log 2>&1 || { tail -n 20 $(CHECKS_OUT)/extract.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+check-scan-shift:
+	python3 tests/scan_shift.py --netlist $(CHECKS_NETLIST) \
+	  --chains $(CHECKS_CHAINS) --order $(CHECKS_ORDER) \
+	  --work $(CHECKS_OUT)/scan_shift --threads $(CHECKS_THREADS)
+	bash tests/scan_shift_bad.sh $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_ORDER) \
+	  $(CHECKS_OUT)/scan_shift_bad $(CHECKS_THREADS)
+
+check-reset-x:
+	python3 tests/reset_x.py --root . --simulator "$(CHECKS_SIMULATOR)" --work $(CHECKS_OUT)/reset_x
+	bash tests/reset_x_bad.sh $(CHECKS_OUT)/reset_x_bad "$(CHECKS_SIMULATOR)"
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+check-clock-slew: $(CHECKS_SPEF)
+	TIMER=$(CHECKS_TIMER) bash tests/clock_slew.sh $(CHECKS_DEF) $(CHECKS_SPEF) \
+	  $(CHECKS_OUT)/clock_slew $(CHECKS_THREADS)
+	TIMER=$(CHECKS_TIMER) bash tests/clock_timing_bad.sh $(CHECKS_DEF) $(CHECKS_SPEF) \
+	  $(CHECKS_OUT)/clock_slew_bad slew
+
+check-clock-skew: $(CHECKS_SPEF)
+	$(CHECKS_LAYOUT_ENV) CHECK_SDC=constraints/lysekil_awc_func.sdc CHECK_CORNER=slow \
+	CHECK_REPORT=$(CHECKS_OUT)/clock_skew.rpt \
+	  $(CHECKS_TIMER) -no_init -threads $(CHECKS_THREADS) -exit tests/clock_skew.tcl \
+	  > $(CHECKS_OUT)/clock_skew.log 2>&1; \
+	status=$$?; grep -E "^clk_|clock skew:|Error" $(CHECKS_OUT)/clock_skew.log; exit $$status
+	TIMER=$(CHECKS_TIMER) bash tests/clock_timing_bad.sh $(CHECKS_DEF) $(CHECKS_SPEF) \
+	  $(CHECKS_OUT)/clock_skew_bad skew
+
+check-clock-layers:
+	mkdir -p $(CHECKS_OUT)
+	python3 tests/clock_layers.py --def $(CHECKS_DEF) --report $(CHECKS_OUT)/clock_layers.rpt
+	bash tests/clock_layers_bad.sh $(CHECKS_DEF) $(CHECKS_OUT)/clock_layers_bad
+
+# ---------------------------------------------------------------------------
+# Cells and constraints
+# ---------------------------------------------------------------------------
+
+check-cell-mix:
+	python3 tests/cell_mix.py --netlist $(CHECKS_NETLIST) --def $(CHECKS_DEF)
+	bash tests/cell_mix_bad.sh $(CHECKS_NETLIST) $(CHECKS_DEF) $(CHECKS_OUT)/cell_mix_bad
+
+check-derates:
+	mkdir -p $(CHECKS_OUT)
+	for mode in func shift; do \
+	  CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SDC=constraints/lysekil_awc_$$mode.sdc \
+	  CHECK_WRITTEN=$(CHECKS_OUT)/derates_$$mode.sdc \
+	    $(CHECKS_STA) -no_init -exit tests/derates.tcl > $(CHECKS_OUT)/derates_$$mode.log 2>&1; \
+	  status=$$?; grep -E "^derates:|expected|missing|Error" $(CHECKS_OUT)/derates_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	TIMER=$(CHECKS_STA) bash tests/derates_bad.sh $(CHECKS_NETLIST) $(CHECKS_OUT)/derates_bad
