@@ -44,3 +44,46 @@ clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 -include flow/flow.mk
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS   ?= 4
+PLACED_DIR      = $(LAYOUT_RESULTS)
+
+.PHONY: ci check-function check-early check-floorplan signoff
+
+# Bench on the RTL, and the design description
+check-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/function
+
+# Constraints and taps on the placed design
+check-early: layout-def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DIR)/3_5_place_dp.def \
+	  --out $(BUILD)/signoff/early
+
+# Floorplan and scan targets, and the same check on broken layouts
+check-floorplan: layout-def
+	python3 tests/check_floorplan.py \
+	  --floorplan $(PLACED_DIR)/2_1_floorplan.def --placed $(PLACED_DIR)/3_5_place_dp.def \
+	  --config flow/config.mk --south flow/pins/south.txt \
+	  --chains $(PLACED_DIR)/scan_chains.txt --order $(PLACED_DIR)/scan_order.txt
+	bash tests/check_floorplan_bad.sh \
+	  $(PLACED_DIR)/2_1_floorplan.def $(PLACED_DIR)/3_5_place_dp.def \
+	  --config flow/config.mk --south flow/pins/south.txt \
+	  --chains $(PLACED_DIR)/scan_chains.txt --order $(PLACED_DIR)/scan_order.txt
+
+ci: check-function synth layout-place check-early check-floorplan
+
+-include tests/checks.mk
+
+# Full sign-off from a clean checkout: synthesis, layout to GDS, the sign-off
+# command, then the project's own checks
+signoff: synth layout-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -37,18 +37,20 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# A 3:2 die with the core 1.08 um inside it on every side (4580 sites by
-# 608 rows), which holds the memories and the synthesized cells, counted as
-# scan flops, at 63%.
-export DIE_AREA  = 0 0 249.48 166.32
-export CORE_AREA = 1.08 1.08 248.40 165.24
+# A 3:2 die with the core 1.08 um inside it on every side (4475 sites by
+# 594 rows), which holds the memories and the synthesized cells, counted as
+# scan flops, at 63%: 9,931 um2 of cells, 882 um2 more for the scan flops
+# and 13,617 um2 of memories fill 63.0% of the 38,756 um2 of rows. A 3:2
+# die needs an even number of rows.
+export DIE_AREA  = 0 0 243.81 162.54
+export CORE_AREA = 1.08 1.08 242.73 161.46
 
-export POST_FLOORPLAN_TCL  = $(HOOK_DIR)/scan_swap.tcl
-export IO_CONSTRAINTS      = $(HOOK_DIR)/pins.tcl
-export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL   = $(HOOK_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS       = $(HOOK_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(HOOK_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(HOOK_DIR)/regions.tcl
-export TAPCELL_TCL         = $(HOOK_DIR)/taps.tcl
-export PDN_TCL             = $(HOOK_DIR)/grid.tcl
+export TAPCELL_TCL          = $(HOOK_DIR)/taps.tcl
+export PDN_TCL              = $(HOOK_DIR)/grid.tcl
 
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
@@ -68,17 +70,48 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # The placer would keep the buffers of its timing passes where cells of no
 # group may stand, which is outside every region. Repair after placement
-# buffers along the routes instead, and legalization may put those buffers
-# inside regions.
+# buffers along the routes instead, and its buffers join the region they
+# stand in before each legalization.
 export GPL_KEEP_OVERFLOW      = 0
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(HOOK_DIR)/scan_enable.tcl
-export POST_DETAIL_PLACE_TCL         = $(HOOK_DIR)/placement_report.tcl
+export PRE_DETAIL_PLACE_TCL          = $(HOOK_DIR)/region_members.tcl
+export POST_DETAIL_PLACE_TCL         = $(HOOK_DIR)/place_timing.tcl
 
 # ---------------------------------------------------------------------------
-# Routing layers
+# Clock tree
 # ---------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# The hook builds the trees, and the stock step keeps them as they are.
+# Repair waits until the SDC has counted the port budgets from the tree.
+export PRE_CTS_TCL            = $(HOOK_DIR)/clock_tree.tcl
+export CTS_ARGS               = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HOOK_DIR)/clock_timing.tcl
+export FUNC_SDC_FILE          = $(SDC_FILE)
+
+# Hold is repaired at both corners to 10 ps, for what extraction adds. The
+# stock flow drops HOLD_SLACK_MARGIN before detailed routing, so the routed
+# repair reads it under a name of its own.
+export HOLD_SLACK_MARGIN        = 10
+export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M6
+
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/clock_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)/route_timing.tcl
+
+# ---------------------------------------------------------------------------
+# Final
+# ---------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(HOOK_DIR)/top_layers.tcl
+export POST_FINAL_REPORT_TCL = $(HOOK_DIR)/final_timing.tcl

@@ -22,6 +22,10 @@ set row_h  0.270
 # M4 pin of the kit's memories on a track.
 set macro_y_step 2.16
 
+# Memories that abut leave their obstructions a few nm apart, which breaks
+# spacing on M1 to M4, and pins near an abutted edge can't be reached.
+set macro_gap 1.08
+
 proc snap {value step {direction round}} {
   set nudge [dict get {floor 1e-6 ceil -1e-6 round 0.0} $direction]
   return [expr "${direction}(double($value) / $step + $nudge) * $step"]
@@ -39,9 +43,10 @@ foreach {role master} {bank fakeram_256x64 tap fakeram7_128x64 desc fakeregfile_
 # Bands, north to south
 # ---------------------------------------------------------------------------
 
-set north_h 12.0
-set bank_y0 [snap [expr {$core_y1 - $north_h - 2 * $bank_h}] $macro_y_step]
-set bank_y1 [expr {$bank_y0 + 2 * $bank_h}]
+set north_h    12.0
+set bank_pitch [snap [expr {$bank_h + $macro_gap}] $macro_y_step ceil]
+set bank_y0    [snap [expr {$core_y1 - $north_h - $bank_pitch - $bank_h}] $macro_y_step]
+set bank_y1    [expr {$bank_y0 + $bank_pitch + $bank_h}]
 set south_h [expr {$bank_y0 - $core_y0}]
 
 # ---------------------------------------------------------------------------
@@ -63,14 +68,14 @@ for {set g 0} {$g < 4} {incr g} {
     set x [snap $column_x0($g) $site_w ceil]
     set bank_x($g,0) $x
     set bank_x($g,1) [snap [expr {$x + $bank_w + $spine_w}] $site_w ceil]
-    set desc_x($g)   [snap [expr {$bank_x($g,1) + $bank_w}] $site_w ceil]
+    set desc_x($g)   [snap [expr {$bank_x($g,1) + $bank_w + $macro_gap}] $site_w ceil]
     set gap_x0($g)   [expr {$desc_x($g) + $desc_w}]
     set gap_x1($g)   [expr {$g == 0 ? $column_x1($g) : $center_x}]
   } else {
     set x [snap [expr {$column_x1($g) - $bank_w}] $site_w floor]
     set bank_x($g,1) $x
     set bank_x($g,0) [snap [expr {$x - $spine_w - $bank_w}] $site_w floor]
-    set desc_x($g)   [snap [expr {$bank_x($g,0) - $desc_w}] $site_w floor]
+    set desc_x($g)   [snap [expr {$bank_x($g,0) - $macro_gap - $desc_w}] $site_w floor]
     set gap_x0($g)   [expr {$g == 3 ? $column_x0($g) : $center_x}]
     set gap_x1($g)   $desc_x($g)
   }
@@ -81,7 +86,7 @@ for {set g 0} {$g < 4} {incr g} {
 for {set b 0} {$b < 16} {incr b} {
   set g [expr {$b / 4}]
   set side [expr {$b % 2}]
-  set bank_site($b) [list $bank_x($g,$side) [expr {$bank_y0 + (($b / 2) % 2) * $bank_h}] \
+  set bank_site($b) [list $bank_x($g,$side) [expr {$bank_y0 + (($b / 2) % 2) * $bank_pitch}] \
                        [expr {$side == 0 ? "MY" : "R0"}]]
 }
 
@@ -95,10 +100,10 @@ for {set g 0} {$g < 4} {incr g} {
 set tap_y [snap [expr {$core_y0 + ($south_h - $tap_h) / 2.0}] $macro_y_step]
 for {set c 0} {$c < 4} {incr c} {
   if {$c % 2 == 0} {
-    set x [snap [expr {$column_x1($c) - $tap_w}] $site_w floor]
+    set x [snap [expr {$column_x1($c) - $tap_w - $macro_gap / 2}] $site_w floor]
     set tap_site($c) [list $x $tap_y R0]
   } else {
-    set x [snap $column_x0($c) $site_w ceil]
+    set x [snap [expr {$column_x0($c) + $macro_gap / 2}] $site_w ceil]
     set tap_site($c) [list $x $tap_y MY]
   }
 }

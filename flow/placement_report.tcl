@@ -140,13 +140,18 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
   -fields {slew cap fanout} -digits 1 >> $report_file
 
 # Routes that the floorplan sets: bank to read data register, read data to
-# the channel, request to the banks, load port to the banks, and DAC lanes.
+# the channel, request to the banks, load port to the write register and
+# on to the banks, and DAC lanes.
 set banks [get_cells u_bank_array.g_bank*.u_bank_ram.u_macro]
 set read_registers [get_cells u_crossbar.read_data_q*]
+set beat_registers [get_cells u_loader.beat_*]
+set write_registers [get_cells u_loader.write_*]
 foreach {title from to} [list \
     "bank read"      $banks                                   $read_registers \
     "read transport" $read_registers                          [all_registers] \
     "bank request"   [all_registers]                          $banks \
+    "load beat"      $beat_registers                          $write_registers \
+    "bank write"     $write_registers                         $banks \
     "DAC lanes"      [all_registers]                          [get_ports dac*]] {
   set out [open $report_file a]
   puts $out "\n$title"

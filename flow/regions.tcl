@@ -1,6 +1,6 @@
 # ===========================================================================
 # regions.tcl
-# Placement regions for channels, port registers and read data
+# Placement regions for channels, port registers and the bank band
 # ===========================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -34,12 +34,12 @@ set north_top  [expr {$core_y1 - 6 * $row_h}]
 set loader_x0  [expr {$load_x0 - 2.0}]
 set loader_top [expr {$core_y0 + 12 * $row_h}]
 
-# read data registers in the middle of the bank band
-set read_w  8.64
-set read_x0 [expr {$center_x - $read_w / 2}]
-set read_x1 [expr {$center_x + $read_w / 2}]
-set read_y0 [expr {$bank_y0 + $bank_h / 4}]
-set read_y1 [expr {$bank_y1 - $bank_h / 4}]
+# read data and load write registers in the middle of the bank band
+set band_w  8.64
+set band_x0 [expr {$center_x - $band_w / 2}]
+set band_x1 [expr {$center_x + $band_w / 2}]
+set band_y0 [expr {$bank_y0 + $bank_h / 4}]
+set band_y1 [expr {$bank_y1 - $bank_h / 4}]
 
 # A channel owns its column below the banks and its gap between them, and
 # the descriptor memory stands inside that gap.
@@ -47,10 +47,10 @@ for {set c 0} {$c < 4} {incr c} {
   set x0 [expr {$c < 2 ? $desc_x($c) : $gap_x0($c)}]
   set x1 [expr {$c < 2 ? $gap_x1($c) : $desc_x($c) + $desc_w}]
   if {$c == 1} {
-    set x1 $read_x0
+    set x1 $band_x0
   }
   if {$c == 2} {
-    set x0 $read_x1
+    set x0 $band_x1
   }
   set boxes [list [list $x0 $bank_y0 $x1 $bank_y1]]
   if {$c < 3} {
@@ -72,7 +72,7 @@ for {set c 0} {$c < 4} {incr c} {
   set group_of(channel$c) [make_region channel$c $channel_boxes($c)]
 }
 set group_of(loader) [make_region loader [list [list $loader_x0 $dac_top $core_x1 $loader_top]]]
-set group_of(read) [make_region read_data [list [list $read_x0 $read_y0 $read_x1 $read_y1]]]
+set group_of(band) [make_region bank_band [list [list $band_x0 $band_y0 $band_x1 $band_y1]]]
 set group_of(north) [make_region north [list [list $core_x0 $bank_y1 $center_x $north_top]]]
 
 # port registers first, so the channel rule below leaves them alone
@@ -99,10 +99,10 @@ foreach inst [$block getInsts] {
   set name [plain_name $inst]
   if {[regexp {^g_channel\[(\d+)\]\.} $name -> c]} {
     dict set member $inst channel$c
+  } elseif {[string match u_crossbar.read_data_q* $name] || [string match u_loader.write_* $name]} {
+    dict set member $inst band
   } elseif {[string match u_loader.* $name]} {
     dict set member $inst loader
-  } elseif {[string match u_crossbar.read_data_q* $name]} {
-    dict set member $inst read
   } elseif {[string match u_ahb_slave.* $name]} {
     dict set member $inst north
   } elseif {[is_register $inst] && [source_port [$inst findITerm CLK]] eq "clk_fabric"} {
@@ -116,13 +116,13 @@ foreach inst [$block getInsts] {
 
 # Synthesis names only registers after their module, so logic joins the
 # group of the registers and memories that it alone feeds. Port registers
-# pass their cones to their channel. The read select stays free, because
-# its first level belongs in the spines.
+# pass their cones to their channel. The read select and the bank write
+# decode stay free, because their first levels belong in the spines.
 proc cone_label {group} {
   if {[regexp {^dac(\d)$} $group -> c]} {
     return channel$c
   }
-  return [expr {$group eq "read" ? "free" : $group}]
+  return [expr {$group eq "band" ? "free" : $group}]
 }
 
 set labels [dict create]

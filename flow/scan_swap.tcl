@@ -56,3 +56,9 @@ utl::info FLW 833 "$swapped flops replaced by scan flops"
 foreach entry $kept {
   utl::info FLW 834 "left outside the chains: $entry"
 }
+
+# ---------------------------------------------------------------------------
+# Scan enable in the constraints
+# ---------------------------------------------------------------------------
+
+read_sdc $flow_dir/shift.sdc

@@ -1,0 +1,24 @@
+# ===========================================================================
+# clock_timing.tcl
+# Port budgets from the built tree, then setup and hold repair
+# ===========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+
+# The SDC counts port budgets from the mean arrival once the tree stands.
+# The scan enable stays free, as from the floorplan on.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+read_sdc $flow_dir/shift.sdc
+set_propagated_clock [all_clocks]
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing_helper
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+set report_stage 4_cts
+source $flow_dir/stage_report.tcl

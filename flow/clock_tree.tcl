@@ -1,0 +1,176 @@
+# ===========================================================================
+# clock_tree.tcl
+# One balanced tree per clock, memories hung on it
+# ===========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/query.tcl
+source $flow_dir/clock_query.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+# The regions have done their work once the cells are placed. Legalization
+# would push every clock and repair buffer of no group out of them, so they
+# end here.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# ---------------------------------------------------------------------------
+# Memories off the tree
+# ---------------------------------------------------------------------------
+
+# The tree builder gives memories short branches of their own, which clocked
+# them ahead of the registers. Their clock pins leave the tree here and get
+# buffers of their own on it below.
+set detached {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set clock [source_port $iterm]
+    if {$clock eq ""} {
+      utl::error FLW 871 "[plain_name $inst]/[[$iterm getMTerm] getName] has no clock port"
+    }
+    lappend detached [list $iterm $clock]
+    $iterm disconnect
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+
+# The platform prices clock wire at 51 ohm/um, nearly three times M5's.
+set_wire_rc -clock -layer M5
+
+# The skew bound keeps the builder from spending skew on data paths, and
+# leaves 15 ps of the 60 ps budget to routing. The smaller buffers left
+# 60 to 70 ps edges on the upper levels, and the builder aims at the SDC's
+# 50 ps on inner nets, so the tree is built to 38 ps. The SDC is read
+# again after the tree.
+set_max_transition -clock_path 38 [all_clocks]
+clock_tree_synthesis \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx4_ASAP7_75t_L \
+  -max_skew 45 \
+  -max_slew 36 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40
+
+# Each port drives its root buffer against an outside load of 10 fF, so the
+# root buffer stands at the pin, where the wire between them is shortest.
+foreach port {clk_core clk_fabric} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root [$iterm getInst]
+    $root setLocation [$box xMin] [expr {[$core yMax] - [[$root getMaster] getHeight]}]
+    $root setPlacementStatus PLACED
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Fabric tree latency
+# ---------------------------------------------------------------------------
+
+# The scan inputs are budgeted from the mean arrival of both clocks, and
+# shift checks hold against each. With the fabric tree 165 ps shorter than
+# the core tree, the scan inputs into core chains missed hold by 78 ps.
+# Buffers at the fabric root bring its mean arrival up to the core's at the
+# slow corner. Functional timing does not see the shift, because each
+# clock's port budgets count from its own mean.
+set ::clock_tree_built 1
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival clk_core slow]
+set fabric_root [[lindex [[[$block findBTerm clk_fabric] getNet] getITerms] 0] getInst]
+set root_net [[$fabric_root findITerm Y] getNet]
+set root_place [lmap value [$fabric_root getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+set gap [expr {$core_mean - [mean_clock_arrival clk_fabric slow]}]
+
+# One buffer at a time, until the next would overshoot by more than it
+# leaves short.
+set delays {}
+while {[llength $delays] < 24} {
+  lappend delays [insert_buffer -net [$root_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location $root_place -buffer_name clock_fabric_delay -net_name clock_fabric_delay]
+  estimate_parasitics -placement
+  set left [expr {$core_mean - [mean_clock_arrival clk_fabric slow]}]
+  if {$left < ($gap - $left) / [llength $delays] / 2} {
+    break
+  }
+}
+set_dont_touch $delays
+utl::info FLW 874 [format "fabric tree delayed by %d buffers, %.1f ps from the core tree's mean" \
+  [llength $delays] $left]
+
+# ---------------------------------------------------------------------------
+# Memories back on the tree
+# ---------------------------------------------------------------------------
+
+# Each memory clock pin hangs on the input net of the nearest ungated leaf
+# buffer of its clock, through a chain of strong buffers from that leaf to
+# the pin, at most 20 um apart. A memory near the leaf then sits one buffer
+# below the net that feeds the registers' leaves.
+set leaves [leaf_buffers]
+set step_length [expr {20.0 * [$block getDbUnitsPerMicron]}]
+set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set count 0
+foreach item $detached {
+  lassign $item iterm clock
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set distance 0
+  foreach leaf [dict get $leaves $clock] {
+    lassign [$leaf getLocation] x y
+    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest $leaf
+      set distance $d
+    }
+  }
+  lassign [$nearest getLocation] leaf_x leaf_y
+  set steps [expr {max(1, int(ceil($distance / $step_length)))}]
+  set net [[passed_input $nearest] getNet]
+  for {set step 0} {$step < $steps} {incr step} {
+    set name "clock_memory_$count"
+    set buffer [odb::dbInst_create $block $memory_buffer $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set share [expr {($step + 0.5) / $steps}]
+    $buffer setLocation [expr {round($leaf_x + ($pin_x - $leaf_x) * $share)}] \
+                        [expr {round($leaf_y + ($pin_y - $leaf_y) * $share)}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  $iterm connect $net
+}
+global_connect
+utl::info FLW 872 "[llength $detached] memory clock pins hung on the tree with $count buffers"
+
+# The memories' buffers leave some leaf inputs slower than the tree's own.
+repair_clock_tree -max_slew 36 -max_skew 45
+
+# ---------------------------------------------------------------------------
+# Trunk layers
+# ---------------------------------------------------------------------------
+
+source $flow_dir/clock_layers.tcl

@@ -1,0 +1,10 @@
+# ===========================================================================
+# global_route_report.tcl
+# Slack and clock arrivals on the global routes
+# ===========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+
+set ::clock_tree_built 1
+set report_stage 5_1_grt
+source $flow_dir/stage_report.tcl

@@ -1,0 +1,26 @@
+# ===========================================================================
+# route_timing.tcl
+# Timing repair on the routed design, then its reports
+# ===========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+
+# Each round extracts, repairs setup, hold and limits, routes the changes
+# and keeps the round only if it gained.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_routed_timing \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) \
+  -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
+
+# The checker writes one entry for each marker that is left.
+set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
+detailed_route -check_only -output_drc $drc_file
+set drc [open $drc_file]
+set markers [regexp -all -line {^violation type} [read $drc]]
+close $drc
+utl::info FLW 892 "$markers router violations after timing repair"
+
+set ::clock_tree_built 1
+set report_stage 5_2_route
+source $flow_dir/stage_report.tcl
