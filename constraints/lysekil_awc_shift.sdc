@@ -114,3 +114,17 @@ set_output_delay {*}$fabric_edge -min 0    $ahb_outputs
 set_max_delay -ignore_clock_latency 4000 -from [get_ports {rst_core_n rst_fabric_n}]
 # A reset edge may fall anywhere in the cycle, so hold is not checked from the pins
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+# In shift every scan flop takes its scan input, so the functional paths of
+# the request channel between the domains capture nothing. Their hold is not
+# checked; the chains, which change clock only at the lockup latch, keep
+# every hold check of their own.
+set fabric_crossing [get_cells {u_cdc.payload_* u_cdc.fabric_xrst_q* u_cdc.req_q*}]
+set core_crossing   [get_cells {u_cdc.reply_* u_cdc.ack_q*}]
+set_false_path -hold -from $fabric_crossing -to [get_clocks clk_core]
+# The same holds for the reply and acknowledge on their way to the fabric
+set_false_path -hold -from $core_crossing -to [get_clocks clk_fabric]

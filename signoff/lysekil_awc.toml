@@ -7,10 +7,14 @@ include = "signoff/lysekil_awc.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+synth = "build/synth"
+final = "build/layout/final"
+
 [files]
-synth = "build/synth/lysekil_awc.v"
-def   = "build/layout/final/lysekil_awc.def"
-gds   = "build/layout/final/lysekil_awc.gds"
+synth = "$synth/lysekil_awc.v"
+def   = "$final/lysekil_awc.def"
+gds   = "$final/lysekil_awc.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -117,3 +121,45 @@ reason = "chains are stitched by location after the first global placement"
 
 [power]
 mode = "func"
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_rst.g_sync.stage_q", "u_core_rst_in_fabric.g_sync.stage_q", "u_core_rst_async.g_async.release_q"]
+modes  = ["func"]
+reason = "the core reset pin, synchronized in both domains and in the load_ready gate"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_fabric_rst.g_sync.stage_q", "u_fabric_rst_in_core.g_sync.stage_q"]
+modes  = ["func"]
+reason = "the fabric reset pin, synchronized in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.req_q", "u_cdc.ack_q", "u_cdc.fabric_xrst_q"]
+reason = "request and acknowledge levels of the four-phase handshake, and the fabric crossing reset of the reset exchange"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.payload_*", "u_cdc.reply_*"]
+reason = "transaction payload and reply, held while the request or acknowledge level that qualifies them is up"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain moves from clk_core to clk_fabric"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ, so only htrans[1] is read"
