@@ -402,7 +402,9 @@ channel columns. Bank group g sits above channel column g. Each descriptor
 memory sits beside its group next to its sequencer, and each tap memory
 beside its FIR. The read data registers sit in the middle of the bank band,
 so that no wire from a bank to its register is longer than half the band,
-and the transport register carries the word down into the column.
+and the transport register carries the word down into the column. The
+loader's write register sits there too. Macros stand 1.08 um apart and the
+two bank rows 1.2 um apart, which leaves the router room at their edges.
 
 The DAC lanes and the load port sit on the south edge in the serializer's
 order, channel 0 at the west end, LSB first, and the load port east of lane
@@ -464,14 +466,19 @@ after scan replacement and the repairs of placement.
 FIR_TAPS    Synthesized cells  Registers  Cell area    Placed cells
 ==========  =================  =========  ===========  =============
 4           79,553             12,727     11,113 um2   90,413
-3           71,016             12,023     9,987 um2    about 80,700
+3           70,752             12,100     9,931 um2    90,692
 ==========  =================  =========  ===========  =============
 
-Placement added 13.7% to the cells at 4 taps, so 3 taps give about 80,700
-placed cells, which is nearer to the planned 85,000 than the 90,413 of 4
-taps, and the clock tree and hold repair still add to both. ``FIR_TAPS`` is
-therefore 3, with 16-bit taps. The window holds 6 samples, and each output
-sample costs three 8 by 16 products. Throughput does not change.
+The 4-tap figure is from a placement without timing repair, and the 3-tap
+figure from one with it, whose repair added about 9,000 buffers. At equal
+treatment 3 taps come nearer to the planned 85,000 placed cells, and 4 taps
+would have reached about 100,000. ``FIR_TAPS`` is therefore 3, with 16-bit
+taps. The window holds 6 samples, and each output sample costs three 8 by 16
+products. Throughput does not change.
 
-The die is then sized for 63% starting utilization. The floorplan's rows hold
-40,600 um2, and the macros 13,617 um2, giving a die of 249.48 by 166.32 um.
+The die is sized for 63% starting utilization on the 3-tap netlist. Its
+9,931 um2 of cells grow by 882 um2 when the flops are replaced by scan flops,
+and the macros take 13,617 um2, so the rows must hold 38,750 um2. A 3:2 die
+with the core 1.08 um inside it on every side has 594 rows of 4,475 sites,
+a core of 241.65 by 160.38 um (38,756 um2), and a die of 243.81 by 162.54 um
+(39,629 um2).
