@@ -53,7 +53,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 4
 PLACED_DIR      = $(LAYOUT_RESULTS)
 
-.PHONY: ci check-function check-early check-floorplan signoff
+.PHONY: ci check-function check-early check-floorplan check-layout-run signoff
 
 # Bench on the RTL, and the design description
 check-function:
@@ -76,7 +76,14 @@ check-floorplan: layout-def
 	  --config flow/config.mk --south flow/pins/south.txt \
 	  --chains $(PLACED_DIR)/scan_chains.txt --order $(PLACED_DIR)/scan_order.txt
 
-ci: check-function synth layout-place check-early check-floorplan
+# Slack and router markers of the routed layout against the open items
+FINAL_REPORTS = $(LAYOUT_DIR)/reports/asap7/lysekil_awc/base
+check-layout-run: layout-final
+	python3 tests/check_layout_run.py --summary $(FINAL_REPORTS)/6_final_summary.rpt \
+	  --drc $(FINAL_REPORTS)/5_route_drc.rpt --pending signoff/pending
+	bash tests/check_layout_run_bad.sh $(FINAL_REPORTS)/6_final_summary.rpt
+
+ci: check-function synth layout-final check-early check-floorplan check-layout-run
 
 -include tests/checks.mk
 

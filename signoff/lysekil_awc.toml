@@ -143,7 +143,8 @@ reason = "the fabric reset pin, synchronized in both domains"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc.req_q", "u_cdc.ack_q", "u_cdc.fabric_xrst_q"]
-reason = "request and acknowledge levels of the four-phase handshake, and the fabric crossing reset of the reset exchange"
+gated_by = ["u_cdc.exchange_q"]
+reason = "request and acknowledge levels of the four-phase handshake, and the fabric crossing reset of the reset exchange; the core side's synchronizer is cleared while the reset exchange holds it"
 
 [[crossing]]
 scheme = "qualified"

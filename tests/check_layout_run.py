@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_layout_run.py
+# Slack and router markers of the routed layout
+# ==========================================================================
+
+import argparse
+import os
+import re
+import sys
+
+SUMMARY_LINE = re.compile(r"^(slow|fast)\s+setup WNS\s+(-?[\d.]+) ps\s+TNS\s+(-?[\d.]+) ps"
+                          r"\s+hold WNS\s+(-?[\d.]+) ps\s+TNS\s+(-?[\d.]+) ps$")
+
+
+def pending_keys(path):
+    keys = set()
+    if not os.path.isfile(path):
+        return keys
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--summary", required=True, help="final timing summary of the flow")
+    parser.add_argument("--drc", required=True, help="router marker report")
+    parser.add_argument("--pending", required=True, help="list of open items")
+    arguments = parser.parse_args()
+
+    for path in (arguments.summary, arguments.drc):
+        if not os.path.isfile(path):
+            print(f"FAIL missing input {path}")
+            return 1
+
+    corners = {}
+    with open(arguments.summary) as handle:
+        for line in handle:
+            match = SUMMARY_LINE.match(line.strip())
+            if match:
+                corners[match.group(1)] = [float(value) for value in match.groups()[1:]]
+    if set(corners) != {"slow", "fast"}:
+        print(f"FAIL the summary gives corners {sorted(corners)}, not slow and fast")
+        return 1
+
+    with open(arguments.drc) as handle:
+        markers = sum(1 for line in handle if line.startswith("violation type"))
+
+    listed = pending_keys(arguments.pending)
+    misses = []
+    for corner, (setup, _, hold, _) in corners.items():
+        print(f"     {corner}: setup WNS {setup:.1f} ps, hold WNS {hold:.1f} ps")
+        if setup < 0:
+            misses.append(("flow_setup_slack", f"setup {setup:.1f} ps at {corner}"))
+        if hold < 0:
+            misses.append(("flow_hold_slack", f"hold {hold:.1f} ps at {corner}"))
+    print(f"     router markers: {markers}")
+    if markers:
+        misses.append(("flow_router_violations", f"{markers} router markers"))
+
+    unlisted = [text for key, text in misses if key not in listed]
+    for key, text in misses:
+        state = "listed" if key in listed else "FAIL"
+        print(f"{state} {text} ({key})")
+    if unlisted:
+        print("LAYOUT RUN FAIL")
+        return 1
+    print("LAYOUT RUN PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
