@@ -44,6 +44,7 @@ clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 -include flow/flow.mk
+include tools/equiv.mk
 
 # --------------------------------------------------------------------------
 # Checks
@@ -83,7 +84,7 @@ check-layout-run: layout-final
 	  --drc $(FINAL_REPORTS)/5_route_drc.rpt --pending signoff/pending
 	bash tests/check_layout_run_bad.sh $(FINAL_REPORTS)/6_final_summary.rpt
 
-ci: check-function synth layout-final check-early check-floorplan check-layout-run
+ci: check-function synth layout-final check-early check-floorplan check-layout-run check-equiv
 
 -include tests/checks.mk
 
