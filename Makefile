@@ -56,9 +56,9 @@ PLACED_DIR      = $(LAYOUT_RESULTS)
 
 .PHONY: ci check-function check-early check-floorplan check-layout-run signoff
 
-# Bench on the RTL, and the design description
+# Bench on the RTL with coverage and mutants, and the design description
 check-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design
