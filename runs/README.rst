@@ -1,4 +1,20 @@
-.. ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
+.. ==========================================================================
+.. runs/README.rst
+.. Table of layout and sign-off runs
+.. ==========================================================================
+
+==========
+Run table
+==========
+
+Each row is one run of the flow or of sign-off on the full-size design. Slack
+is at the slow corner in mode ``func`` unless the record says otherwise, and
+a record for each run that decided something sits beside this file. The
+table is introduced here by its columns: stage reached, worst setup slack,
+total negative slack, worst hold slack, global route overflow, DRC count and
+standard cell area.
+
+========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 Run       Stage     WNS (ps)  TNS (ns)  Hold (ps)   Overflow  DRC  Area (um2)  Record
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 run2-pl   place     +12.8     0         -9.2        --        --   12,972      run2_layout.rst
