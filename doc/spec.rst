@@ -253,14 +253,15 @@ Code  State       Meaning
 An arm command moves an IDLE channel to ARMING and records ``seg_last``.
 ARMING lasts until the first descriptors and the first tap word are held and
 the load pipeline is empty, at most 16 core cycles. A trigger event that
-finds the channel in ARMING is ignored. RUNNING ends at the edge that loads
+finds the channel in ARMING is ignored. A channel starts on an event only if it was
+ARMED in the cycle before E0. RUNNING ends at the edge that loads
 the last group into the window, DRAINING lasts 7 cycles, and the channel is
 then IDLE again.
 
 A stop command moves the channel to IDLE from any state at the core edge at
-which the core takes it. No new group enters the window after that edge, the
-groups already in the pipeline are played, and the lane holds 0 at most 8
-core cycles later. A stop of an IDLE channel does nothing.
+which the core takes it. At that edge and after it no fetch is issued and no
+group enters the window, the groups already in the pipeline are played, and
+the lane holds 0 from 7 core cycles later. A stop of an IDLE channel does nothing.
 
 5 Memories
 ==========
@@ -339,12 +340,16 @@ A core reset alone, within 4 core cycles of reaching the core, makes every
 channel IDLE, drives 0 on every lane, clears the flags and the conflict
 counter, and keeps the contents of all memories. A crossing access that is
 pending in the fabric ends with an ERROR response, and every channel's busy
-bit is set. The AHB slave keeps serving CSR accesses.
+bit is set. The core may already have carried out that access, so ERROR
+after a reset means that the outcome is not known, never that a write was
+left undone; the access is never replayed. The AHB slave keeps serving CSR accesses.
 
 A fabric reset alone clears the AHB slave and the fabric registers (CTRL,
 IRQ_ENABLE, IRQ_STATUS and the held status), sets every busy bit and leaves a
 running channel running. The AHB slave drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low during the reset and takes no transfer.
+``ahb_hresp`` low during the reset and takes no transfer. Its synchronized
+reset ends 2 ``clk_fabric`` edges after the pin rises, and the first transfer
+is taken in the address phase after that.
 
 7.3 Crossing
 ------------
