@@ -5,6 +5,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 
+source $flow_dir/scan_reorder.tcl
+
 # The SDC counts port budgets from the mean arrival once the tree stands.
 # The scan enable stays free, as from the floorplan on.
 set ::clock_tree_built 1

@@ -93,6 +93,7 @@ $(eval $(call layout-stamp,detail_place,3_5_place_dp.odb,\
   SETUP_SLACK_MARGIN TNS_END_PERCENT))
 $(eval $(call layout-stamp,cts,4_1_cts.odb,\
   clock_tree.tcl clock_query.tcl clock_layers.tcl clock_timing.tcl clock_report.tcl shift.sdc \
+  scan_reorder.tcl \
   stage_report.tcl query.tcl $(abspath $(LAYOUT_SDC)),\
   CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
 $(eval $(call layout-stamp,global_route,5_1_grt.odb,\
