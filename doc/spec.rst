@@ -455,7 +455,10 @@ slower one.
 ======
 
 Scan uses ASAP7 mux-D flops on 8 chains, stitched by location within each
-clock domain, with a lockup latch where a chain changes clock. Chain lengths
+clock domain, with a lockup latch where a chain changes clock. Once the clock
+tree is built, each chain keeps its flops and is reordered so that its flops
+follow one leaf buffer after another, which keeps most links free of skew
+and of hold buffers. Chain lengths
 stay within 10% of each other, and no chain ends on a synchronizer's first
 stage. The macros are outside the chains. ``test_mode`` bypasses the reset
 synchronizers and ``scan_en`` enables the clock gates.
@@ -463,27 +466,80 @@ synchronizers and ``scan_en`` enables the clock gates.
 10 Sizing
 =========
 
-The first full synthesis, at the slow corner with the functional constraints,
-gave the counts below. The placed count is that of the first placement run,
-after scan replacement and the repairs of placement.
+``FIR_TAPS`` was set by laying out 2, 3 and 4 taps in full, each with the same
+flow, settings and die (243.81 by 162.54 um), from synthesis at the slow
+corner to the routed design. The counts below are standard cells without
+well taps, fillers and ties, as the flow's stage reports count them. The
+placed count is that after the repairs of placement, and the final count
+that of the routed design.
 
-==========  =================  =========  ===========  =============
-FIR_TAPS    Synthesized cells  Registers  Cell area    Placed cells
-==========  =================  =========  ===========  =============
-4           79,553             12,727     11,113 um2   90,413
-3           70,752             12,100     9,931 um2    90,692
-==========  =================  =========  ===========  =============
+==========  =================  =========  ===========  ============  ============
+FIR_TAPS    Synthesized cells  Registers  Cell area    Placed cells  Final cells
+==========  =================  =========  ===========  ============  ============
+2           66,487             11,396     9,153 um2    77,941        96,501
+3           70,752             12,100     9,931 um2    90,692        101,424
+4           77,023             12,804     10,845 um2   96,826        102,205
+==========  =================  =========  ===========  ============  ============
 
-The 4-tap figure is from a placement without timing repair, and the 3-tap
-figure from one with it, whose repair added about 9,000 buffers. At equal
-treatment 3 taps come nearer to the planned 85,000 placed cells, and 4 taps
-would have reached about 100,000. ``FIR_TAPS`` is therefore 3, with 16-bit
-taps. The window holds 6 samples, and each output sample costs three 8 by 16
-products. Throughput does not change.
+The placed counts are not comparable with each other, because the setup
+repair of placement is taken back when the fully timed result is worse than
+its start, as it was for 2 taps. That repair then happens after the clock
+tree. The final counts are comparable, and 2 taps come nearest to the
+planned 85,000. ``FIR_TAPS`` is therefore 2, with 16-bit taps. The window
+holds 5 samples, each output sample costs two 8 by 16 products, and the
+pipeline keeps its stages, so throughput and the 14-cycle trigger latency do
+not change.
 
-The die is sized for 63% starting utilization on the 3-tap netlist. Its
-9,931 um2 of cells grow by 882 um2 when the flops are replaced by scan flops,
-and the macros take 13,617 um2, so the rows must hold 38,750 um2. A 3:2 die
-with the core 1.08 um inside it on every side has 594 rows of 4,475 sites,
-a core of 241.65 by 160.38 um (38,756 um2), and a die of 243.81 by 162.54 um
-(39,629 um2).
+The final cells of the routed design fall into the kinds below, first for the
+equal-treatment layouts and then for the closed 2-tap layout on its own die
+with the scan chains reordered after the clock tree (section 9). Cells are
+sorted by the names that the flow's steps give them (``flow/cell_kinds.py``).
+
+=====================  ========  ========  ========  ===============
+Kind                   2 taps    3 taps    4 taps    2 taps, closed
+=====================  ========  ========  ========  ===============
+Logic                  52,326    53,347    60,249    52,930
+Flops                  11,396    12,100    12,804    11,396
+Lockup latch and       5         5         5         5
+clock gates
+Clock tree buffers     721       753       836       700
+Hold buffers           3,790     4,017     3,877     1,837
+Scan enable buffers    490       522       557       488
+Port buffers           290       308       314       310
+Repair buffers         24,428    20,650    11,701    23,852
+Repair logic           3,055     9,722     11,862    2,073
+Total                  96,501    101,424   102,205   93,591
+=====================  ========  ========  ========  ===============
+
+Repair buffers and repair logic are the work of the slew, capacitance and
+setup repairs. About 10,600 buffers come from the slew repair at placement,
+where a synthesized cell drives a net with a wire too long or a fanout too
+large for the 90 ps limit at SS, and the rest from setup repair, which also
+rebuilds logic cones (repair logic) and replaces buffers by inverter pairs.
+
+The clock tree stage of the first sign-off layout (3 taps) added 7,640
+cells. Its clock tree has 753 buffers, and hold repair at the tree and after
+routing added 4,017 hold buffers, the rest being setup repair once the
+clocks were propagated. Of the hold buffers, 1,927 chains ended on a scan
+input and 352 on a functional data input. The scan chains were stitched by
+location before the tree existed, so two of every three links joined flops
+of different leaf buffers, and the capturing flop's clock could arrive later
+than the launching one by more than the clock-to-output delay less the hold
+time, the 8 ps uncertainty and the 10 ps repair margin. The chains are now
+reordered by leaf after the tree, so that 92% of the links share a leaf, and
+the hold buffers fell from 3,790 to 1,837 on the 2-tap netlist. The
+remaining hold buffers sit where a chain passes from one leaf to the next
+and on short functional paths between leaves.
+
+In the closed layout the clock tree stage adds 14,000 cells to the 77,946
+placed ones: 700 clock tree buffers, 733 hold buffers, 12,270 repair buffers
+and 2,073 cells of rebuilt logic, less 1,766 logic cells that the rebuilt
+cones replace. Global route and routing add 1,104 hold buffers and 569
+repair buffers.
+
+The die is sized for 63% starting utilization on the 2-tap netlist. Its
+9,153 um2 of cells grow by 831 um2 when the flops are replaced by scan flops,
+and the macros take 13,617 um2, so the rows must hold 37,462 um2. A 3:2 die
+with the core 1.08 um inside it on every side has 584 rows of 4,400 sites,
+a core of 237.60 by 157.68 um (37,465 um2), and a die of 239.76 by 159.84 um
+(38,323 um2).

@@ -37,13 +37,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# A 3:2 die with the core 1.08 um inside it on every side (4475 sites by
-# 594 rows), which holds the memories and the synthesized cells, counted as
-# scan flops, at 63%: 9,931 um2 of cells, 882 um2 more for the scan flops
-# and 13,617 um2 of memories fill 63.0% of the 38,756 um2 of rows. A 3:2
+# A 3:2 die with the core 1.08 um inside it on every side (4400 sites by
+# 584 rows), which holds the memories and the synthesized cells, counted as
+# scan flops, at 63%: 9,153 um2 of cells, 831 um2 more for the scan flops
+# and 13,617 um2 of memories fill 63.0% of the 37,465 um2 of rows. A 3:2
 # die needs an even number of rows.
-export DIE_AREA  = 0 0 243.81 162.54
-export CORE_AREA = 1.08 1.08 242.73 161.46
+export DIE_AREA  = 0 0 239.76 159.84
+export CORE_AREA = 1.08 1.08 238.68 158.76
 
 export POST_FLOORPLAN_TCL   = $(HOOK_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS       = $(HOOK_DIR)/pins.tcl

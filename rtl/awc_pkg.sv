@@ -6,7 +6,7 @@
 package awc_pkg;
 
   // sizing
-  localparam int FIR_TAPS = 3;
+  localparam int FIR_TAPS = 2;
   localparam int TAP_W    = (FIR_TAPS <= 4) ? 16 : 12;
   localparam int TAP_FRAC = TAP_W - 2;
   localparam int WINDOW   = 4 + FIR_TAPS - 1;

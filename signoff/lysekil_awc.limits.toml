@@ -98,3 +98,8 @@ max = 14
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline declared at RTL freeze: 3:2 die sized for 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 39629
