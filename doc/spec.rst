@@ -322,6 +322,19 @@ those stages, so that groups in flight after a stop still play out. Its test
 enable is ``scan_en``. The sequencer, the memory wrappers and the DAC output register
 run on the free clock.
 
+Every clock net above the leaf buffers is routed on M6 and M7. These are the
+root, trunk and branch nets, including the nets into the clock gates and the
+memory clock buffer chains, and no clock net uses M8 or M9. Wire below M6 on
+such a net is accepted only as pin access, which is wire within 0.75 um of
+one of the net's own pins, measured along the wire from the pin shape. Cell
+pins are on M1, and the climb to M6 takes one jog on each of M2 to M5, each
+shorter than a track pitch of the layer above (0.036, 0.048, 0.048 and 0.064
+um), 0.196 um in all. A pin under the supply straps has its via stack moved
+clear of them, which adds at most half the span of a strap pair on M5
+(0.156 um) and on M6 (0.336 um), so 0.688 um is the largest pin access
+expected. The clock-layer report of the routed design gives each clock
+net's length by layer against this rule.
+
 7.2 Resets
 ----------
 
