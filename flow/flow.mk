@@ -156,6 +156,14 @@ define layout-draw-placement
 	  $(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_HOOKS)/picture.tcl > $(LAYOUT_DIR)/picture.log
 endef
 
+# The placement picture colours each cell by its unit, which the netlist
+# gives, and marks the macros and pin groups.
+define layout-draw-units
+	$(LAYOUT_STREAM_VIEWER) -zz -rd def_file=$(LAYOUT_FINAL)/lysekil_awc.def \
+	  -rd netlist=$(LAYOUT_FINAL)/lysekil_awc.v -rd png=$(LAYOUT_DIR)/lysekil_awc_placement.png \
+	  -r $(LAYOUT_HOOKS)/placement_picture.py > $(LAYOUT_DIR)/placement_picture.log
+endef
+
 define layout-draw-routes
 	$(LAYOUT_STREAM_VIEWER) -zz -rd gds=$(LAYOUT_FINAL)/lysekil_awc.gds \
 	  -rd png=$(LAYOUT_DIR)/lysekil_awc_route.png -r $(LAYOUT_HOOKS)/route_picture.py
@@ -201,13 +209,15 @@ layout-final: layout-stamps
 	done
 	if [ ! -f $(LAYOUT_DIR)/lysekil_awc_route.png ] || \
 	   [ $(LAYOUT_FINAL)/lysekil_awc.gds -nt $(LAYOUT_DIR)/lysekil_awc_route.png ]; then $(layout-draw-routes); fi
+	if [ ! -f $(LAYOUT_DIR)/lysekil_awc_placement.png ] || \
+	   [ $(LAYOUT_FINAL)/lysekil_awc.def -nt $(LAYOUT_DIR)/lysekil_awc_placement.png ]; then $(layout-draw-units); fi
 
 layout-def:
 	$(layout-write-def)
 
 layout-picture: layout-def
 	$(layout-draw-placement)
-	if [ -f $(LAYOUT_FINAL)/lysekil_awc.gds ]; then $(layout-draw-routes); fi
+	if [ -f $(LAYOUT_FINAL)/lysekil_awc.gds ]; then $(layout-draw-routes); $(layout-draw-units); fi
 
 # The reports are written by the last placement step, which is run again.
 layout-report:

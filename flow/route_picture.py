@@ -12,6 +12,7 @@ view = pya.LayoutView()
 view.load_layout(gds, 0)
 view.set_config("background-color", "#000000")
 view.set_config("text-visible", "false")
+view.set_config("grid-visible", "false")
 view.clear_layers()
 for layer, color in colors.items():
     node = pya.LayerPropertiesNode()
