@@ -530,19 +530,19 @@ where a synthesized cell drives a net with a wire too long or a fanout too
 large for the 90 ps limit at SS, and the rest from setup repair, which also
 rebuilds logic cones (repair logic) and replaces buffers by inverter pairs.
 
-The clock tree stage of the first sign-off layout (3 taps) added 7,640
-cells. Its clock tree has 753 buffers, and hold repair at the tree and after
-routing added 4,017 hold buffers, the rest being setup repair once the
-clocks were propagated. Of the hold buffers, 1,927 chains ended on a scan
-input and 352 on a functional data input. The scan chains were stitched by
-location before the tree existed, so two of every three links joined flops
-of different leaf buffers, and the capturing flop's clock could arrive later
-than the launching one by more than the clock-to-output delay less the hold
-time, the 8 ps uncertainty and the 10 ps repair margin. The chains are now
-reordered by leaf after the tree, so that 92% of the links share a leaf, and
-the hold buffers fell from 3,790 to 1,837 on the 2-tap netlist. The
-remaining hold buffers sit where a chain passes from one leaf to the next
-and on short functional paths between leaves.
+The clock tree stage of the first sign-off layout (3 taps) added 7,640 cells.
+Its clock tree has 753 buffers, and hold repair at the tree and after routing
+added 4,017 hold buffers, the rest being setup repair once the clocks were
+propagated. Of the hold buffers, 1,927 chains ended on a scan input and 352 on
+a functional data input. The scan chains were stitched by location before the
+tree existed, so four of every ten links (4,845 of 11,394 on the 2-tap
+netlist) joined flops of different leaf buffers, and the capturing flop's
+clock could arrive later than the launching one by more than the
+clock-to-output delay less the hold time, the 8 ps uncertainty and the 10 ps
+repair margin. The chains are now reordered by leaf after the tree, so that
+92% of the links share a leaf, and the hold buffers fell from 3,790 to 1,837
+on the 2-tap netlist. The remaining hold buffers sit where a chain passes from
+one leaf to the next and on short functional paths between leaves.
 
 In the closed layout the clock tree stage adds 14,000 cells to the 77,946
 placed ones: 700 clock tree buffers, 733 hold buffers, 12,270 repair buffers

@@ -9,10 +9,69 @@ source $flow_dir/query.tcl
 set block [ord::get_db_block]
 
 # Chains stitched by location alone linked flops of different leaf buffers
-# in two of every three links, and hold repair then buffered the scan input
+# in four of every ten links, and hold repair then buffered the scan input
 # of each link where the capturing leaf ran late. Each chain keeps its flops
 # and clocks, and within a clock its flops now follow one leaf after the
 # other, so most links share a leaf and see no skew.
+
+# ---------------------------------------------------------------------------
+# Functional loads before the change
+# ---------------------------------------------------------------------------
+
+# Every input pin other than a scan input, with the cell pin or port that
+# drives it through buffers and inverters. The reorder must leave all of
+# them as they were.
+proc driving_source {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "[$bterm getName] $inversions"
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set input [passed_input $inst]
+    if {$input eq "" || [is_gate $inst]} {
+      return "[$inst getName]/[[$driver getMTerm] getName] $inversions"
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      incr inversions
+    }
+    set net [$input getNet]
+  }
+  return "unresolved"
+}
+
+proc functional_sources {block} {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [string match scan_lockup_* [plain_name $inst]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [driving_source $iterm]
+    }
+  }
+  return $sources
+}
+
+set sources_before [functional_sources $block]
 
 # ---------------------------------------------------------------------------
 # Chains as stitched
@@ -202,26 +261,36 @@ foreach chain $chains {
 # Stitch again
 # ---------------------------------------------------------------------------
 
-# The load on the old last net that leads to the scan output
-proc tail_load {net port_name} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port_name} {
-      return [list bterm $bterm]
+# The pin that moves from the old last flop to the new one. The path to the
+# scan output is followed back from the port while each net on it serves
+# that path alone, so no buffer that also feeds functional loads is moved.
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
     }
   }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      set found [scan_reach [[$inst findITerm Y] getNet]]
-      if {[llength $found] == 1 && [lindex $found 0 0] eq "port"} {
-        return [list iterm $iterm]
+  return $count
+}
+
+proc tail_pin {block tail_net port_name} {
+  set pin [$block findBTerm $port_name]
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 40 && $net ne $tail_net && [load_count $net] == 1} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      utl::error FLW 856 "no buffer path from [$tail_net getName] to $port_name"
+    }
+    set pin [passed_input $driver]
+    set net [$pin getNet]
   }
-  utl::error FLW 856 "no path from [$net getName] to $port_name"
+  return $pin
 }
 
 set touched {}
@@ -236,7 +305,8 @@ set links 0
 set shared 0
 for {set i 0} {$i < [llength $reordered]} {incr i} {
   lassign [lindex $reordered $i] ordered lockup feed tail_name tail_net
-  lassign [tail_load $tail_net $tail_name] tail_kind tail_pin
+  set tail_pin [tail_pin $block $tail_net $tail_name]
+  lappend touched [$tail_pin getNet]
   $tail_pin disconnect
 
   set previous $feed
@@ -247,6 +317,9 @@ for {set i 0} {$i < [llength $reordered]} {incr i} {
   set clocks {}
   foreach item $ordered {
     lassign $item clock members
+    # The lockup latch keeps its clock net. It holds for half a shift
+    # cycle, so its own leaf's skew to the last flop of its clock is of
+    # no account.
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       if {$lockup eq ""} {
         utl::error FLW 857 "chain $i changes clock without a lockup latch"
@@ -255,9 +328,6 @@ for {set i 0} {$i < [llength $reordered]} {incr i} {
       lappend touched [$data getNet]
       $data disconnect
       $data connect $previous
-      set latch_clock [$lockup findITerm CLK]
-      $latch_clock disconnect
-      $latch_clock connect $previous_clock_net
       set previous [[$lockup findITerm Q] getNet]
       puts $order "$i $position [plain_name $lockup] [[$lockup getMaster] getName] $previous_clock"
       incr position
@@ -275,7 +345,6 @@ for {set i 0} {$i < [llength $reordered]} {incr i} {
       set previous_leaf $leaf
       set previous [[$flop findITerm QN] getNet]
       set previous_clock $clock
-      set previous_clock_net [[$flop findITerm CLK] getNet]
       puts $order "$i $position [plain_name $flop] [[$flop getMaster] getName] $clock"
       incr position
       incr flops
@@ -284,7 +353,6 @@ for {set i 0} {$i < [llength $reordered]} {incr i} {
       lappend clocks $clock
     }
   }
-  lappend touched $tail_net
   $tail_pin connect $previous
   puts $summary [format "%d scan_in\[%d\] scan_out\[%d\] %d %d %s %s" $i $i $i $flops \
     [expr {$position - $flops}] [expr {$flops % 2 ? "yes" : "no"}] [join $clocks ,]]
@@ -323,6 +391,21 @@ while {[llength $nets] > 0} {
     lappend next $input
   }
   set nets $next
+}
+
+# ---------------------------------------------------------------------------
+# Functional loads after the change
+# ---------------------------------------------------------------------------
+
+set changed 0
+dict for {pin source} [functional_sources $block] {
+  if {![dict exists $sources_before $pin] || [dict get $sources_before $pin] ne $source} {
+    incr changed
+    utl::warn FLW 859 "$pin now driven by $source"
+  }
+}
+if {$changed > 0 || [dict size $sources_before] != [dict size [functional_sources $block]]} {
+  utl::error FLW 860 "scan reorder changed the drivers of $changed functional pins"
 }
 
 utl::info FLW 858 [format "scan chains reordered by leaf: %d of %d links share a leaf, %d buffers removed" \
