@@ -14,8 +14,9 @@ package awc_model_pkg;
   localparam int DRAIN       = 7;
   localparam int CREDIT      = FIFO_CAP;
   localparam int COUNT_MAX   = 65535;
-  // The credit rule issues a fetch once K >= 8. Setting this to 1 issues
-  // it once K covers the next fetch alone, which keeps short slots gapless.
+  // A fetch issues once the credit covers that fetch. A fixed threshold of
+  // 8 (FETCH_WHEN_FITS = 0) starves slots of 4 to 7 cycles that start
+  // unaligned, because their short fetches each take an edge.
   localparam bit FETCH_WHEN_FITS = 1;
   localparam int ROUND_BIAS  = 1 << (TAP_FRAC + 10);
   localparam int ROUND_SHIFT = TAP_FRAC + 11;
@@ -188,6 +189,11 @@ package awc_model_pkg;
     longint      prefix_from;
     longint      zero_from;
     bit          zeroed;
+    bit          locate;
+    bit          located;
+    longint      stop_edge;
+    longint      stop_sent_edge;
+    longint      stop_answer_edge;
     longint      words_checked;
     longint      words_matched;
 
@@ -399,6 +405,8 @@ package awc_model_pkg;
     bit          underrun_flag[CHANNELS];
     longint      conflict_edges[$];
     longint      resolved_edge;
+    int          lag;
+    bit          locate_stops;
     int          plan_errors;
     string       plan_message;
 
@@ -415,6 +423,8 @@ package awc_model_pkg;
         active_until[c]  = -1;
       end
       resolved_edge = 0;
+      lag           = 0;
+      locate_stops  = 0;
       plan_errors   = 0;
     endfunction
 
@@ -539,6 +549,16 @@ package awc_model_pkg;
       p = history[c][$];
       if (p.cut || sent > p.idle_edge()) return;
       p.cut            = 1;
+      p.stop_sent_edge = sent;
+      if (locate_stops) begin
+        if (lag < LATENCY - FIRST_LOAD + 1) plan(c, "a located stop needs the resolution lag");
+        p.locate         = 1;
+        p.uncertain_from = p.idle_edge() + 1;
+        p.dropped_from   = p.idle_edge() + 1;
+        p.prefix_from    = sent + LATENCY - FIRST_LOAD;
+        p.zero_from      = p.last_edge() + 1;
+        return;
+      end
       p.uncertain_from = sent;
       p.dropped_from   = p.idle_edge() + 1;
       p.prefix_from    = sent + LATENCY - FIRST_LOAD;
@@ -550,10 +570,22 @@ package awc_model_pkg;
       awc_playback p;
       if (history[c].size() == 0) return;
       p = history[c][$];
-      if (!p.cut || p.uncertain_from != sent) return;
+      if (p.locate && p.stop_sent_edge == sent) p.stop_answer_edge = answered;
+      if (!p.cut || p.locate || p.uncertain_from != sent) return;
       p.dropped_from = answered + 1;
       if (answered + 8 < p.zero_from) p.zero_from = answered + 8;
       if (p.prefix_from > p.zero_from) p.prefix_from = p.zero_from;
+    endfunction
+
+    // The lane of a located stop went to zero, which places the stop edge.
+    // Fetches are resolved late enough that none at or after it is settled.
+    function void stop_located(awc_playback p, longint at_edge);
+      if (at_edge <= resolved_edge) plan(p.channel, $sformatf("stop edge %0d placed after its fetches were resolved", at_edge));
+      p.located      = 1;
+      p.stop_edge    = at_edge;
+      p.dropped_from = at_edge;
+      p.prefix_from  = at_edge + LATENCY - FIRST_LOAD;
+      p.zero_from    = at_edge + LATENCY - FIRST_LOAD;
     endfunction
 
     // Core reset whose first edge is the one given
@@ -588,8 +620,10 @@ package awc_model_pkg;
       plan_message = $sformatf("channel %0d: %s", c, message);
     endfunction
 
+    // Resolution can trail the bench by lag edges, at most 12, because a
+    // fetch reaches its lane word 12 edges after its issue.
     function void advance(longint upto);
-      while (resolved_edge < upto) begin
+      while (resolved_edge < upto - lag) begin
         resolved_edge++;
         resolve(resolved_edge);
       end

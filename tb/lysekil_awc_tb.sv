@@ -20,8 +20,9 @@ module lysekil_awc_tb;
   localparam real RESET_MIN     = 8.0 * 2.857;
   localparam int  SETTLE        = 24;
   localparam int  MAX_WAITS     = 64;
-  localparam int  CROSSING_MAX  = 48;
+  localparam int  CROSSING_MAX  = 24;
   localparam int  PRINT_LIMIT   = 40;
+  localparam int  EDGE_RING     = 64;
 
   localparam logic [13:0] A_ID             = 14'h000;
   localparam logic [13:0] A_IRQ_STATUS     = 14'h004;
@@ -41,6 +42,7 @@ module lysekil_awc_tb;
     logic [31:0] rdata;
     int          waits;
     longint      sent_edge;
+    realtime     sent_time;
     longint      done_edge;
   } ahb_result_t;
 
@@ -124,13 +126,14 @@ module lysekil_awc_tb;
     .scan_out      (scan_out)
   );
 
-  real    core_period;
-  real    fabric_phase;
-  longint core_edge;
-  longint fabric_edge;
-  event   core_pre;
-  event   fabric_pre;
-  event   ahb_address_taken;
+  real     core_period;
+  real     fabric_phase;
+  longint  core_edge;
+  realtime core_edge_time[EDGE_RING];
+  longint  fabric_edge;
+  event    core_pre;
+  event    fabric_pre;
+  event    ahb_address_taken;
 
   // Each clock announces itself 1 ps before its rising edge, where the
   // bench samples what that edge will see.
@@ -143,6 +146,7 @@ module lysekil_awc_tb;
       -> core_pre;
       #0.001;
       core_edge++;
+      core_edge_time[core_edge % EDGE_RING] = $realtime;
       clk_core = 1'b1;
       #(core_period / 2.0);
       clk_core = 1'b0;
@@ -166,6 +170,14 @@ module lysekil_awc_tb;
       clk_fabric = 1'b0;
     end
   end
+
+  // Last core edge strictly before time t, among the recent ones
+  function automatic longint core_edge_before(realtime t);
+    longint k;
+    k = core_edge;
+    while (k > 1 && k > core_edge - EDGE_RING + 2 && core_edge_time[k % EDGE_RING] >= t) k--;
+    return k;
+  endfunction
 
   function automatic logic [31:0] lane(int c);
     case (c)
@@ -199,6 +211,7 @@ module lysekil_awc_tb;
   longint    mismatches;
   longint    words_exact;
   longint    words_other;
+  int        crossing_waits_max;
 
   function automatic void fail(string message);
     errors++;
@@ -211,8 +224,8 @@ module lysekil_awc_tb;
 
   task automatic finish_bench();
     if (model.plan_errors > 0) fail($sformatf("bench plan: %0d problems, last: %s", model.plan_errors, model.plan_message));
-    $display("SUMMARY test=%s seed=%0d errors=%0d core_edges=%0d exact_words=%0d zero_words=%0d lane_mismatches=%0d time=%0.1f ns",
-             test_name, seed, errors, core_edge, words_exact, words_other, mismatches, $realtime);
+    $display("SUMMARY test=%s seed=%0d errors=%0d core_edges=%0d exact_words=%0d zero_words=%0d lane_mismatches=%0d crossing_waits_max=%0d time=%0.1f ns",
+             test_name, seed, errors, core_edge, words_exact, words_other, mismatches, crossing_waits_max, $realtime);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -285,8 +298,12 @@ module lysekil_awc_tb;
             if (p.zeroed) begin
               if (got != 0) lane_mismatch(c, k, p, 32'h0, got, "zero after cut");
             end else if (got != want) begin
-              if (got == 0) p.zeroed = 1;
-              else lane_mismatch(c, k, p, want, got, "prefix");
+              if (got == 0) begin
+                p.zeroed = 1;
+                if (p.locate) model.stop_located(p, k - (LATENCY - FIRST_LOAD));
+              end else begin
+                lane_mismatch(c, k, p, want, got, "prefix");
+              end
             end
           end
           CHECK_FIRST: begin
@@ -438,6 +455,7 @@ module lysekil_awc_tb;
     r.rdata     = '0;
     r.waits     = 0;
     r.sent_edge = 0;
+    r.sent_time = 0.0;
     r.done_edge = 0;
     resets      = fabric_reset_count;
     if ($realtime != ahb_free_time) @(negedge clk_fabric);
@@ -450,6 +468,7 @@ module lysekil_awc_tb;
     while (!ahb_hreadyout) @(negedge clk_fabric);
     @(posedge clk_fabric);
     r.sent_edge = core_edge;
+    r.sent_time = $realtime;
     -> ahb_address_taken;
 
     @(negedge clk_fabric);
@@ -497,6 +516,7 @@ module lysekil_awc_tb;
     direct   = !crossing && !(addr >= 14'h100 && addr < 14'h180 && addr[4:0] == 5'h04 && write);
     if (direct && r.waits != 0) fail($sformatf("access at %04h took %0d wait states", addr, r.waits));
     if (crossing && r.waits == 0) fail($sformatf("crossing access at %04h completed without wait states", addr));
+    if (crossing && r.waits > crossing_waits_max) crossing_waits_max = r.waits;
     if (crossing && r.waits > CROSSING_MAX) fail($sformatf("crossing access at %04h took %0d wait states", addr, r.waits));
   endfunction
 
@@ -907,7 +927,6 @@ module lysekil_awc_tb;
     int          bad;
     int          claims;
     int          late;
-    int          early;
     longint      edges[$];
 
     m   = new();
@@ -1001,12 +1020,11 @@ module lysekil_awc_tb;
     if (!p.underrun) model_bad(bad, "one-cycle slots do not underrun");
 
     // Claims of the specification checked on random programs with slots of
-    // 4 cycles or more: no underrun, and every fetch inside the window of
-    // the bank occupancy rule. Violations are reported, not failed, because
+    // 4 cycles or more: no underrun, and no fetch later than the bank
+    // occupancy rule allows. Violations are reported, not failed, because
     // they belong to the specification rather than to the design.
     claims = 0;
     late   = 0;
-    early  = 0;
     for (int n = 0; n < 200; n++) begin
       segments.delete();
       words.delete();
@@ -1018,12 +1036,11 @@ module lysekil_awc_tb;
       if (p.underrun) claims++;
       foreach (p.fetch[f]) begin
         if (p.fetch[f].issue > 1000 + p.fetch[f].first / 4 + 2) late++;
-        if (p.fetch[f].first % 4 == 0 && p.fetch[f].issue < 1000 + p.fetch[f].first / 4 - 1) early++;
       end
     end
-    if (claims != 0 || late != 0 || early != 0)
-      note($sformatf("credit rule vs gapless claim: %0d of 200 programs with slots of 4 cycles or more underrun, %0d fetches late, %0d early",
-                     claims, late, early));
+    if (claims != 0 || late != 0)
+      note($sformatf("credit rule against the gapless rule: %0d of 200 programs with slots of 4 cycles or more underrun, %0d fetches late",
+                     claims, late));
 
     if (bad != 0) fail($sformatf("reference model fails %0d of its hand-worked checks", bad));
   endtask
@@ -1296,16 +1313,35 @@ module lysekil_awc_tb;
     if (irq !== want) fail($sformatf("%s: irq %0b, expected %0b", what, irq, want));
   endtask
 
-  task automatic test_conflict();
-    logic [31:0] value;
-    logic [31:0] previous;
+  // A snapshot travels with the acknowledge, which the fabric takes at its
+  // third edge after the rise at the earliest (two synchronizer flops, then
+  // the reply register). A read whose address phase ends at fabric edge P
+  // can therefore show no conflict of a fetch issued at or after the last
+  // core edge that precedes P by two fabric periods. Reads follow each other
+  // closely, so that some fall on the edge at which a reply is taken.
+  task automatic watch_conflict_count(longint until_edge, inout logic [31:0] previous);
+    ahb_result_t r;
+    status_t     st;
     int          low;
     int          high;
+    while (core_edge < until_edge) begin
+      ahb_read(A_CONFLICT_COUNT, r);
+      low  = model.count_upto(r.sent_edge - 200);
+      high = model.count_upto(core_edge_before(r.sent_time - 2.0 * FABRIC_PERIOD) - 1);
+      if (r.resp != RESP_OKAY) fail("CONFLICT_COUNT read refused");
+      else if (r.rdata < low || r.rdata > high || r.rdata < previous)
+        fail($sformatf("CONFLICT_COUNT read %0d outside %0d..%0d or below the previous %0d", r.rdata, low, high, previous));
+      previous = r.rdata;
+      if (rng.chance(10)) read_status(3, st);
+      if (rng.chance(20)) wait_fabric(rng.range(1, 3));
+    end
+  endtask
+
+  task automatic test_conflict();
+    logic [31:0] previous;
     int          expect_bits;
     status_t     st;
-    ahb_result_t r;
     bit [3:0]    first;
-    longint      end_edge;
 
     watchdog_ns = 100000.0;
     fork
@@ -1358,18 +1394,7 @@ module lysekil_awc_tb;
     for (int c = 0; c < CHANNELS; c++) must_arm(c, 0);
     settle_and_trigger();
     previous = 0;
-    end_edge    = programs_end(4'hF);
-    while (core_edge < end_edge) begin
-      ahb_read(A_CONFLICT_COUNT, r);
-      low  = model.count_upto(r.sent_edge - 200);
-      high = model.count_upto(r.done_edge);
-      if (r.resp != RESP_OKAY) fail("CONFLICT_COUNT read refused");
-      else if (r.rdata < low || r.rdata > high || r.rdata < previous)
-        fail($sformatf("CONFLICT_COUNT read %0d outside %0d..%0d or below the previous %0d", r.rdata, low, high, previous));
-      previous = r.rdata;
-      if (rng.chance(30)) read_status(3, st);
-      wait_fabric(rng.range(0, 3));
-    end
+    watch_conflict_count(programs_end(4'hF), previous);
     finish_programs(4'hF, "conflict, sustained");
     if (model.count_now() < 100) fail("sustained conflict plan gave too few conflicts");
     expect_bits = 32'h00F;
@@ -1401,14 +1426,20 @@ module lysekil_awc_tb;
       write_program(c, segments[c]);
     end
     for (int round = 0; round < 6 && model.count_now() < COUNT_MAX; round++) begin
-      play(4'hF, seg_last, $sformatf("conflict counter towards saturation, round %0d", round));
+      for (int c = 0; c < CHANNELS; c++) must_arm(c, seg_last[c]);
+      settle_and_trigger();
+      if (round == 0) watch_conflict_count(core_edge + 2000, previous);
+      finish_programs(4'hF, $sformatf("conflict counter towards saturation, round %0d", round));
       note($sformatf("conflict counter at %0d", model.count_now()));
     end
     if (model.count_now() != COUNT_MAX) fail("bench plan: the conflict counter did not reach saturation");
+    seg_last[0] = 7;
+    seg_last[1] = 7;
     play(4'h3, seg_last, "conflict counter held at saturation");
     expect_write(A_IRQ_STATUS, 32'hFFF, RESP_OKAY, "clear interrupts");
 
     // arming clears the flag before anything plays
+    for (int c = 0; c < CHANNELS; c++) seg_last[c] = 1;
     for (int c = 0; c < CHANNELS; c++) begin
       if (model.conflict_flag[c]) begin
         must_arm(c, seg_last[c]);
@@ -1431,7 +1462,6 @@ module lysekil_awc_tb;
     int          swap;
     longint      arm_edge;
     longint      taken_edge;
-    bit          armed_early;
     ahb_result_t r;
     logic [63:0] data;
     resp_t       resp;
@@ -1467,7 +1497,6 @@ module lysekil_awc_tb;
     queue_random(2, 0, 200);
     wait_core(30);
     expect_write(a_ctrl(0), 32'd1, RESP_OKAY, "CTRL");
-    armed_early = 0;
     fork
       begin
         ahb_write(a_command(0), 32'h1, r);
@@ -1480,7 +1509,6 @@ module lysekil_awc_tb;
         taken_edge = load_taken_edge;
         model.arm(0, 1, core_edge);
         last_arm_edge = core_edge;
-        armed_early   = 1;
         if (taken_edge != arm_edge + 1) fail($sformatf("last beat before the arm taken at edge %0d, arm edge + 1 is %0d", taken_edge, arm_edge + 1));
         @(posedge clk_core);
         #0.1;
@@ -2393,6 +2421,7 @@ module lysekil_awc_tb;
     int          c;
     longint      target;
     segment_t    saved[$];
+    awc_playback p;
 
     watchdog_ns = 50000.0;
     fork
@@ -2474,6 +2503,49 @@ module lysekil_awc_tb;
     segments[3] = saved;
     play(4'h8, seg_last, "replayed after a stop");
     expect_write(A_IRQ_STATUS, 32'hFFF, RESP_OKAY, "clear");
+
+    // Stop beside a channel on the same bank. Channels 0 and 1 read bank 6
+    // and channels 2 and 3 bank 12, each pair at different words on the
+    // same edges, so the higher channel loses every fetch until the lower
+    // one stops. No sample is zero, so the first zero word of the stopped
+    // lane falls 7 edges after the stop edge and places it. The model
+    // resolves fetches 8 edges late to learn which ones the stop removed,
+    // and a fetch at the stop edge shows on the higher lane.
+    for (int w = 0; w < 256; w++) begin
+      queue_beat(6, w, rng.word64() | 64'h0101_0101_0101_0101);
+      queue_beat(12, w, rng.word64() | 64'h0101_0101_0101_0101);
+    end
+    load_drain();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      segments[ch].delete();
+      for (int s = 0; s < 64; s++)
+        segments[ch].push_back(make_segment(2048 * ((ch < 2) ? 6 : 12) + 1000 * (ch % 2) + 16 * s + 4, 4, 0, 0, 2048, 4095));
+      if (underruns(segments[ch])) fail("bench plan: shared-bank program underruns");
+      seg_last[ch] = 63;
+      write_program(ch, segments[ch]);
+    end
+    model.lag          = LATENCY - FIRST_LOAD + 1;
+    model.locate_stops = 1;
+    for (int round = 0; round < 4; round++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) must_arm(ch, seg_last[ch]);
+      settle_and_trigger();
+      target = model.latest(0).e0 + FIRST_LOAD + rng.range(2, 30);
+      while (core_edge < target) @(posedge clk_core);
+      for (int n = 0; n < 2; n++) begin
+        stop(2 * ((n + round) % 2), resp);
+        if (resp != RESP_OKAY) fail("stop beside a shared bank refused");
+      end
+      finish_programs(4'hF, $sformatf("stop beside a shared bank, round %0d", round));
+      for (int ch = 0; ch < CHANNELS; ch += 2) begin
+        p = model.latest(ch);
+        if (!p.located) fail($sformatf("stop of channel %0d never reached its lane", ch));
+        else if (p.stop_edge < p.stop_sent_edge || p.stop_edge > p.stop_answer_edge)
+          fail($sformatf("channel %0d stopped at edge %0d, outside %0d..%0d", ch, p.stop_edge, p.stop_sent_edge, p.stop_answer_edge));
+      end
+      expect_write(A_IRQ_STATUS, 32'hFFF, RESP_OKAY, "clear");
+    end
+    model.locate_stops = 0;
+    model.lag          = 0;
   endtask
 
   // ==========================================================================
@@ -2532,6 +2604,7 @@ module lysekil_awc_tb;
     mismatches          = 0;
     words_exact         = 0;
     words_other         = 0;
+    crossing_waits_max  = 0;
     watchdog_ns         = 0.0;
     core_checks         = 0;
     lane_checks         = 0;
