@@ -45,6 +45,7 @@ clean-synth:
 
 -include flow/flow.mk
 include tools/equiv.mk
+-include flow/reports.mk
 
 # --------------------------------------------------------------------------
 # Checks
