@@ -252,11 +252,23 @@ Code  State       Meaning
 
 An arm command moves an IDLE channel to ARMING and records ``seg_last``.
 ARMING lasts until the first descriptors and the first tap word are held and
-the load pipeline is empty, at most 16 core cycles. A trigger event that
-finds the channel in ARMING is ignored. A channel starts on an event only if it was
-ARMED in the cycle before E0. RUNNING ends at the edge that loads
-the last group into the window, DRAINING lasts 7 cycles, and the channel is
-then IDLE again.
+the load pipeline is empty. For an arm command that the core takes at edge e
+(section 6), the channel is ARMING after edge e and ARMED after the edge given
+in the table below, which depends only on the number of segments. A beat
+taken at edge e + 1 is written at edge e + 3, so load traffic does not
+lengthen ARMING.
+
+==============  ================
+Segments        ARMED after edge
+==============  ================
+1 to 3          e + 6
+4 to 64         e + 7
+==============  ================
+
+A trigger event at E0 starts a channel that is ARMED after edge E0. A channel
+that is still ARMING after E0 ignores the event, and a later event can start
+it. RUNNING ends at the edge that loads the last group into the window,
+DRAINING lasts 7 cycles, and the channel is then IDLE again.
 
 A stop command moves the channel to IDLE from any state at the core edge at
 which the core takes it. At that edge and after it no fetch is issued and no

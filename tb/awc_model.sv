@@ -14,6 +14,10 @@ package awc_model_pkg;
   localparam int DRAIN       = 7;
   localparam int CREDIT      = FIFO_CAP;
   localparam int COUNT_MAX   = 65535;
+  // ARMING length after the arm edge, by program size
+  localparam int FEW_SEGMENTS = 3;
+  localparam int ARMING_FEW   = 6;
+  localparam int ARMING_MANY  = 7;
   // A fetch issues once the credit covers that fetch. A fixed threshold of
   // 8 (FETCH_WHEN_FITS = 0) starves slots of 4 to 7 cycles that start
   // unaligned, because their short fetches each take an edge.
@@ -394,6 +398,7 @@ package awc_model_pkg;
 
     bit          armed[CHANNELS];
     longint      armed_edge[CHANNELS];
+    longint      ready_edge[CHANNELS];
     segment_t    armed_program[CHANNELS][$];
     logic [63:0] armed_taps[CHANNELS][$];
     longint      active_from[CHANNELS];
@@ -417,6 +422,7 @@ package awc_model_pkg;
         for (int p = 0; p < 128; p++) tap_known[c][p] = 0;
         held_known[c]    = 0;
         armed[c]         = 0;
+        ready_edge[c]    = -1;
         conflict_flag[c] = 0;
         underrun_flag[c] = 0;
         active_from[c]   = -1;
@@ -475,10 +481,18 @@ package awc_model_pkg;
       end
       armed[c]         = 1;
       armed_edge[c]    = at_edge;
+      ready_edge[c]    = -1;
       conflict_flag[c] = 0;
       underrun_flag[c] = 0;
       active_from[c]   = at_edge + 2;
       active_until[c]  = -1;
+    endfunction
+
+    // The bench placed the edge at which the core took the arm, so the
+    // ARMED edge is exact and a trigger is no longer optional.
+    function void arm_taken(int c, longint at_edge);
+      if (armed_program[c].size() <= FEW_SEGMENTS) ready_edge[c] = at_edge + ARMING_FEW;
+      else ready_edge[c] = at_edge + ARMING_MANY;
     endfunction
 
     // A program played alone, for planning and figures
@@ -502,8 +516,9 @@ package awc_model_pkg;
     function void trigger(longint e0, longint settle);
       awc_playback p;
       for (int c = 0; c < CHANNELS; c++) begin
+        if (armed[c] && ready_edge[c] >= 0 && e0 < ready_edge[c]) continue;
         if (armed[c]) begin
-          p = new(c, e0, armed_program[c], armed_taps[c], e0 - armed_edge[c] < settle);
+          p = new(c, e0, armed_program[c], armed_taps[c], ready_edge[c] < 0 && e0 - armed_edge[c] < settle);
           if (!p.optional) begin
             armed[c]        = 0;
             active_until[c] = p.idle_edge() - 1;

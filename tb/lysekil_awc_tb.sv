@@ -750,6 +750,52 @@ module lysekil_awc_tb;
     trigger = 1'b0;
   endtask
 
+  // One-edge trigger pulse that the pin register takes at edge e0
+  task automatic trigger_at(longint e0);
+    if (core_edge >= e0 - 1) fail($sformatf("trigger for edge %0d asked at edge %0d", e0, core_edge));
+    while (core_edge < e0 - 1) @(posedge clk_core);
+    @(negedge clk_core);
+    trigger = 1'b1;
+    @(negedge clk_core);
+    trigger = 1'b0;
+  endtask
+
+  // Arms channel c from an idle block and pulses the trigger at arm edge +
+  // offset and two edges later. load_ready falls after arm edge + 1, which
+  // places the arm edge, so the model knows which pulse starts the channel.
+  task automatic arm_and_trigger(input int c, input int last, input int offset, output bit loaded);
+    ahb_result_t r;
+    longint      arm_edge;
+    int          waits;
+
+    loaded = 0;
+    expect_write(a_ctrl(c), 32'(last), RESP_OKAY, "CTRL");
+    fork
+      ahb_write(a_command(c), 32'h1, r);
+      begin
+        @(core_pre);
+        if (!load_ready) fail($sformatf("load_ready is 0 before the arm of channel %0d, so its arm edge is unknown", c));
+        waits = 0;
+        while (load_ready && waits < CROSSING_MAX * 8) begin
+          @(core_pre);
+          waits++;
+        end
+        if (load_ready) begin
+          fail($sformatf("load_ready did not fall after the arm of channel %0d", c));
+        end else begin
+          arm_edge      = core_edge - 1;
+          loaded        = load_taken_edge == arm_edge + 1;
+          last_arm_edge = core_edge;
+          model.arm(c, last, core_edge);
+          model.arm_taken(c, arm_edge);
+          trigger_at(arm_edge + offset);
+          trigger_at(arm_edge + offset + 2);
+        end
+      end
+    join
+    if (r.resp != RESP_OKAY) fail($sformatf("arm of channel %0d got %s", c, resp_name(r.resp)));
+  endtask
+
   task automatic settle_and_trigger();
     while (core_edge < last_arm_edge + SETTLE) @(posedge clk_core);
     pulse_trigger(rng.range(1, 6));
@@ -1008,6 +1054,20 @@ module lysekil_awc_tb;
       if (p.stream_sample(i, known) != int'($signed(m.sample(2048 + i - 9)))) model_bad(bad, $sformatf("review case loser sample %0d", i));
     end
     if (p.stream_sample(8, known) != int'($signed(m.sample(2063)))) model_bad(bad, "review case sample 8");
+
+    // ARMED at arm edge + 6 for two segments and + 7 for four
+    for (int w = 2; w < 4; w++) begin
+      for (int h = 0; h < 2; h++) m.write_desc_half(0, w, h, segment_encode(make_segment(4096 + 64 * w, 4, 0, 0, 2048, 4095)) >> (32 * h));
+    end
+    for (int n = 0; n < 2; n++) begin
+      m.arm(0, 1 + 2 * n, 300 * n + 301);
+      m.arm_taken(0, 300 * n + 300);
+      m.trigger(300 * n + 305 + n, 0);
+      if (m.latest(0).e0 == 300 * n + 305 + n) model_bad(bad, $sformatf("arming case %0d: trigger in the last ARMING cycle starts", n));
+      m.trigger(300 * n + 306 + n, 0);
+      p = m.latest(0);
+      if (p.e0 != 300 * n + 306 + n || p.optional) model_bad(bad, $sformatf("arming case %0d: trigger in the first ARMED cycle", n));
+    end
 
     // one-cycle slots starting at sample 7 cannot keep up
     segments.delete();
@@ -1465,6 +1525,8 @@ module lysekil_awc_tb;
     ahb_result_t r;
     logic [63:0] data;
     resp_t       resp;
+    bit          loaded;
+    int          loaded_arms;
 
     watchdog_ns = 40000.0;
     setup_taps(3);
@@ -1508,6 +1570,7 @@ module lysekil_awc_tb;
         arm_edge   = core_edge - 1;
         taken_edge = load_taken_edge;
         model.arm(0, 1, core_edge);
+        model.arm_taken(0, arm_edge);
         last_arm_edge = core_edge;
         if (taken_edge != arm_edge + 1) fail($sformatf("last beat before the arm taken at edge %0d, arm edge + 1 is %0d", taken_edge, arm_edge + 1));
         @(posedge clk_core);
@@ -1559,6 +1622,30 @@ module lysekil_awc_tb;
     load_drain();
     for (int c = 0; c < CHANNELS; c++) random_program(c, rng.range(2, 6), 8192 * c, 8192 * c + 8192, 4, 50, 20);
     play(4'hF, seg_last, "load, after random beats");
+
+    // ARMING length on every channel
+    // The first pulse falls in the last ARMING cycle or in the first ARMED
+    // one, and every other arm is sent in the middle of a load burst.
+    load_gap    = 0;
+    loaded_arms = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      segments[c].delete();
+      for (int s = 0; s < 6; s++) append_gapless(c, 8192 * c, 8192 * c + 8192, 4, 8, 0);
+      segments[c][0].gain  = rng.range(1500, 4095);
+      segments[c][0].slope = 4095;
+      write_program(c, segments[c]);
+      for (int k = 0; k < 4; k++) begin
+        seg_last[c] = (k < 2) ? rng.range(0, FEW_SEGMENTS - 1) : rng.range(FEW_SEGMENTS, 5);
+        if (k % 2 == 0) queue_random(rng.range(0, BANKS - 1), rng.range(0, 191), 64);
+        arm_and_trigger(c, seg_last[c], ((k < 2) ? ARMING_FEW : ARMING_MANY) - 1 + k % 2, loaded);
+        if (loaded) loaded_arms++;
+        finish_programs(4'(1 << c), "load, arming length");
+        if (model.armed[c]) fail($sformatf("channel %0d never started after its arm", c));
+      end
+    end
+    if (loaded_arms == 0) fail("no arm of the arming-length step met a beat in the load pipeline");
+    note($sformatf("%0d of 16 arms met a beat in the load pipeline", loaded_arms));
+    load_drain();
   endtask
 
   // ==========================================================================
