@@ -26,15 +26,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 straps, over the cell bands and the memories alike
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
 
-# M6 and M7 keep over 90% of their tracks for the clock trunks. The mesh
-# reaches M5 only where they cross, so their straps are narrow but at the
-# mesh pitch.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.192 -pitch 10.80 -offset 2.000
+# M6 and M7 carry the clock trunks, so their straps stay at the mesh pitch
+# and take 12% of the M6 tracks and 7% of the M7 tracks. Each strap lies
+# under the mesh strap of its own net (2.7 um between a VDD and a VSS strap
+# on M6 to M9), so the supply drops to M6 through a via stack and never runs
+# along a narrow M7 strap. M6 is the wider of the two because it spreads the
+# current to the M5 straps over the descriptor memories, the worst spot.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 2.156 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 10.80 -offset 2.000
 
-# mesh
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.80 -offset 2.000
+# The mesh spreads the supply from the bumps. M8 may be at most 2 um wide,
+# so both layers take twice the straps of M6 and M7 instead.
+add_pdn_stripe -grid core -layer M8 -width 1.700 -spacing 1.000 -pitch 5.40 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.700 -spacing 1.000 -pitch 5.40 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 include tools/own_checks.mk
+include tests/ir.mk
 
 CHECKS_OUT     ?= $(or $(BUILD),build)/checks
 CHECKS_THREADS ?= 3
@@ -20,12 +21,12 @@ CHECKS_STA     ?= sta
 CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
 
 .PHONY: own-checks check-scan-shift check-reset-x check-clock-slew check-clock-skew \
-        check-clock-layers check-cell-mix check-derates
+        check-clock-layers check-cell-mix check-derates check-ir-bumps
 
 # Every check runs on the final layout, then on its bad input, which it must
 # be seen to fail.
 own-checks: check-scan-shift check-reset-x check-clock-slew check-clock-skew \
-            check-clock-layers check-cell-mix check-derates
+            check-clock-layers check-cell-mix check-derates check-ir-bumps
 
 # ---------------------------------------------------------------------------
 # Parasitics
