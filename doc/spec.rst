@@ -482,11 +482,32 @@ slower one.
 Scan uses ASAP7 mux-D flops on 8 chains, stitched by location within each
 clock domain, with a lockup latch where a chain changes clock. Once the clock
 tree is built, each chain keeps its flops and is reordered so that its flops
-follow one leaf buffer after another, which keeps most links free of skew
-and of hold buffers. Chain lengths
-stay within 10% of each other, and no chain ends on a synchronizer's first
-stage. The macros are outside the chains. ``test_mode`` bypasses the reset
-synchronizers and ``scan_en`` enables the clock gates.
+follow one leaf buffer after another, which keeps most links free of skew and
+of hold buffers. Chain lengths stay within 10% of each other, and no chain
+ends on a synchronizer's first stage. The macros are outside the chains.
+``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables the
+clock gates.
+
+The testbench catches 27 of the 30 mutants that the sign-off mutant check
+plants, and all 20 of its control mutants. The three that survive change
+nothing that a port shows, for the reasons given below.
+
+=======================================  =================================================
+Mutant                                   Why no port shows it
+=======================================  =================================================
+Descriptor memory write clock inverted   The write address, data and enable are fabric
+(one channel)                            registers held for the whole cycle, so the word is
+                                         written half a cycle early with the same value.
+                                         Every core read of it follows a later crossing.
+                                         It is a timing fault only.
+Channel clock gate enable held at 1      The gated stages then run while idle. The valid
+(one channel)                            bits keep the lane at 0 and the next arm clears
+                                         the rest, so only power changes.
+Crossing error reply taken from the      The core side's error is set only by a command to
+wrong channel                            a channel that is not idle, which the fabric's
+                                         busy bit never sends (section 7.4), so the error
+                                         is always 0.
+=======================================  =================================================
 
 10 Sizing
 =========
