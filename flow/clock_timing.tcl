@@ -7,6 +7,10 @@ set flow_dir [file dirname [file normalize [info script]]]
 
 source $flow_dir/scan_reorder.tcl
 
+# Synchronizer stages held again for every repair that follows
+source $flow_dir/synchronizers.tcl
+hold_synchronizers [ord::get_db_block] 1
+
 # The SDC counts port budgets from the mean arrival once the tree stands.
 # The scan enable stays free, as from the floorplan on.
 set ::clock_tree_built 1

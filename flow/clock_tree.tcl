@@ -10,6 +10,9 @@ source $flow_dir/clock_query.tcl
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+source $flow_dir/synchronizers.tcl
+hold_synchronizers $block 0
+
 # ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------

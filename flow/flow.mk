@@ -76,7 +76,7 @@ $(LAYOUT_RESULTS)/$(2): $(LAYOUT_STAMPS)/$(1).sum
 endef
 
 $(eval $(call layout-stamp,floorplan,2_1_floorplan.odb,\
-  scan_swap.tcl shift.sdc pins.tcl geometry.tcl query.tcl pins/south.txt pins/north.txt,\
+  scan_swap.tcl synchronizers.tcl shift.sdc pins.tcl geometry.tcl query.tcl pins/south.txt pins/north.txt,\
   DIE_AREA CORE_AREA ASAP7_USE_VT REMOVE_ABC_BUFFERS DONT_USE_CELLS))
 $(eval $(call layout-stamp,macros,2_2_floorplan_macro.odb,\
   macros.tcl regions.tcl geometry.tcl query.tcl,))
@@ -87,13 +87,13 @@ $(eval $(call layout-stamp,grid,2_4_floorplan_pdn.odb,\
 $(eval $(call layout-stamp,scan,3_1_place_gp_skip_io.odb,\
   scan_stitch.tcl query.tcl,PLACE_DENSITY))
 $(eval $(call layout-stamp,global_place,3_3_place_gp.odb,\
-  scan_enable.tcl query.tcl,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW))
+  scan_enable.tcl synchronizers.tcl query.tcl,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW))
 $(eval $(call layout-stamp,detail_place,3_5_place_dp.odb,\
   region_members.tcl place_timing.tcl placement_report.tcl stage_report.tcl,\
   SETUP_SLACK_MARGIN TNS_END_PERCENT))
 $(eval $(call layout-stamp,cts,4_1_cts.odb,\
   clock_tree.tcl clock_query.tcl clock_layers.tcl clock_timing.tcl clock_report.tcl shift.sdc \
-  scan_reorder.tcl \
+  scan_reorder.tcl synchronizers.tcl \
   stage_report.tcl query.tcl $(abspath $(LAYOUT_SDC)),\
   CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
 $(eval $(call layout-stamp,global_route,5_1_grt.odb,\

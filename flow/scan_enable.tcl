@@ -134,3 +134,7 @@ foreach point $sinks {
 # supplies of the new buffers
 global_connect
 utl::info FLW 851 "scan enable: $sink_count sinks under $count buffers in $level levels, $old_count placement buffers removed"
+
+# Synchronizer stages held from here to the clock tree
+source $flow_dir/synchronizers.tcl
+hold_synchronizers $block 1
