@@ -46,6 +46,8 @@ clean-synth:
 -include flow/flow.mk
 include tools/equiv.mk
 -include flow/reports.mk
+-include tests/mtbf.mk
+-include flow/handoff.mk
 
 # --------------------------------------------------------------------------
 # Checks
@@ -89,10 +91,18 @@ ci: check-function synth layout-final check-early check-floorplan check-layout-r
 
 -include tests/checks.mk
 
-# Full sign-off from a clean checkout: synthesis, layout to GDS, the sign-off
-# command, then the project's own checks
+# Full sign-off from a clean checkout: synthesis, layout to GDS, the
+# sign-off parasitics, the small hand-off views that sign-off holds equal to
+# the committed ones, the sign-off command, then the project's own checks.
+# A release is make signoff SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+SIGNOFF_PARASITICS = $(BUILD)/signoff/parasitics
+
 signoff: synth layout-final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PARASITICS) || status=1; \
+	$(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 \
+	  HANDOFF_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -1,0 +1,182 @@
+# ===========================================================================
+# kit.tcl
+# Kit views and procedures of the hand-off scripts
+# ===========================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros   {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+
+proc input_file {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  set path $::env($name)
+  if {![file readable $path]} {
+    error "$name: cannot read $path"
+  }
+  return $path
+}
+
+proc read_kit_lef {} {
+  global platform macros
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# Cells of every threshold at the corner. The memories have one view for
+# every corner.
+proc kit_liberty_files {corner} {
+  global platform macros
+  if {$corner ni {SS TT FF}} {
+    error "corner must be SS, TT or FF, not $corner"
+  }
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach library [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                       OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                       SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_$library
+    }
+  }
+  foreach macro $macros {
+    lappend files $platform/lib/NLDM/$macro.lib
+  }
+  return $files
+}
+
+proc read_kit_liberty {corner} {
+  foreach file [kit_liberty_files $corner] {
+    read_liberty $file
+  }
+}
+
+# Every net with a load must take its parasitics from the SPEF, so a SPEF
+# of another layout stops the session. Unused outputs (the carry outputs of
+# adders, for one) and unread inputs have no wire and are passed over.
+proc check_annotation {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text]} {
+    error "parasitic annotation report not understood:\n$text"
+  }
+  set missing {}
+  foreach name [split $text \n] {
+    set name [string trim $name]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    if {[string first / $name] < 0} {
+      set port [get_ports -quiet $name]
+      set driver [expr {$port eq "" ? "" : [sta::get_port_pin_error port $port]}]
+    } else {
+      set driver [sta::find_pin $name]
+    }
+    if {$driver in {"" NULL}} {
+      lappend missing $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+      if {[[$pins next] is_load]} {
+        lappend missing $name
+        break
+      }
+    }
+    $pins finish
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] drivers with loads have no parasitics in the SPEF, [lrange $missing 0 4] among them"
+  }
+}
+
+# The SDC without its port environment, for the timing models and their
+# check. A driving cell adds its own delay into every input arc, and a port
+# load adds the SDC's 5 or 10 fF into every pin capacitance and output
+# table, so the top would count both twice.
+proc write_bare_sdc {sdc path} {
+  set in [open $sdc]
+  set kept {}
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
+      if {[string match {*\\} $line]} {
+        error "$sdc: continued set_driving_cell or set_load line, which cannot be left out"
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  close $in
+  set out [open $path w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+}
+
+# A top that holds the block once, with a port for each signal port of the
+# block's netlist
+proc write_wrapper {netlist path} {
+  set in [open $netlist]
+  set ports {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*(wire|assign)\M} $line]} {
+      break
+    }
+    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
+      lappend ports [list $direction [string trim $range] $name]
+    }
+  }
+  close $in
+  if {![llength $ports]} {
+    error "$netlist: no ports found"
+  }
+
+  set names {}
+  set connections {}
+  foreach port $ports {
+    set name [lindex $port 2]
+    lappend names $name
+    lappend connections ".$name\($name\)"
+  }
+  set out [open $path w]
+  puts $out "module handoff_top ([join $names {, }]);"
+  foreach port $ports {
+    lassign $port direction range name
+    puts $out "  $direction [string trim "$range $name"];"
+  }
+  puts $out "  lysekil_awc u_block ([join $connections {, }]);"
+  puts $out "endmodule"
+  close $out
+  return [llength $ports]
+}
+
+# Banner of a generated view, in the comment style of its format
+proc banner {style name text} {
+  set rule [string repeat = 75]
+  set lines [list $rule $name "$text, generated by make handoff" $rule]
+  switch $style {
+    hash    { return [join [lmap line $lines {string cat "# " $line}] \n]\n }
+    slashes { return [join [lmap line $lines {string cat "// " $line}] \n]\n }
+    block   { return "/*\n[join [lmap line $lines {string cat " * " $line}] \n]\n */\n" }
+  }
+  error "unknown comment style $style"
+}
+
+# A tool's raw output behind the banner, and the raw file removed
+proc write_view {path style text raw} {
+  set out [open $path.new w]
+  fconfigure $out -translation lf
+  puts -nonewline $out [banner $style [file tail $path] $text]
+  set in [open $raw]
+  fcopy $in $out
+  close $in
+  close $out
+  file rename -force $path.new $path
+  file delete $raw
+}
