@@ -538,27 +538,28 @@ not change.
 
 The final cells of the routed design fall into the kinds below, first for the
 equal-treatment layouts and then for the closed 2-tap layout on its own die
-with the scan chains reordered after the clock tree (section 9). Cells are
+with the scan chains reordered after the clock tree (section 9) and the
+synchronizers on fast flops (section 7). Cells are
 sorted by the names that the flow's steps give them (``flow/cell_kinds.py``).
 
 =====================  ========  ========  ========  ===============
 Kind                   2 taps    3 taps    4 taps    2 taps, closed
 =====================  ========  ========  ========  ===============
-Logic                  52,326    53,347    60,249    52,930
+Logic                  52,326    53,347    60,249    50,373
 Flops                  11,396    12,100    12,804    11,396
 Lockup latch and       5         5         5         5
 clock gates
-Clock tree buffers     721       753       836       700
-Hold buffers           3,790     4,017     3,877     1,837
-Scan enable buffers    490       522       557       488
-Port buffers           290       308       314       310
-Repair buffers         24,428    20,650    11,701    23,852
-Repair logic           3,055     9,722     11,862    2,073
-Total                  96,501    101,424   102,205   93,591
+Clock tree buffers     721       753       836       685
+Hold buffers           3,790     4,017     3,877     1,814
+Scan enable buffers    490       522       557       483
+Port buffers           290       308       314       301
+Repair buffers         24,428    20,650    11,701    17,185
+Repair logic           3,055     9,722     11,862    12,144
+Total                  96,501    101,424   102,205   94,386
 =====================  ========  ========  ========  ===============
 
 Repair buffers and repair logic are the work of the slew, capacitance and
-setup repairs. About 10,600 buffers come from the slew repair at placement,
+setup repairs. About 10,000 buffers come from the slew repair at placement,
 where a synthesized cell drives a net with a wire too long or a fanout too
 large for the 90 ps limit at SS, and the rest from setup repair, which also
 rebuilds logic cones (repair logic) and replaces buffers by inverter pairs.
@@ -577,11 +578,11 @@ repair margin. The chains are now reordered by leaf after the tree, so that
 on the 2-tap netlist. The remaining hold buffers sit where a chain passes from
 one leaf to the next and on short functional paths between leaves.
 
-In the closed layout the clock tree stage adds 14,000 cells to the 77,946
-placed ones: 700 clock tree buffers, 733 hold buffers, 12,270 repair buffers
-and 2,073 cells of rebuilt logic, less 1,766 logic cells that the rebuilt
-cones replace. Global route and routing add 1,104 hold buffers and 569
-repair buffers.
+In the closed layout the clock tree stage adds 7,868 cells to the 85,197
+placed ones: 685 clock tree buffers, 722 hold buffers, 6,816 repair buffers
+and 1,357 cells of rebuilt logic, less 1,687 logic cells that the rebuilt
+cones replace. Global route and routing add 1,092 hold buffers and 229
+repair buffers, for 94,386 final cells.
 
 The die is sized for 63% starting utilization on the 2-tap netlist. Its
 9,153 um2 of cells grow by 831 um2 when the flops are replaced by scan flops,

@@ -1,0 +1,430 @@
+.. ==========================================================================
+.. integration.rst
+.. Lysekil-AWC placement, timing and test rules for integration
+.. ==========================================================================
+
+==========================================
+Lysekil-AWC waveform combiner: integration
+==========================================
+
+Lysekil-AWC is one flat hard block, ``lysekil_awc``, on ASAP7. It drives
+four 32-bit DAC lanes on ``clk_core`` at 1.4 GHz, takes waveform words on a
+64-bit load port on the same clock, and is programmed over AHB-Lite on
+``clk_fabric`` at 350 MHz. The two clocks are unrelated. The block holds 24
+kit SRAM macros and reserves M8 and M9 for its power mesh. It is handed over
+as the routed database and DEF, the GDS (with the macros as empty cells),
+the committed pin order, a LEF abstract, Liberty timing models at SS with
+the end-of-life derate, TT and FF, the routed netlists with and without
+physical cells, SPEF at the same corners, the SDC of the modes ``func`` and
+``shift``, and the scan order files of the flow.
+
+Each figure below names the run that gave it. Layout figures come from the
+2-tap layout of commit a5f24e1 (``FIR_TAPS`` = 2), the input of sign-off
+run 4, unless they are marked as coming from sign-off run 2 on the earlier
+3-tap layout. Both will be replaced by the figures of the release run.
+
+1 Outline and pin sides
+=======================
+
+1.1 Outline
+-----------
+
+The die is 239.76 by 159.84 um (38,323 um2) with its origin at the
+south-west corner, a rectangle 3:2 wider than tall sized for 63% starting
+utilization (the specification, section 10). The core is 1.08 um inside
+each edge, 237.60 by 157.68 um, and holds 584 rows of 4,400 sites. The
+outline is fixed by the layout settings, not by the routed result.
+
+The abstract blocks M1 to M7 over the core and gives the M8 and M9 supply
+straps as pins. The block was analysed with no wire above M7 but its
+straps, so parent signals routed across it on M8 or M9 are not covered by
+its sign-off.
+
+1.2 Pins
+--------
+
+Every signal pin is a 0.024 by 0.240 um shape on M5 at the die edge, from
+y = 0 to 0.240 um on the south edge and from y = 159.60 to 159.84 um on the
+north edge. The east and west edges have no pins. The groups are listed
+below west to east, with the centers of their first and last pins in the
+routed DEF of the 2-tap layout. The pin script places them from the outline
+and the pin order files, so they move only if the outline does.
+
+=====  =======  =====================================================  =======  =======  =====
+Edge   Group    Ports, west to east                                    First x  Last x   Pitch
+=====  =======  =====================================================  =======  =======  =====
+south  lane 0   ``dac0_data[0]`` to ``dac0_data[31]``                  12.924   48.636   1.152
+south  lane 1   ``dac1_data[0]`` to ``dac1_data[31]``                  72.300   108.012  1.152
+south  lane 2   ``dac2_data[0]`` to ``dac2_data[31]``                  131.724  167.436  1.152
+south  lane 3   ``dac3_data[0]`` to ``dac3_data[31]``                  176.940  212.652  1.152
+south  load     ``load_valid``, ``load_addr[0]`` to ``[11]``,          217.212  235.692  0.240
+                ``load_data[0]`` to ``[63]``, ``load_ready``
+north  host     ``trigger``, the AHB-Lite ports in port-list order,    3.420    114.492  1.248
+                buses LSB first, ``irq``
+north  clocks   ``clk_core``, ``clk_fabric``                           118.908  120.876  1.968
+north  control  the resets, ``scan_en``, ``test_mode``,                126.972  234.588  5.664
+                ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+=====  =======  =====================================================  =======  =======  =====
+
+The south edge follows the serializer's lane order. Lane c is centered under
+the core column of channel c (59.4 um wide) with bit 0 at its west end, so
+sample 0 of a cycle (bits 7:0) is the westmost byte. Lane 3 is moved west to
+clear the load port. Each DAC output register stands beside its pins (the
+specification, section 3.1), and the serializer of lane c should abut the
+south edge directly under its lane. The channel that delivers load beats
+abuts the east end of the south edge under the load port, next to the
+loader. On the north edge the clocks enter at the middle, where both trees
+start.
+
+2 Port budgets
+==============
+
+2.1 Budgets
+-----------
+
+Each budget is the parent's share of the cycle, measured at the pin. The
+block keeps the rest of the period less its setup uncertainty (20 ps on
+``clk_core``, 70 ps on ``clk_fabric`` and in ``shift``), listed as the
+block's share. The budgets are stated requirements, held by the limits of
+the sign-off configuration and by the constraints of both modes.
+
+==========  ======================================  ==========  ====  ========  ===========
+Group       Ports                                   Clock       Dir   Budget    Block share
+==========  ======================================  ==========  ====  ========  ===========
+DAC lanes   ``dac0_data`` to ``dac3_data``          clk_core    out   250 ps    444 ps
+Load port   ``load_valid``, ``load_addr``,          clk_core    in    320 ps    374 ps
+            ``load_data``
+Load port   ``load_ready``                          clk_core    out   320 ps    374 ps
+Trigger     ``trigger``                             clk_core    in    360 ps    334 ps
+AHB-Lite    inputs ``ahb_h*``                       clk_fabric  in    1,430 ps  1,357 ps
+AHB-Lite    ``ahb_hreadyout``, ``ahb_hresp``,       clk_fabric  out   1,430 ps  1,357 ps
+            ``ahb_hrdata``, ``irq``
+Scan        ``scan_in``, ``scan_out`` in shift      both        both  4.0 ns    5.93 ns
+==========  ======================================  ==========  ====  ========  ===========
+
+The minimum input and output delay of the budgeted ports is 0 ps. In
+``func`` the scan ports are bounded by 10 ns and not timed at speed, and in
+``shift`` the functional ports keep their budgets. The reset pins have no
+budget (section 4).
+
+2.2 Reference point
+-------------------
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. Once the clock tree is built, the constraints take the
+rising-edge register nearest the mean arrival of its clock at all corners
+and count each port delay from the clock's arrival there. The hand-off
+constraints name that register. The parent must meet the conditions below.
+
+- Its registers that exchange data with the block see the clock edge when
+  the block's registers do. The block's clock pin is a sink with the mean
+  arrival of section 3.2 as insertion delay, and any difference comes out
+  of the parent's budget.
+- An input is stable at the pin within the budget after that edge,
+  counting the parent's clock-to-output, wire and uncertainty. It may
+  change from the edge onward.
+- An output is valid the block's share after the edge and held until at
+  least the edge. The parent's wire, setup and hold fit in the budget.
+- The parent closes its side at SS with the end-of-life derate (1.11 on
+  late and 0.95 on early cell delays), as the block did.
+
+2.3 Drive and load
+------------------
+
+Both constraint files and the port entries of the sign-off configuration
+drive each input, clocks and resets included, from a
+``BUFx4_ASAP7_75t_R``, and load each port with 5 fF on the south edge and
+10 fF on the north edge. On an input that load is wire on the driver's net.
+The parent must drive each input at least as strongly and load each output
+no more, or buffer at the pin.
+
+3 Clocks
+========
+
+3.1 Entry points
+----------------
+
+The two clocks are unrelated in ``func`` and must be declared asynchronous
+at the parent. Each clock pin drives one root buffer (``BUFx4_ASAP7_75t_L``)
+placed at the pin, just inside the north edge, and one balanced tree
+(the specification, section 7.1), whose nets above the leaf buffers run on
+M6 and M7. ``clk_core`` (pin at x = 118.908 um, 714 ps) reaches 11,128
+registers and 24 memory clock pins. ``clk_fabric`` (x = 120.876 um,
+2,857 ps) reaches 268 registers and the 4 write clocks of the descriptor
+memories through its root buffer and 8 delay buffers.
+
+The delay buffers (``BUFx4_ASAP7_75t_L``, fixed against change) stand next
+to the fabric root buffer. In ``shift`` the scan inputs are budgeted from
+the mean arrival of both clocks and hold is checked against each. The bare
+fabric tree was 165 ps shorter than the core tree, and the scan inputs into
+core chains missed hold by 78 ps, so the layout flow adds buffers until the
+fabric mean arrival meets the core mean at SS. The 2-tap layout took 8 and
+ends 2.1 ps short. In ``func`` they only add insertion delay.
+
+3.2 Insertion delay
+-------------------
+
+The insertion delay from each clock pin to its registers is listed below,
+midway between early and late arrival as the budgets count it. SS and FF
+come from the final clock report of the layout flow on the 2-tap layout.
+That report has no TT corner, so the TT row comes from the timing check of
+sign-off run 4 on the same layout. The last column is the port register
+farthest from the mean.
+
+==============  ======  =========  ========  ========  =========  ==============
+Clock           Corner  Mean (ps)  Min (ps)  Max (ps)  Skew (ps)  Port regs (ps)
+==============  ======  =========  ========  ========  =========  ==============
+``clk_core``    SS      363.6      351.4     379.6     28.2       -11.9
+``clk_core``    TT      269.9      261.0     283.4     22.4
+``clk_core``    FF      214.4      206.1     226.5     20.4       -6.9
+``clk_fabric``  SS      369.1      365.4     379.6     14.3       +10.5
+``clk_fabric``  TT      269.0      266.2     276.4     10.2
+``clk_fabric``  FF      211.6      209.0     217.6     8.5        +5.9
+==============  ======  =========  ========  ========  =========  ==============
+
+The skew limit is 60 ps. The memory clock pins of ``clk_core`` arrive from
+3.1 ps before to 31.3 ps after the register mean at SS, and from 4.7 ps
+before to 20.3 ps after it at FF.
+
+In ``func`` the parent balances each clock against its own registers only.
+In ``shift`` both pins are driven from one 100 MHz source and must see the
+same edge, because the shift constraints time the two clocks as one and the
+block has matched their mean arrivals. Skew between the two pins is taken
+from the shift hold margin of the scan inputs and of the lockup latch.
+
+3.3 Input slew
+--------------
+
+The clock pins are signed off with a ``BUFx4_ASAP7_75t_R`` driving 10 fF and
+the root buffer's input. The kit's Liberty tables of that cell give a
+transition at the pin of about 47 ps rising and 40 ps falling at SS, 30 ps
+at TT and 21 ps at FF. The 50 ps clock slew limit also holds at the root
+buffer's input, so the parent must deliver each clock with an edge at least
+as fast.
+
+4 Resets
+========
+
+``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted at
+any time, asynchronously to both clocks. Each is synchronized in its own
+domain and in the other one, for assertion as well as release, so both
+clocks must run while a reset is asserted. Only the gate of ``load_ready``
+uses a copy whose assertion is asynchronous. The minimum length of each
+reset is 8 ``clk_fabric`` periods (22.9 ns) with both clocks running. The
+ports behave as below (the specification, section 7.2).
+
+==============  ==========================================  ==========================================
+Port            ``rst_core_n`` alone                        ``rst_fabric_n`` alone
+==============  ==========================================  ==========================================
+DAC lanes       0 on all lanes within 4 core cycles         A running channel keeps playing
+``load_ready``  0 at once, without a clock edge             Follows the channels (the specification,
+                                                            section 6)
+AHB-Lite        A pending crossing access ends with ERROR,  ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0,
+                CSR accesses are served                     no transfer until 2 edges after release
+``irq``         Not cleared                                 0, with the interrupt registers cleared
+==============  ==========================================  ==========================================
+
+Both resets keep the memory contents. No order between the two is required.
+Both together act as each alone, and an access that needs the crossing ends
+with ERROR until both have ended (*Lysekil-AWC: ports and registers*,
+section 4). The constraints bound each reset pin to its synchronizers by one
+core period and check no hold from the pins, so the parent only delivers a
+clean level no shorter than the minimum length.
+
+5 Scan
+======
+
+5.1 Chains
+----------
+
+All flops but two are mux-D scan flops of the kit on 8 chains, stitched by
+location within each clock and reordered by leaf buffer after the clock
+tree (the specification, section 9). The flow writes the order as
+``scan_order.txt`` (chain, position from ``scan_in``, instance, cell,
+clock) and the summary as ``scan_chains.txt``, both part of the hand-off.
+The chains of the 2-tap layout are listed below.
+
+=====  ======  ===================================================  ===============
+Chain  Flops   Clocks from ``scan_in[n]`` to ``scan_out[n]``        Output inverted
+=====  ======  ===================================================  ===============
+0      1,424   ``clk_core``                                         no
+1      1,425   ``clk_core``                                         yes
+2-4    1,424   ``clk_core``                                         no
+5      1,425   ``clk_core``                                         yes
+6      1,424   ``clk_core``                                         no
+7      1,424   1,156 on ``clk_core``, lockup latch, 268 on           no
+               ``clk_fabric``
+=====  ======  ===================================================  ===============
+
+Each scan flop passes its QN output to the next scan input, so the chains
+invert. A bit shifted in reaches ``scan_out`` after as many shift clocks as
+the chain has flops, inverted when that number is odd, and the bit held by
+a flop leaves inverted when the flops from it to ``scan_out``, itself
+included, are odd in number. The project's scan shift check passed through
+all 8 chains of the 2-tap layout with these lengths and polarities.
+
+Chain 7 changes clock once. A latch on ``clk_core``, transparent while
+``clk_core`` is low, stands between its last core flop and its first fabric
+flop, so skew between the two trees cannot lose a bit. The two flops that
+release the asynchronous reset copy of ``load_ready`` have an asynchronous
+clear and no scan twin, and stay outside the chains with the 24 memories.
+The memories have no test access, and their outputs are unknown to a
+pattern.
+
+5.2 Shift and capture
+---------------------
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz from one source. ``scan_en`` selects the scan input of each scan
+flop and opens the four channel clock gates, and ``test_mode`` passes the
+reset pins past their synchronizers. Functional operation needs both at 0.
+
+Case analysis holds both controls in each mode, so a change of ``scan_en``
+between shift and capture is not timed. Its buffer tree has not been
+measured, and the test program must let it settle before the next clock
+edge. Capture is not a mode of the constraints. Paths between the two
+clocks are not hold-checked in any mode, so a capture must not pulse both
+clocks together.
+
+6 Power
+=======
+
+6.1 Grid
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains.
+The layout flow builds its grid from the straps below.
+
+=====  ==========  ==========  ============  ==========  ====================================
+Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Role
+=====  ==========  ==========  ============  ==========  ====================================
+M1     along rows  0.018                     0.54        Cell rails
+M2     along rows  0.018                     0.54        Rails over M1
+M5     vertical    0.120       0.072         5.40        Over cells, 2.70 over the memories
+M6     horizontal  0.288       0.096         10.80       Narrow, to leave clock tracks free
+M7     vertical    0.288       0.192         10.80       Narrow, as M6
+M8     horizontal  1.600       1.000         10.80       Mesh
+M9     vertical    1.600       1.000         10.80       Mesh and supply pins
+=====  ==========  ==========  ============  ==========  ====================================
+
+The supply pins are 22 ``VDD`` and 22 ``VSS`` straps on M9, each 1.600 um
+wide and running from y = 1.071 to 158.769 um. In the 2-tap layout the
+``VSS`` straps start at x = 2.28 um and the ``VDD`` straps at x = 4.88 um
+(west edges), repeating every 10.80 um. The parent connects to them from
+the layer above or by continuing them past the die edge. The block has no
+power ring.
+
+6.2 Power figures
+-----------------
+
+The drop analysis adds a stated macro power of 3 mW for each bank, 1 mW for
+each tap memory and 0.5 mW for each descriptor memory (54 mW in all) to the
+cells' power from the sustained workload of the testbench. Sign-off run 2
+measured the power below on the 3-tap layout at TT (0.70 V) over that
+workload (7,047.5 ns, 1,330 nJ). It will be renewed on the release layout.
+
+=======================================================  ==========
+Item                                                     Power (mW)
+=======================================================  ==========
+Cells, clock network                                     8.4
+Cells, sequential                                        17.1
+Cells, combinational                                     11.7
+Memories, from the kit's Liberty at the same activity    97.5
+Memories, stated power                                   54.0
+Total (leakage 3.4)                                      188.7
+=======================================================  ==========
+
+The kit's memory Liberty carries placeholder internal power, which the
+sign-off counts on top of the stated power, so the total is high by up to
+97.5 mW. The static drop of run 2 was 17.4 mV on ``VDD`` (2.48%) and
+10.5 mV on ``VSS`` (1.49%) of 0.70 V, against 3% per rail. That limit is
+the block's share, and the drop of the parent's grid and package adds to
+it.
+
+6.3 Supply feed
+---------------
+
+The kit ends at M9, so the chip has no thick metal above the block, and its
+redistribution layer takes each bump straight down to the block's M9
+straps. The bumps are assumed to be micro-bumps on a 40 um square array,
+with VDD and VSS alternating in a checkerboard, so that each rail's bumps
+are 56.6 um apart on the diagonals. A pitch this fine is needed because M9
+is thin, at about 0.4 ohm a square. Each bump lands on a 20 um square pad of
+the redistribution layer, which is joined to every M9 strap of the pad's
+net whose centre line passes under it. The block is placed with a VDD bump
+centred 20 um in from the lower-left corner of its die, which puts 12 bumps
+of each rail on the block, each carrying about 22 mA at the sign-off power.
+
+The block's 3% covers the drop from these pads to the cells. The drop in the
+package, the bumps and the redistribution layer is the chip's share and
+comes on top. The sign-off configuration feeds each rail at the M9 points
+under the pads (156 for VDD and 152 for VSS), and the project's own check
+(``make check-ir-bumps``) recomputes the drop with the same feed. A parent
+that places bumps elsewhere must run that check again with its own
+positions.
+
+7 Limits of the models
+======================
+
+7.1 Timing models
+-----------------
+
+The Liberty models are extracted from the routed block in ``func``, with
+``scan_en`` and ``test_mode`` at 0, the sign-off derates and propagated
+clocks. The insertion delay is inside their arcs, so a parent that times
+with them adds no latency at the block's clock pins. They leave out the
+following.
+
+- Crossings between the two clocks, which the block bounds by one core
+  period and checked in its sign-off. Each port is modelled against its
+  clock only.
+- Scan shift, which the parent times with the netlist, the SPEF and the
+  ``shift`` constraints.
+- Power (section 6.2).
+- Corner spread of the wires. The kit has one set of extraction rules, so
+  the SPEF of the three corners hold the same parasitics (106.6 pF of wire
+  in sign-off run 2) and the corners differ only in their cell libraries.
+
+7.2 Memory models
+-----------------
+
+The 24 macros are the kit's abstract memories (the specification, section
+5). Their Liberty has one typical view (0.70 V, 25 C), which the block uses
+at SS, TT and FF with a derate of 1.16 on late and 0.90 on early delays, so
+timing through the memories at SS and FF is an estimate. Its tables are
+flat over slew and load: 218 ps from clock to read data, 50 ps of setup and
+of hold on each input, and a 157 ps minimum clock period. The register
+file's view has no arc between ``wclk`` and ``rclk``, so no write-to-read
+collision is checked. The macros have a LEF and no GDS, so LVS takes them as
+black boxes, and the kit's behavioural models are wrong, so the testbench
+uses the project's models of all three.
+
+A real memory must deliver its read data within 253 ps at the slow corner,
+derate included (218 ps x 1.16), and take its inputs with 50 ps of setup
+(the specification, section 8.1). The busy bit of each channel keeps a
+write and a read of the register file apart (the specification, section
+7.4), not timing. The GDS must be completed with real memory layouts before
+the chip's DRC and LVS.
+
+8 Open items
+============
+
+The block is not signed off. Its last full sign-off (run 2) was on the
+3-tap layout, and the 2-tap layout has had a partial one only (run 4). The
+other open items are listed below with their figures.
+
+======================  ===================================================  ======================
+Item                    Figure                                               Source
+======================  ===================================================  ======================
+Run record              No run recorded in the sign-off run table yet        Sign-off open items
+Drop at a bump pitch    2.48% fed along every M9 strap, not yet measured     Sign-off open items,
+                        at a stated bump pitch                               run 2
+Surviving mutants       6 survive the twelve testbench runs (26 of 30 and    Sign-off open items
+                        18 of 20 control mutants caught)
+Lockup latch clock      167.9 ps at its clock pin at SS, 24 clock pins over  Final clock report,
+slew                    50 ps, and 161.2 ps at TT over the 90 ps limit       sign-off run 4
+======================  ===================================================  ======================
+
+The figures of sections 1.2, 3, 5.1 and 6 that name the 2-tap layout
+or sign-off run 2 will be renewed from the release run, together with the
+supply feed of section 6.3.
