@@ -94,7 +94,8 @@ ci: check-function synth layout-final check-early check-floorplan check-layout-r
 # Full sign-off from a clean checkout: synthesis, layout to GDS, the
 # sign-off parasitics, the small hand-off views that sign-off holds equal to
 # the committed ones, the sign-off command, then the project's own checks.
-# A release is make signoff SIGNOFF_FLAGS="--release --record".
+# A release is make signoff SIGNOFF_FLAGS=--release, which compares the
+# figures with runs/signoff.csv; the record is written by a run of its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARASITICS = $(BUILD)/signoff/parasitics
 

@@ -67,8 +67,15 @@ EOF
 # Chain 5 dropped from the chain description
 grep -v '^5 ' "$chains" > "$work/chains_missing.txt"
 
+# The bypassed chain shifts in one clock fewer than its length.
+length=$(awk '$1 == "3" { print $4 }' "$chains")
+if [ -z "$length" ]; then
+  echo "no chain 3 in $chains"
+  exit 1
+fi
+
 status=0
-expect_failure bypass "chain 3 shifts in 1511 clocks, inverted 1" \
+expect_failure bypass "chain 3 shifts in $((length - 1)) clocks, inverted 1" \
   --netlist "$work/bypass.v" --chains "$chains" --order "$order" || status=1
 expect_failure missing "expected 0 to 7" \
   --netlist "$netlist" --chains "$work/chains_missing.txt" --order "$order" || status=1
