@@ -421,6 +421,109 @@ channel is IDLE. Descriptor and tap accesses and arm commands to a busy
 channel end with ERROR and never reach a memory. The clearing of a busy bit
 that was set by an arm write also sets the channel's done bit in IRQ_STATUS.
 
+7.5 Synchronizer MTBF
+---------------------
+
+Every crossing and every reset synchronizer is a chain of two flops, and it
+fails when the first stage has not settled by the time the second stage
+samples it. The mean time between failures of one synchronizer is
+
+::
+
+    MTBF = 1 / (f_d * f_c * T0 * exp(-t_r / tau))
+
+where f_d is the rate of edges at the first stage's input, f_c the frequency
+of the sampling clock, t_r the resolution time, tau the regeneration time
+constant and T0 the window of the first stage per input edge. The
+asynchronous release flop can be left unresolved only when its reset is
+released, so half of its input edges count. The design MTBF is the
+reciprocal of the sum of the failure rates. ``make mtbf`` recomputes every
+figure in this section from the routed layout, and fails when the design
+MTBF with tau x 1.11 is below 1e6 years or when a cell does not give an
+acceptable fit.
+
+The resolution time t_r is the setup slack of the path from the first
+stage's clock pin to the second stage's D pin, timed on the routed layout
+at SS with extracted parasitics in the func mode. It therefore carries the
+end-of-life derates, the clock uncertainty and the clock reconvergence
+pessimism, and equals the clock period less uncertainty, setup,
+clock-to-output, the logic between the stages and the skew.
+
+tau and T0 come from transient simulation of the kit's extracted netlist of
+the first-stage cell with the SS models at 0.63 V and 100 C and a 2 fF load.
+The clock is held high after the measured edge, and the offset of the data
+or reset edge from the clock edge at which the flop just captures is found
+by bisection to 1e-20 s. The offset is then stepped from 1e-18 to 1e-10 s
+away from that point on each side, and the settling time is read where the
+output enters the band of 10% of the supply at its final rail for the last
+time. On each side the settling time is fitted by t = t0 - tau ln(d), with
+d the distance from the critical offset, over at least 7 points and 2
+decades, with R squared of at least 0.995, every delay at least 3 tau above the nominal settling time, and tau of the
+deep and shallow halves within 15% of each other. The half with the larger
+tau gives tau and T0 = exp((t0 - t_nom) / tau), where t_nom is the nominal
+settling time. The windows of the two sides are added, and the larger tau is
+used for both. A side whose output settles within a fixed time however close
+it comes to the critical offset adds nothing, as long as t_r exceeds that
+time. For the release of DFFASRHQNx1_ASAP7_75t_SL this holds on the side
+where the flop captures, which settles within 59.6 ps of nominal. The MTBF
+is given with tau as simulated and with tau x 1.11, the end-of-life derate
+of late cell delays.
+
+A handshake level (``u_cdc.u_req_sync`` and ``u_cdc.u_ack_sync``) changes
+at most once every 3 ``clk_fabric`` periods, which is 1.17e8 edges per
+second. The reset inputs and the reset exchange of ``u_cdc.u_exchange_sync``
+change only when a reset is asserted or released, and they are counted at
+an assumed 1,000 edges per second.
+
+The first-stage cells are characterized as follows.
+
+========================  ===========  ========  ========  =====================
+Cell                      Input edge   tau (ps)  T0 (s)    Nominal settling (ps)
+========================  ===========  ========  ========  =====================
+SDFHx4_ASAP7_75t_L        D rise       10.8      1.05e-12  66.1
+SDFHx4_ASAP7_75t_L        D fall       11.3      9.89e-13  64.6
+DFFASRHQNx1_ASAP7_75t_SL  RESETN rise  14.7      4.24e-12  76.6
+========================  ===========  ========  ========  =====================
+
+Every synchronizer uses SDFHx4_ASAP7_75t_L as its first stage, except
+``u_core_rst_async.g_async``, which uses DFFASRHQNx1_ASAP7_75t_SL. The table
+below gives the MTBF of each synchronizer on the current routed layout.
+
+===============================  ==============  ========  ================  ============  ============================
+Synchronizer                     Clock           t_r (ps)  Edges per second  MTBF (years)  MTBF with tau x 1.11 (years)
+===============================  ==============  ========  ================  ============  ============================
+``u_cdc.u_req_sync``             ``clk_core``    552.0     1.17e8            7.0e8         5.3e6
+``u_cdc.u_ack_sync``             ``clk_fabric``  2678.0    1.17e8            3.7e91        2.1e81
+``u_cdc.u_exchange_sync``        ``clk_core``    573.0     1,000             5.3e14        3.3e12
+``u_core_rst.g_sync``            ``clk_core``    430.8     1,000             1.6e9         3.5e7
+``u_core_rst_async.g_async``     ``clk_core``    486.2     1,000             2.7e6         1.0e5
+``u_core_rst_in_fabric.g_sync``  ``clk_fabric``  2684.4    1,000             7.7e96        4.1e86
+``u_fabric_rst.g_sync``          ``clk_fabric``  2685.0    1,000             8.1e96        4.3e86
+``u_fabric_rst_in_core.g_sync``  ``clk_core``    578.5     1,000             8.8e14        5.2e12
+Design                                                                       2.7e6         9.8e4
+===============================  ==============  ========  ================  ============  ============================
+
+The design MTBF is 2.7e6 years with tau as simulated and 9.8e4 years with
+tau x 1.11, so the current layout misses the limit of 1e6 years. Almost all
+of the failure rate comes from ``u_core_rst_async.g_async``. Its first
+stage drives the second through an inverter and a buffer (84 ps of cell
+delay), and the two stages hang on different leaf buffers with 30 ps of
+negative skew. At least 42 ps more t_r on that pair would bring the design
+MTBF above the limit.
+
+The synchronous clear of ``u_cdc.u_req_sync`` puts an AND gate between its
+stages. The logic between the stages takes 46.7 ps, against 16.8 ps and
+17.1 ps in ``u_cdc.u_exchange_sync`` and ``u_fabric_rst_in_core.g_sync``,
+which have no clear. The gate itself takes 31.4 ps, which is 5.7% of the
+t_r of 552 ps and lowers the MTBF of this synchronizer by a factor of 14
+with tau x 1.11.
+
+These figures rest on the kit's predictive transistor models, at the SS
+corner only, with the clock held high after the edge so that the master
+latch alone resolves. The fitted line is extrapolated far beyond the
+simulated range, from at most 220 ps past the nominal settling time to
+resolution times of 430 ps and more.
+
 8 Floorplan and power
 =====================
 

@@ -17,8 +17,8 @@ export FLOW_HOME PDK_ROOT
 
 .PHONY: mtbf mtbf-bad
 
-# Characterization, timing and the figures, then the sweep that misses the
-# window, which the fit check must reject
+# Characterization, timing and the figures, then the bad characterizations,
+# which must be refused
 mtbf: $(MTBF_SPEF)
 	python3 tests/mtbf/mtbf.py --netlist $(MTBF_NETLIST) --spef $(MTBF_SPEF) --sdc $(MTBF_SDC) \
 	  --work $(MTBF_OUT) --threads $(MTBF_THREADS)

@@ -26,13 +26,19 @@ OUTPUT_LOAD = 2e-15
 # below, so the supply ramps up from zero. A data sweep then stores the old
 # value with a priming edge, and a reset release sweep starts from the reset
 # state. The measured edge is held high so that the master latch alone sets
-# the resolution, and the capture is read at the output's half-supply
-# crossing.
+# the resolution.
 POWER_RAMP = 10e-12
 PRIME_EDGE = 40e-12
 PRIME_FALL = 150e-12
 MEASURED_EDGE = 300e-12
 HELD_HIGH = 700e-12
+
+# The strong output stages of the x4 and SLVT flops follow the master latch,
+# so while it hovers the output can sit anywhere from 8% to 50% of the
+# supply. A half-supply crossing then reads the hover, not the decision. The
+# output counts as settled once it enters a band this wide at its final rail
+# for the last time, and the outcome is read from its final level.
+OUTPUT_BAND = 0.1
 
 # Offsets of the data edge from the clock edge, both at half supply
 EARLY_OFFSET = -250e-12
@@ -46,6 +52,12 @@ MIN_EXCESS_TAUS = 3.0
 MIN_R_SQUARED = 0.995
 MAX_HALF_SPREAD = 0.15
 STEEP_SPREAD = 0.2
+
+# A side of the critical offset without a logarithmic region counts as
+# settled only if, over its deepest two decades, its delay moves by less
+# than a tenth of the tau ln(100) that a resolution tail would move.
+SETTLED_DECADES = 2.0
+SETTLED_FRACTION = 0.1
 
 # Inputs that the sweep leaves alone, tied high (True) or low
 TIED = {'SE': False, 'SI': False, 'SETN': True, 'RESETN': True, 'D': True}
@@ -215,19 +227,25 @@ class Bench:
         self.runs = 0
 
     # The deepest offsets move the latch by far less than the default voltage
-    # tolerance of 1 uV, hence vntol. The data edge is a tanh with the 10-90%
-    # time of a DATA_RAMP ramp, because piecewise-linear corners move the
-    # simulator's breakpoints with the offset and show as steps in the delay.
+    # tolerance of 1 uV, hence vntol. Both edges are tanh curves with the
+    # 10-90% time of their linear ramps. A piecewise-linear corner sets a
+    # simulator breakpoint, and one at the end of the clock ramp falls inside
+    # the hover and scatters the outcome at offsets below 1e-16 s. Tighter
+    # tolerances do not help there. reltol 1e-8 widened the scatter and ran
+    # four times slower, and a 0.2 ps maximum step stopped at the corner.
     def deck(self, offset):
+        clock_width = 0.8 * CLOCK_RAMP / (2 * math.atanh(0.8))
+        data_width = 0.8 * DATA_RAMP / (2 * math.atanh(0.8))
         edge_mid = MEASURED_EDGE + CLOCK_RAMP / 2
-        width = 0.8 * DATA_RAMP / (2 * math.atanh(0.8))
         end = MEASURED_EDGE + HELD_HIGH
         old, new = (0.0, SUPPLY) if self.rising else (SUPPLY, 0.0)
-        clock = f'0 0 {MEASURED_EDGE:.6e} 0 {MEASURED_EDGE + CLOCK_RAMP:.6e} {SUPPLY}'
+
+        clock_edges = [(edge_mid, 1)]
         if self.pin == 'D':
-            clock = (f'0 0 {PRIME_EDGE:.6e} 0 {PRIME_EDGE + CLOCK_RAMP:.6e} {SUPPLY} '
-                     f'{PRIME_FALL:.6e} {SUPPLY} {PRIME_FALL + CLOCK_RAMP:.6e} 0 '
-                     f'{MEASURED_EDGE:.6e} 0 {MEASURED_EDGE + CLOCK_RAMP:.6e} {SUPPLY}')
+            clock_edges = [(PRIME_EDGE + CLOCK_RAMP / 2, 1), (PRIME_FALL + CLOCK_RAMP / 2, -1)] + clock_edges
+        clock = ' + '.join(f'{sign} * 0.5 * (1 + tanh((time - {middle:.6e}) / {clock_width:.6e}))'
+                           for middle, sign in clock_edges)
+
         nodes = []
         for port in self.ports:
             if port in ('VDD', 'VSS', 'CLK', self.pin, self.output):
@@ -236,6 +254,8 @@ class Bench:
                 nodes.append('vdd' if TIED[port] else 'vss')
             else:
                 raise SystemExit(f'{self.cell}: no level for input {port}')
+
+        output = f'v({self.output.lower()})'
         return '\n'.join([
             f'* {self.cell} {self.pin} {"rise" if self.rising else "fall"} offset {offset:.6e}',
             f'.include {self.card}',
@@ -244,22 +264,28 @@ class Bench:
             '.option reltol=1e-7 vntol=1e-10',
             f'VVDD vdd 0 PWL(0 0 {POWER_RAMP:.6e} {SUPPLY})',
             'VVSS vss 0 0',
-            f'VCLK clk 0 PWL({clock})',
+            f'BCLK clk 0 V = {SUPPLY} * ({clock})',
             f'BSWEEP {self.pin.lower()} 0 V = {old} + {new - old} * 0.5 * '
-            f'(1 + tanh((time - {edge_mid + offset:.20e}) / {width:.6e}))',
+            f'(1 + tanh((time - {edge_mid + offset:.20e}) / {data_width:.6e}))',
             f'XDUT {" ".join(nodes)} {self.cell}',
             f'CLOAD {self.output.lower()} 0 {OUTPUT_LOAD:.6e}',
             f'.tran 1p {end:.6e} uic',
             '.control',
             'run',
-            f'meas tran crossing WHEN v({self.output.lower()})={SUPPLY / 2} TD={MEASURED_EDGE:.6e} CROSS=1',
+            f'meas tran before FIND {output} AT={MEASURED_EDGE:.6e}',
+            f'meas tran after FIND {output} AT={end:.6e}',
+            f'meas tran high WHEN {output}={SUPPLY * (1 - OUTPUT_BAND)} TD={MEASURED_EDGE:.6e} CROSS=LAST',
+            f'meas tran low WHEN {output}={SUPPLY * OUTPUT_BAND} TD={MEASURED_EDGE:.6e} CROSS=LAST',
             'quit',
             '.endc',
             '.end',
         ]) + '\n'
 
-    def delay(self, offset):
-        """Clock to output delay, or None when the new value is not captured."""
+    def simulate(self, offset):
+        """Whether the new value is captured, and the settling time after the clock edge.
+
+        The time is None when the output never leaves the band at its final rail.
+        """
         self.runs += 1
         deck = self.work / 'sweep.cir'
         deck.write_text(self.deck(offset))
@@ -269,12 +295,26 @@ class Bench:
         text = result.stdout + result.stderr
         if re.search(r'Timestep too small|simulation\(s\) aborted|Error on line', text):
             raise SystemExit(f'{self.cell}: simulation failed at offset {offset:.6e}\n{text[-2000:]}')
-        match = re.search(r'^crossing\s*=\s*([-+0-9.eE]+)', text, re.MULTILINE)
-        if not match:
-            if 'crossing' not in text:
-                raise SystemExit(f'{self.cell}: no measurement in the output\n{text[-2000:]}')
-            return None
-        return float(match.group(1)) - (MEASURED_EDGE + CLOCK_RAMP / 2)
+
+        def measured(name):
+            match = re.search(rf'^{name}\s*=\s*([-+0-9.eE]+)', text, re.MULTILINE)
+            return float(match.group(1)) if match else None
+
+        before, after = measured('before'), measured('after')
+        if before is None or after is None:
+            raise SystemExit(f'{self.cell}: no output level in the simulation at offset {offset:.6e}\n{text[-2000:]}')
+        if min(after, SUPPLY - after) > OUTPUT_BAND * SUPPLY:
+            raise SystemExit(f'{self.cell}: output at {after:.3f} V, not settled {HELD_HIGH * 1e12:.0f} ps '
+                             f'after the edge, at offset {offset:.6e}')
+        captured = (before > SUPPLY / 2) != (after > SUPPLY / 2)
+        crossing = measured('high' if after > SUPPLY / 2 else 'low')
+        settled = None if crossing is None else crossing - (MEASURED_EDGE + CLOCK_RAMP / 2)
+        return captured, settled
+
+    def delay(self, offset):
+        """Settling time of a capture, or None when the new value is not captured."""
+        captured, settled = self.simulate(offset)
+        return settled if captured else None
 
 
 # --------------------------------------------------------------------------
@@ -315,14 +355,16 @@ def fit(points, nominal):
     """Fit delay = t0 - tau ln(distance) over the logarithmic region.
 
     Points are (distance from the critical offset, delay), deepest first. The
-    region is the longest run whose slope over one decade stays near the
-    steepest, cut where the delay comes within MIN_EXCESS_TAUS time constants
-    of the nominal delay. Some cells and edges flatten off at the deep end,
-    and the steepest run then gives the larger tau and the wider window.
+    region is the longest run of points whose slopes over one decade stay
+    within STEEP_SPREAD of the steepest in that run, cut where the delay comes
+    within MIN_EXCESS_TAUS time constants of the nominal delay. The run is
+    taken on its own because the two ends bend differently. On the captured
+    side the slope falls towards nominal, and on the missed side it rises
+    where the output only just leaves the band before it returns.
     """
     captured = [(distance, delay) for distance, delay in points if delay is not None]
     if len(captured) < MIN_FIT_POINTS:
-        raise FitError(f'only {len(captured)} captured points near the window')
+        raise FitError(f'only {len(captured)} points that settle late near the window')
 
     # Simulator noise floor at the deep end, ignoring the flat far end
     highest = max(delay for _, delay in captured)
@@ -343,16 +385,19 @@ def fit(points, nominal):
     if not windows:
         raise FitError(f'delay falls steadily over only {len(usable)} points, less than a decade')
 
-    steepest = max(slope for _, _, slope in windows)
     best = None
-    run = []
-    for window in windows + [None]:
-        if window is not None and window[2] >= (1 - STEEP_SPREAD) * steepest:
-            run.append(window)
-            continue
-        if run and (best is None or run[-1][1] - run[0][0] > best[1] - best[0]):
-            best = (run[0][0], run[-1][1])
-        run = []
+    for begin in range(len(windows)):
+        steepest = shallowest = windows[begin][2]
+        for end in range(begin, len(windows)):
+            steepest = max(steepest, windows[end][2])
+            shallowest = min(shallowest, windows[end][2])
+            if shallowest <= 0 or shallowest < (1 - STEEP_SPREAD) * steepest:
+                break
+            span = (windows[begin][0], windows[end][1])
+            if best is None or span[1] - span[0] > best[1] - best[0]:
+                best = span
+    if best is None:
+        raise FitError('delay does not fall with the distance from the window')
     region = usable[best[0]:best[1] + 1]
 
     while len(region) >= 3:
@@ -366,7 +411,7 @@ def fit(points, nominal):
     if len(region) < MIN_FIT_POINTS or decades < MIN_FIT_DECADES:
         raise FitError(f'logarithmic region of {len(region)} points over {decades:.2f} decades, '
                        f'{MIN_FIT_POINTS} points and {MIN_FIT_DECADES:g} decades needed (slope within '
-                       f'{STEEP_SPREAD:.0%} of the steepest, delay at least {MIN_EXCESS_TAUS:g} tau '
+                       f'{STEEP_SPREAD:.0%} of the steepest in the run, delay at least {MIN_EXCESS_TAUS:g} tau '
                        f'above nominal)')
 
     logs = [math.log(d) for d, _ in region]
@@ -383,14 +428,12 @@ def fit(points, nominal):
                        f'({-halves[0][0] * 1e12:.2f} and {-halves[1][0] * 1e12:.2f} ps)')
 
     # The half with the larger tau dominates the extrapolation to the
-    # resolution time, so its line gives tau and the window. The window on
-    # one side of the critical offset is doubled for the other side, on the
-    # assumption that the latch escapes alike in both directions.
+    # resolution time, so its line gives tau and the window.
     steeper = min(halves, key=lambda line: line[0])
     return {
         'tau': -steeper[0],
         't0': steeper[1],
-        'window': 2 * math.exp((steeper[1] - nominal) / -steeper[0]),
+        'window': math.exp((steeper[1] - nominal) / -steeper[0]),
         'fit_tau': tau,
         'r_squared': r_squared,
         'deep_tau': -halves[0][0],
@@ -402,8 +445,33 @@ def fit(points, nominal):
     }
 
 
-def characterize(cell, pin, direction, work, decades=(-17.0, -10.0), step=0.25,
+def settled_side(points, nominal, tau):
+    """Largest settling time past nominal if the side has no resolution tail, else None."""
+    if any(flipped for _, _, flipped in points):
+        return None
+    limit = points[0][0] * 10 ** SETTLED_DECADES
+    deepest = [delay for distance, delay, _ in points if distance <= limit * (1 + 1e-9)]
+    delays = [delay for delay in deepest if delay is not None]
+    everywhere = [delay - nominal for _, delay, _ in points if delay is not None]
+    if not delays:
+        return max(everywhere, default=0.0)
+    change = max(delays) - min(delays)
+    if len(delays) == len(deepest) and change < SETTLED_FRACTION * tau * math.log(10 ** SETTLED_DECADES):
+        return max(everywhere)
+    return None
+
+
+def characterize(cell, pin, direction, work, decades=(-18.0, -10.0), step=0.25,
                  early=EARLY_OFFSET, late=LATE_OFFSET):
+    """Resolution on both sides of the critical offset.
+
+    A late capture fails the next stage, and so does a missed capture whose
+    output leaves its old rail and comes back late, so each side is swept
+    and fitted alone. The windows of the fitted sides add up, and the larger
+    tau covers both. A side whose output settles within a fixed time,
+    however close to the window, adds nothing once the resolution time
+    exceeds that bound, which mtbf.py checks.
+    """
     bench = Bench(cell, pin, direction, work)
     result = {
         'cell': cell,
@@ -413,33 +481,56 @@ def characterize(cell, pin, direction, work, decades=(-17.0, -10.0), step=0.25,
         'temperature': TEMPERATURE,
     }
     nominal = bench.delay(early)
+    if nominal is None:
+        raise SystemExit(f'{cell} {pin} {direction}: no capture at {early * 1e12:.1f} ps')
     try:
         low, high = critical_offset(bench, early, late)
     except FitError as error:
         result.update(status='fail', error=str(error), simulations=bench.runs)
         return result
     critical = (low + high) / 2
+    result.update(nominal_delay=nominal, critical_offset=critical, bisection_width=high - low)
 
-    points = []
-    exponent = decades[0]
-    while exponent <= decades[1] + 1e-9:
-        distance = 10 ** exponent
-        points.append((distance, bench.delay(critical - distance)))
-        exponent += step
+    sides = {}
+    for side, sign in (('captured', -1), ('missed', 1)):
+        points = []
+        exponent = decades[0]
+        while exponent <= decades[1] + 1e-9:
+            distance = 10 ** exponent
+            captured, settled = bench.simulate(critical + sign * distance)
+            flipped = captured != (side == 'captured')
+            points.append((distance, None if flipped else settled, flipped))
+            exponent += step
+        record = {'points': [list(point) for point in points]}
+        try:
+            record.update(fit([(distance, delay) for distance, delay, _ in points], nominal))
+            record['status'] = 'fit'
+        except FitError as error:
+            record.update(status='fail', error=f'{error} ({side} side)')
+        sides[side] = record
 
-    result.update({
-        'nominal_delay': nominal,
-        'critical_offset': critical,
-        'bisection_width': high - low,
-        'points': [[distance, delay] for distance, delay in points],
-    })
-    try:
-        result.update(fit(points, nominal))
-        result['status'] = 'pass'
-    except FitError as error:
-        result['status'] = 'fail'
-        result['error'] = str(error)
+    fitted = [record for record in sides.values() if record['status'] == 'fit']
+    for record in sides.values():
+        if record['status'] == 'fail' and fitted:
+            bound = settled_side(record['points'], nominal, min(other['tau'] for other in fitted))
+            if bound is not None:
+                record.update(status='settled', bound=bound)
+    result['sides'] = sides
     result['simulations'] = bench.runs
+
+    failed = [record['error'] for record in sides.values() if record['status'] == 'fail']
+    if failed or not fitted:
+        result['status'] = 'fail'
+        result['error'] = failed[0] if failed else 'neither side of the critical offset has a resolution tail'
+        return result
+
+    # tau, R squared and the decades are those of the side with the larger tau
+    slowest = max(fitted, key=lambda record: record['tau'])
+    result.update({key: slowest[key] for key in ('tau', 'r_squared', 'fit_decades', 'fit_points')})
+    result['window'] = sum(record['window'] for record in fitted)
+    result['settled_within'] = max([record['bound'] for record in sides.values()
+                                    if record['status'] == 'settled'], default=None)
+    result['status'] = 'pass'
     return result
 
 
@@ -449,7 +540,7 @@ def main():
     parser.add_argument('--pin', default='D')
     parser.add_argument('--direction', choices=['rise', 'fall'], default='rise')
     parser.add_argument('--work', required=True)
-    parser.add_argument('--decades', nargs=2, type=float, default=[-17.0, -10.0],
+    parser.add_argument('--decades', nargs=2, type=float, default=[-18.0, -10.0],
                         help='log10 of the nearest and farthest offset from the window, in s')
     parser.add_argument('--result', required=True)
     arguments = parser.parse_args()
@@ -464,6 +555,11 @@ def main():
     print(f'characterize: {label}: tau {result["tau"] * 1e12:.2f} ps, '
           f'T0 {result["window"]:.3e} s, nominal {result["nominal_delay"] * 1e12:.1f} ps, '
           f'R2 {result["r_squared"]:.5f} over {result["fit_decades"]:.1f} decades')
+    for side, record in result['sides'].items():
+        if record['status'] == 'fit':
+            print(f'characterize: {side} side: tau {record["tau"] * 1e12:.2f} ps, T0 {record["window"]:.3e} s')
+        else:
+            print(f'characterize: {side} side: settles within {record["bound"] * 1e12:.1f} ps of nominal')
 
 
 if __name__ == '__main__':

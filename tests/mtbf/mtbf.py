@@ -201,6 +201,19 @@ def failure_rate(sync, cells, tau_scale):
     return sync['rate'] * mean, mean
 
 
+def short_resolution(found, cells):
+    """Synchronizers whose t_r does not clear the settling bound of a side without a tail."""
+    short = []
+    for sync in found:
+        for direction in sync['directions']:
+            bound = cells[(sync['cell'], sync['pin'], direction)].get('settled_within')
+            if bound is not None and sync['slack'] <= bound:
+                print(f'mtbf: {sync["name"]}: t_r {sync["slack"] * 1e12:.1f} ps within the '
+                      f'{bound * 1e12:.1f} ps that {sync["cell"]} {sync["pin"]} {direction} takes to settle')
+                short.append(sync['name'])
+    return short
+
+
 def seconds_text(value):
     if math.isinf(value):
         return 'inf'
@@ -222,13 +235,19 @@ def report(found, cells, periods, work):
                  f'(one per {HANDSHAKE_PERIODS} clk_fabric periods), reset inputs {RESET_EDGES_PER_SECOND:g} '
                  f'per s (assumed)')
     lines.append('')
-    lines.append('Cells at SS, 0.63 V, 100 C')
+    lines.append('Cells at SS, 0.63 V, 100 C (T0 summed over the sides with a tail)')
     lines.append(f'{"cell":<26}{"input":<8}{"edge":<6}{"tau ps":>9}{"T0 s":>12}{"nominal ps":>12}'
-                 f'{"R2":>10}{"decades":>9}')
+                 f'{"R2":>10}{"decades":>9}  sides')
     for (cell, pin, direction), result in sorted(cells.items()):
+        sides = []
+        for side, record in result['sides'].items():
+            if record['status'] == 'fit':
+                sides.append(f'{side} tau {record["tau"] * 1e12:.2f} T0 {record["window"]:.2e}')
+            else:
+                sides.append(f'{side} settles by +{record["bound"] * 1e12:.1f} ps')
         lines.append(f'{cell:<26}{pin:<8}{direction:<6}{result["tau"] * 1e12:>9.2f}{result["window"]:>12.3e}'
                      f'{result["nominal_delay"] * 1e12:>12.1f}{result["r_squared"]:>10.5f}'
-                     f'{result["fit_decades"]:>9.1f}')
+                     f'{result["fit_decades"]:>9.1f}  {", ".join(sides)}')
     lines.append('')
     lines.append('Resolution time at SS with the end-of-life derate (ps)')
     lines.append(f'{"synchronizer":<28}{"clock":<12}{"period":>8}{"uncert":>8}{"setup":>8}{"clk-Q":>8}'
@@ -318,6 +337,9 @@ def main():
             print(f'mtbf: {cell} {pin} {direction}: poor fit: {result["error"]}')
             failed = True
     if failed:
+        sys.exit(1)
+
+    if short_resolution(found, cells):
         sys.exit(1)
 
     totals = report(found, cells, periods, work)
