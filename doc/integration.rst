@@ -19,9 +19,9 @@ physical cells, SPEF at the same corners, the SDC of the modes ``func`` and
 ``shift``, and the scan order files of the flow.
 
 Each figure below names the run that gave it. Layout figures come from the
-2-tap layout of commit a5f24e1 (``FIR_TAPS`` = 2), the input of sign-off
-run 4, unless they are marked as coming from sign-off run 2 on the earlier
-3-tap layout. Both will be replaced by the figures of the release run.
+released 2-tap layout (``FIR_TAPS`` = 2), which ``make signoff`` rebuilt
+byte for byte in the release run (run 8), unless they are marked as coming
+from sign-off run 2 on the earlier 3-tap layout.
 
 1 Outline and pin sides
 =======================
@@ -151,40 +151,40 @@ placed at the pin, just inside the north edge, and one balanced tree
 M6 and M7. ``clk_core`` (pin at x = 118.908 um, 714 ps) reaches 11,128
 registers and 24 memory clock pins. ``clk_fabric`` (x = 120.876 um,
 2,857 ps) reaches 268 registers and the 4 write clocks of the descriptor
-memories through its root buffer and 8 delay buffers.
+memories through its root buffer and 6 delay buffers.
 
 The delay buffers (``BUFx4_ASAP7_75t_L``, fixed against change) stand next
 to the fabric root buffer. In ``shift`` the scan inputs are budgeted from
 the mean arrival of both clocks and hold is checked against each. The bare
 fabric tree was 165 ps shorter than the core tree, and the scan inputs into
 core chains missed hold by 78 ps, so the layout flow adds buffers until the
-fabric mean arrival meets the core mean at SS. The 2-tap layout took 8 and
-ends 2.1 ps short. In ``func`` they only add insertion delay.
+fabric mean arrival meets the core mean at SS. The released layout took 6
+and ends 5.2 ps short. In ``func`` they only add insertion delay.
 
 3.2 Insertion delay
 -------------------
 
 The insertion delay from each clock pin to its registers is listed below,
 midway between early and late arrival as the budgets count it. SS and FF
-come from the final clock report of the layout flow on the 2-tap layout.
-That report has no TT corner, so the TT row comes from the timing check of
-sign-off run 4 on the same layout. The last column is the port register
+come from the final clock report of the layout flow on the released
+layout. That report has no TT corner, so the TT mean comes from the clock
+arrival figures of sign-off run 8. The last column is the port register
 farthest from the mean.
 
 ==============  ======  =========  ========  ========  =========  ==============
 Clock           Corner  Mean (ps)  Min (ps)  Max (ps)  Skew (ps)  Port regs (ps)
 ==============  ======  =========  ========  ========  =========  ==============
-``clk_core``    SS      363.6      351.4     379.6     28.2       -11.9
-``clk_core``    TT      269.9      261.0     283.4     22.4
-``clk_core``    FF      214.4      206.1     226.5     20.4       -6.9
-``clk_fabric``  SS      369.1      365.4     379.6     14.3       +10.5
-``clk_fabric``  TT      269.0      266.2     276.4     10.2
-``clk_fabric``  FF      211.6      209.0     217.6     8.5        +5.9
+``clk_core``    SS      338.1      323.4     353.7     30.3       -11.7
+``clk_core``    TT      249.8      --        --        --
+``clk_core``    FF      198.2      189.0     209.0     20.0       -7.7
+``clk_fabric``  SS      332.0      328.2     339.3     11.1       +7.3
+``clk_fabric``  TT      241.5      --        --        --
+``clk_fabric``  FF      190.4      188.5     194.4     6.0        +4.0
 ==============  ======  =========  ========  ========  =========  ==============
 
 The skew limit is 60 ps. The memory clock pins of ``clk_core`` arrive from
-3.1 ps before to 31.3 ps after the register mean at SS, and from 4.7 ps
-before to 20.3 ps after it at FF.
+4.2 ps before to 30.2 ps after the register mean at SS, and from 4.6 ps
+before to 15.9 ps after it at FF.
 
 In ``func`` the parent balances each clock against its own registers only.
 In ``shift`` both pins are driven from one 100 MHz source and must see the
@@ -301,16 +301,15 @@ Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Role
 M1     along rows  0.018                     0.54        Cell rails
 M2     along rows  0.018                     0.54        Rails over M1
 M5     vertical    0.120       0.072         5.40        Over cells, 2.70 over the memories
-M6     horizontal  0.288       0.096         10.80       Narrow, to leave clock tracks free
-M7     vertical    0.288       0.192         10.80       Narrow, as M6
-M8     horizontal  1.600       1.000         10.80       Mesh
-M9     vertical    1.600       1.000         10.80       Mesh and supply pins
+M6     horizontal  0.544       2.156         10.80       Under the M8 strap of its own net
+M7     vertical    0.288       2.412         10.80       Under the M9 strap of its own net
+M8     horizontal  1.700       1.000         5.40        Mesh
+M9     vertical    1.700       1.000         5.40        Mesh and supply pins
 =====  ==========  ==========  ============  ==========  ====================================
 
-The supply pins are 22 ``VDD`` and 22 ``VSS`` straps on M9, each 1.600 um
-wide and running from y = 1.071 to 158.769 um. In the 2-tap layout the
-``VSS`` straps start at x = 2.28 um and the ``VDD`` straps at x = 4.88 um
-(west edges), repeating every 10.80 um. The parent connects to them from
+The supply pins are the M9 straps of both nets, 1.700 um wide and running
+the height of the core, each net's straps repeating every 5.40 um with the
+two nets 2.70 um apart. The LEF abstract gives each strap's position. The parent connects to them from
 the layer above or by continuing them past the die edge. The block has no
 power ring.
 
@@ -320,8 +319,9 @@ power ring.
 The drop analysis adds a stated macro power of 3 mW for each bank, 1 mW for
 each tap memory and 0.5 mW for each descriptor memory (54 mW in all) to the
 cells' power from the sustained workload of the testbench. Sign-off run 2
-measured the power below on the 3-tap layout at TT (0.70 V) over that
-workload (7,047.5 ns, 1,330 nJ). It will be renewed on the release layout.
+measured the power below on the earlier 3-tap layout at TT (0.70 V) over
+that workload (7,047.5 ns, 1,330 nJ). The release run measured 185.4 mW in
+all on the 2-tap layout, with the same memory figures.
 
 =======================================================  ==========
 Item                                                     Power (mW)
@@ -336,8 +336,8 @@ Total (leakage 3.4)                                      188.7
 
 The kit's memory Liberty carries placeholder internal power, which the
 sign-off counts on top of the stated power, so the total is high by up to
-97.5 mW. The static drop of run 2 was 17.4 mV on ``VDD`` (2.48%) and
-10.5 mV on ``VSS`` (1.49%) of 0.70 V, against 3% per rail. That limit is
+97.5 mW. Fed at the bump array of section 6.3, the release run's static
+drop was 15.9 mV (2.27%) on the worse rail of 0.70 V, against 3% per rail. That limit is
 the block's share, and the drop of the parent's grid and package adds to
 it.
 
@@ -382,8 +382,8 @@ following.
   ``shift`` constraints.
 - Power (section 6.2).
 - Corner spread of the wires. The kit has one set of extraction rules, so
-  the SPEF of the three corners hold the same parasitics (106.6 pF of wire
-  in sign-off run 2) and the corners differ only in their cell libraries.
+  the SPEF of the three corners hold the same parasitics (99.9 pF of wire
+  in sign-off run 8) and the corners differ only in their cell libraries.
 
 7.2 Memory models
 -----------------
@@ -409,22 +409,19 @@ the chip's DRC and LVS.
 8 Open items
 ============
 
-The block is not signed off. Its last full sign-off (run 2) was on the
-3-tap layout, and the 2-tap layout has had a partial one only (run 4). The
-other open items are listed below with their figures.
+The release sign-off (run 8) passed with nothing open on the sign-off
+command's list. The items below remain, with their figures.
 
-======================  ===================================================  ======================
-Item                    Figure                                               Source
-======================  ===================================================  ======================
-Run record              No run recorded in the sign-off run table yet        Sign-off open items
-Drop at a bump pitch    2.48% fed along every M9 strap, not yet measured     Sign-off open items,
-                        at a stated bump pitch                               run 2
-Surviving mutants       6 survive the twelve testbench runs (26 of 30 and    Sign-off open items
-                        18 of 20 control mutants caught)
-Lockup latch clock      167.9 ps at its clock pin at SS, 24 clock pins over  Final clock report,
-slew                    50 ps, and 161.2 ps at TT over the 90 ps limit       sign-off run 4
-======================  ===================================================  ======================
-
-The figures of sections 1.2, 3, 5.1 and 6 that name the 2-tap layout
-or sign-off run 2 will be renewed from the release run, together with the
-supply feed of section 6.3.
+=========================  ==================================================  ======================
+Item                       Figure                                              Source
+=========================  ==================================================  ======================
+Synchronizer MTBF          2.7e6 years as simulated, 9.8e4 years with the      ``make mtbf``, the
+                           time constant derated, below the 1e6-year target;   specification,
+                           set by the asynchronous release pair                section 7.5
+Memory views               typical-only timing, placeholder power              section 7.2
+Clock pin slew             48.7 ps at SS at the fabric root buffer's input,    own clock slew check
+                           50 ps limit, set by the assumed pin driver
+Surviving mutants          3 of 30, none visible at a port                     the specification,
+                                                                               section 9
+Scan capture               not constrained or timed, no ATPG                   section 5
+=========================  ==================================================  ======================

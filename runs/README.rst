@@ -23,6 +23,16 @@ run2-grt  grt       +8.3      0         +10.0       225 soft  --   13,641      r
 run1      sign-off  +2.6      0         -150 shift  --        0    13,472      run1_first_signoff.rst
 run2      sign-off  +4.9      0         +12.2       --        0    13,730      run2_layout.rst
 run3      function  --        --        --          --        --   --          run3_function.rst
+run4-2t   final     +17.9     0         +12.4       --        0    12,597      run4_sizing.rst
+run4-3t   final     +6.5      0         +12.3       --        0    13,729      run4_sizing.rst
+run4-4t   final     +11.2     0         +11.0       --        0    14,793      run4_sizing.rst
+run5      sign-off  --        --        --          --        --   12,343      run5_equivalence.rst
+run6      sign-off  +15.8     0         +12.4       --        0    12,337      run6_probe.rst
+run7      sign-off  +15.4     0         +11.8       --        0    12,771      run7_signoff.rst
+run8-pl   place     +15.4     0         -8.3        --        --   12,242      run8_release.rst
+run8-cts  cts       +7.6      0         +10.0       --        --   12,587      run8_release.rst
+run8-grt  grt       +8.0      0         +10.0       313 soft  --   12,660      run8_release.rst
+run8      sign-off  +14.9     0         +11.7       --        0    12,696      run8_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
