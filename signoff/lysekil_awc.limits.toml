@@ -99,7 +99,8 @@ max = 14
 figure = "bench_latency_spread_cycles"
 max = 0
 
-# outline declared at RTL freeze: 3:2 die sized for 63% starting utilization
+# outline declared at RTL freeze (FIR_TAPS = 2): 239.76 x 159.84 um, a 3:2 die
+# sized for 63% starting utilization, 38,323.2 um2
 [[goal]]
 figure = "die_area_um2"
-max = 39629
+max = 38324
