@@ -7,14 +7,15 @@ BUILD ?= build
 SYNTH ?= gatesyn
 EQUIV ?= eqcheck
 
-EQUIV_DIR     = $(BUILD)/equiv
-EQUIV_NETLIST = $(BUILD)/layout/final/$(TOP).v
-EQUIV_STAGES  = $(BUILD)/synth/stages
-EQUIV_THREADS = 4
-EQUIV_BUDGET  = 1200
+EQUIV_DIR     ?= $(BUILD)/equiv
+EQUIV_NETLIST ?= $(BUILD)/layout/final/$(TOP).v
+EQUIV_STAGES  ?= $(BUILD)/synth/stages
+EQUIV_DESIGN  ?= design.json
+EQUIV_THREADS  = 4
+EQUIV_BUDGET   = 1200
 
-EQUIV_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-EQUIV_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+EQUIV_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
+EQUIV_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["macros"]))')
 
 # Scan outputs, which the RTL ties low
 EQUIV_SCAN_OUTPUTS = scan_out
@@ -42,7 +43,7 @@ EQUIV_LIB_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(f
 # Check
 # ---------------------------------------------------------------------------
 
-.PHONY: check-equiv
+.PHONY: check-equiv check-equiv-eco equiv-run
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved folder with the inputs in in/ below.
@@ -50,6 +51,15 @@ EQUIV_LIB_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(f
 # stages of synthesis are required as hints, because without them the search
 # ends with no answer.
 check-equiv: layout-final
+	$(MAKE) --no-print-directory equiv-run
+
+# The ECO'd netlist against the patched RTL, with its synthesis as hints
+check-equiv-eco: eco
+	$(MAKE) --no-print-directory equiv-run EQUIV_DIR=$(BUILD)/eco/equiv \
+	  EQUIV_NETLIST=$(BUILD)/eco/final/$(TOP).v EQUIV_STAGES=$(BUILD)/eco/synth/stages \
+	  EQUIV_DESIGN=eco/design.json
+
+equiv-run:
 	@test -f $(EQUIV_STAGES)/hints.lec || { echo "check-equiv: no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
 	ls $(EQUIV_LIBS) > /dev/null
 	rm -rf $(EQUIV_DIR)
