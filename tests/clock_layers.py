@@ -17,6 +17,7 @@ LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
 LOW_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 POWER_LAYERS = ("M8", "M9")
 LEVELS = ("root", "trunk", "branch", "leaf")
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 # Wire below M6 is pin access up to this distance from one of the net's own
 # pins, measured along the wire. Cell pins are on M1, and the climb to M6
@@ -722,6 +723,15 @@ def file_digest(path):
     return digest.hexdigest()
 
 
+def report_path(path):
+    """Path under $FLOW_HOME, or else relative to the checkout."""
+    full = os.path.abspath(path)
+    kit = os.path.abspath(FLOW_HOME)
+    if os.path.commonpath([full, kit]) == kit:
+        return os.path.join("$FLOW_HOME", os.path.relpath(full, kit))
+    return os.path.relpath(full)
+
+
 def microns(value, dbu):
     if value == INFINITE:
         return "open"
@@ -732,8 +742,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                       "platforms", "asap7", "lef"))
+    parser.add_argument("--lef-dir", default=os.path.join(FLOW_HOME, "platforms", "asap7", "lef"))
     arguments = parser.parse_args()
 
     lefs = sorted(glob.glob(os.path.join(arguments.lef_dir, "*.lef")))
@@ -834,9 +843,9 @@ def main():
     pitch_line = "  ".join(f"{name} {pitches[name]:.3f}" for name in LAYERS)
     with open(arguments.report, "w") as handle:
         handle.write(f"Clock wire by layer, in um\n\n"
-                     f"DEF      {os.path.abspath(arguments.layout)}\n"
+                     f"DEF      {report_path(arguments.layout)}\n"
                      f"SHA-256  {digest}\n"
-                     f"LEF      {os.path.abspath(arguments.lef_dir)} ({len(lefs)} files)\n"
+                     f"LEF      {report_path(arguments.lef_dir)} ({len(lefs)} files)\n"
                      f"Pitch    {pitch_line}\n\n")
         handle.write(
             "A leaf net drives register, latch or memory clock pins, or nothing. A branch\n"
