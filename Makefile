@@ -48,25 +48,29 @@ include tools/equiv.mk
 -include flow/reports.mk
 -include tests/mtbf.mk
 -include flow/handoff.mk
+include eco/eco.mk
 
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# Release 1.1 is the synchronizer ECO on the layout of release 1.0, which
+# the base configuration still describes.
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+BASE_CONFIG    := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 4
 PLACED_DIR      = $(LAYOUT_RESULTS)
 
-.PHONY: ci check-function check-early check-floorplan check-layout-run signoff
+.PHONY: ci check-function check-early check-floorplan check-layout-run check-eco-run signoff
 
-# Bench on the RTL with coverage and mutants, and the design description
-check-function:
+# Bench on the patched RTL with coverage and mutants, and the design description
+check-function: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function
 
-# Constraints and taps on the placed design
-check-early: layout-def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DIR)/3_5_place_dp.def \
+# Constraints and taps on the ECO'd layout
+check-early: eco
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(ECO_FINAL)/$(TOP).def \
 	  --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets, and the same check on broken layouts
@@ -87,23 +91,34 @@ check-layout-run: layout-final
 	  --drc $(FINAL_REPORTS)/5_route_drc.rpt --pending signoff/pending
 	bash tests/check_layout_run_bad.sh $(FINAL_REPORTS)/6_final_summary.rpt
 
-ci: check-function synth layout-final check-early check-floorplan check-layout-run check-equiv
+# Slack and router markers of the ECO'd layout
+ECO_FINAL_REPORTS = $(LAYOUT_DIR)/reports/asap7/lysekil_awc/eco
+check-eco-run: eco
+	python3 tests/check_layout_run.py --summary $(ECO_FINAL_REPORTS)/6_final_summary.rpt \
+	  --drc $(ECO_FINAL_REPORTS)/eco_route_drc.rpt --pending signoff/pending
+
+ci: check-function synth layout-final check-early check-floorplan check-layout-run check-equiv \
+    eco check-eco-run check-equiv-eco
 
 -include tests/checks.mk
 
-# Full sign-off from a clean checkout: synthesis, layout to GDS, the
-# sign-off parasitics, the small hand-off views that sign-off holds equal to
-# the committed ones, the sign-off command, then the project's own checks.
+# Full sign-off from a clean checkout: synthesis, the released layout to
+# GDS, the ECO on it, the sign-off parasitics, the small hand-off views that
+# sign-off holds equal to the committed ones, the sign-off command, then the
+# project's own checks and the synchronizer MTBF on the ECO'd layout.
 # A release is make signoff SIGNOFF_FLAGS=--release, which compares the
 # figures with runs/signoff.csv; the record is written by a run of its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARASITICS = $(BUILD)/signoff/parasitics
 
-signoff: synth layout-final
+ECO_VIEWS  = HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb
+ECO_CHECKS = CHECKS_FINAL=$(ECO_FINAL) CHECKS_DESIGN=eco/design.json MTBF_FINAL=$(ECO_FINAL)
+
+signoff: synth layout-final eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PARASITICS) || status=1; \
-	$(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 \
+	$(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 $(ECO_VIEWS) \
 	  HANDOFF_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks mtbf $(ECO_CHECKS) || status=1; \
 	exit $$status

@@ -15,6 +15,7 @@ CHECKS_NETLIST ?= $(CHECKS_FINAL)/lysekil_awc.v
 CHECKS_SPEF    ?= $(CHECKS_OUT)/lysekil_awc.spef
 CHECKS_CHAINS  ?= $(CHECKS_RESULTS)/scan_chains.txt
 CHECKS_ORDER   ?= $(CHECKS_RESULTS)/scan_order.txt
+CHECKS_DESIGN  ?= design.json
 CHECKS_TIMER   ?= openroad
 CHECKS_STA     ?= sta
 
@@ -50,7 +51,8 @@ check-scan-shift:
 	  $(CHECKS_OUT)/scan_shift_bad $(CHECKS_THREADS)
 
 check-reset-x:
-	python3 tests/reset_x.py --root . --simulator "$(CHECKS_SIMULATOR)" --work $(CHECKS_OUT)/reset_x
+	python3 tests/reset_x.py --root . --design $(CHECKS_DESIGN) --simulator "$(CHECKS_SIMULATOR)" \
+	  --work $(CHECKS_OUT)/reset_x
 	bash tests/reset_x_bad.sh $(CHECKS_OUT)/reset_x_bad "$(CHECKS_SIMULATOR)"
 
 # ---------------------------------------------------------------------------

@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--root", required=True, help="project checkout")
     parser.add_argument("--simulator", required=True, help="four-state simulator command")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default="design.json", help="design description, from the checkout")
     arguments = parser.parse_args()
 
     root = os.path.abspath(arguments.root)
@@ -33,7 +34,7 @@ def main():
         stop(f"simulator '{arguments.simulator}' not found")
 
     # Design files, then the kit cell and macro models
-    design_path = os.path.join(root, "design.json")
+    design_path = os.path.join(root, arguments.design)
     if not os.path.isfile(design_path):
         stop(f"missing {design_path}")
     with open(design_path) as handle:
