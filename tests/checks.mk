@@ -21,12 +21,12 @@ CHECKS_STA     ?= sta
 
 CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
 
-.PHONY: own-checks check-scan-shift check-reset-x check-clock-slew check-clock-skew \
+.PHONY: own-checks check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
         check-clock-layers check-cell-mix check-derates check-ir-bumps
 
 # Every check runs on the final layout, then on its bad input, which it must
 # be seen to fail.
-own-checks: check-scan-shift check-reset-x check-clock-slew check-clock-skew \
+own-checks: check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
             check-clock-layers check-cell-mix check-derates check-ir-bumps
 
 # ---------------------------------------------------------------------------
@@ -54,6 +54,14 @@ check-reset-x:
 	python3 tests/reset_x.py --root . --design $(CHECKS_DESIGN) --simulator "$(CHECKS_SIMULATOR)" \
 	  --work $(CHECKS_OUT)/reset_x
 	bash tests/reset_x_bad.sh $(CHECKS_OUT)/reset_x_bad "$(CHECKS_SIMULATOR)"
+
+# The bench's runs with the check that an idle channel's gated clock stays
+# still, which sign-off's bench cannot hold because it may not reach inside
+# the design
+check-gate-idle:
+	python3 tests/gate_idle.py --root . --design $(CHECKS_DESIGN) --simulator "$(CHECKS_SIMULATOR)" \
+	  --work $(CHECKS_OUT)/gate_idle
+	bash tests/gate_idle_bad.sh $(CHECKS_OUT)/gate_idle_bad "$(CHECKS_SIMULATOR)"
 
 # ---------------------------------------------------------------------------
 # Clock tree
