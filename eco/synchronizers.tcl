@@ -197,6 +197,41 @@ proc move_next_to {inst anchor} {
 }
 
 set removed_fillers {}
+set added_cells     {}
+
+# A moved first stage is further from the flop that drives its scan input,
+# whose QN does not drive the longer wire within the slew limit. A buffer
+# next to that flop drives the wire instead.
+proc buffer_scan_input {inst} {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in eq "NULL"} {
+    return
+  }
+  set net    [$scan_in getNet]
+  set driver [[net_driver $net] getInst]
+  if {[distance $driver $inst] <= 20.0} {
+    return
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  lassign [filler_gap $driver $master] row x fillers
+  foreach filler $fillers {
+    lappend ::removed_fillers [$filler getName]
+    odb::dbInst_destroy $filler
+  }
+  set buffer [odb::dbInst_create $::block $master eco_scan_buffer_[llength $::added_cells]]
+  set buffered [odb::dbNet_create $::block eco_scan_net_[llength $::added_cells]]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $scan_in disconnect
+  $scan_in connect $buffered
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x [[$row getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  touch $net
+  touch $buffered
+  lappend ::added_cells [$buffer getName]
+  utl::info ECO 9 "[$buffer getName] by [$driver getName] drives [$inst getName]/SI, [format %.1f [distance $driver $inst]] um away"
+}
 
 # --------------------------------------------------------------------------
 # Synchronizers
@@ -275,6 +310,7 @@ foreach pair [lsort -index 0 $pairs] {
   if {[pin_net $first CLK] ne $second_clock || [distance $first $second] > 5.0} {
     move_next_to $first $second
     rewire $first CLK $second_clock
+    buffer_scan_input $first
 
     # The moved first stage takes the ties and the pin net of the second.
     if {$kind eq "async"} {
@@ -352,6 +388,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 # --------------------------------------------------------------------------
 
 set record [open $::env(REPORTS_DIR)/eco_changes.txt w]
+puts $record "cells added     [llength $added_cells]: [join $added_cells { }]"
 puts $record "cells removed   [llength $removed_cells]: [join $removed_cells { }]"
 puts $record "fillers removed [llength $removed_fillers]: [join $removed_fillers { }]"
 puts $record "cells moved     [llength $moved_cells]: [join $moved_cells { }]"
