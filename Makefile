@@ -111,14 +111,11 @@ ci: check-function synth layout-final check-early check-floorplan check-layout-r
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARASITICS = $(BUILD)/signoff/parasitics
 
-ECO_VIEWS  = HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb
-ECO_CHECKS = CHECKS_FINAL=$(ECO_FINAL) CHECKS_DESIGN=eco/design.json MTBF_FINAL=$(ECO_FINAL)
-
 signoff: synth layout-final eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PARASITICS) || status=1; \
-	$(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 $(ECO_VIEWS) \
+	$(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 \
 	  HANDOFF_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) own-checks mtbf $(ECO_CHECKS) || status=1; \
+	$(MAKE) own-checks mtbf || status=1; \
 	exit $$status
