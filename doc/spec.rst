@@ -357,6 +357,18 @@ that uses a reset sees it change at the same edge. Only the gate of
 ``load_ready`` uses a copy whose assertion is asynchronous. With
 ``test_mode`` at 1 the synchronizer outputs follow the reset pins.
 
+The kit's flops have only an inverting output, so the second stage of each
+reset synchronizer holds the complement of the first and takes the first
+stage's QN pin to pin, with no cell between the stages. The first stage of a
+synchronous pair samples the inverted pin, and the second stage's QN is the
+synchronized reset, which goes straight to the test bypass (an AND-OR
+cell). In the asynchronous pair of ``load_ready`` the first stage is
+cleared and the second set by the pin. The first stage then takes 1, the
+second takes the first stage's QN, and the second stage's QN is low while
+the reset holds. Its test bypass is an AND-OR-invert cell, which takes that
+QN and the reset pin directly. Both stages of each pair are placed next to
+each other on one clock leaf buffer.
+
 The minimum length of each reset is 8 periods of ``clk_fabric`` (22.9 ns)
 with both clocks running. That covers the synchronizers of both domains and
 the reset exchange of the crossing in section 7.3.
@@ -487,36 +499,69 @@ DFFASRHQNx1_ASAP7_75t_SL  RESETN rise  14.7      4.24e-12  76.6
 
 Every synchronizer uses SDFHx4_ASAP7_75t_L as its first stage, except
 ``u_core_rst_async.g_async``, which uses DFFASRHQNx1_ASAP7_75t_SL. The table
-below gives the MTBF of each synchronizer on the current routed layout.
+below gives what stands between the stages of each synchronizer and its
+delay, which is part of t_r, on the routed layout of release 1.1.
+
+===============================  ========================================  ==========
+Synchronizer                     Between the stages                        Delay (ps)
+===============================  ========================================  ==========
+``u_cdc.u_req_sync``             Inverter and the AND gate of its clear    46.7
+``u_cdc.u_ack_sync``             NOR gate of its clear                     20.3
+``u_cdc.u_exchange_sync``        Inverter                                  16.8
+``u_core_rst.g_sync``            Nothing                                   0.1
+``u_core_rst_async.g_async``     Nothing                                   0.0
+``u_core_rst_in_fabric.g_sync``  Nothing                                   0.1
+``u_fabric_rst.g_sync``          Nothing                                   0.0
+``u_fabric_rst_in_core.g_sync``  Nothing                                   0.1
+===============================  ========================================  ==========
+
+The next table gives the MTBF of each synchronizer on the same layout.
 
 ===============================  ==============  ========  ================  ============  ============================
 Synchronizer                     Clock           t_r (ps)  Edges per second  MTBF (years)  MTBF with tau x 1.11 (years)
 ===============================  ==============  ========  ================  ============  ============================
-``u_cdc.u_req_sync``             ``clk_core``    552.0     1.17e8            7.0e8         5.3e6
+``u_cdc.u_req_sync``             ``clk_core``    552.5     1.17e8            7.3e8         5.5e6
 ``u_cdc.u_ack_sync``             ``clk_fabric``  2678.0    1.17e8            3.7e91        2.1e81
-``u_cdc.u_exchange_sync``        ``clk_core``    573.0     1,000             5.3e14        3.3e12
-``u_core_rst.g_sync``            ``clk_core``    430.8     1,000             1.6e9         3.5e7
-``u_core_rst_async.g_async``     ``clk_core``    486.2     1,000             2.7e6         1.0e5
-``u_core_rst_in_fabric.g_sync``  ``clk_fabric``  2684.4    1,000             7.7e96        4.1e86
-``u_fabric_rst.g_sync``          ``clk_fabric``  2685.0    1,000             8.1e96        4.3e86
-``u_fabric_rst_in_core.g_sync``  ``clk_core``    578.5     1,000             8.8e14        5.2e12
-Design                                                                       2.7e6         9.8e4
+``u_cdc.u_exchange_sync``        ``clk_core``    573.0     1,000             5.3e14        3.4e12
+``u_core_rst.g_sync``            ``clk_core``    607.2     1,000             1.1e16        5.3e13
+``u_core_rst_async.g_async``     ``clk_core``    620.0     1,000             2.5e10        3.7e8
+``u_core_rst_in_fabric.g_sync``  ``clk_fabric``  2700.1    1,000             3.1e97        1.5e87
+``u_fabric_rst.g_sync``          ``clk_fabric``  2700.7    1,000             3.3e97        1.5e87
+``u_fabric_rst_in_core.g_sync``  ``clk_core``    607.3     1,000             1.1e16        5.3e13
+Design                                                                       7.1e8         5.4e6
 ===============================  ==============  ========  ================  ============  ============================
 
-The design MTBF is 2.7e6 years with tau as simulated and 9.8e4 years with
-tau x 1.11, so the current layout misses the limit of 1e6 years. Almost all
-of the failure rate comes from ``u_core_rst_async.g_async``. Its first
-stage drives the second through an inverter and a buffer (84 ps of cell
-delay), and the two stages hang on different leaf buffers with 30 ps of
-negative skew. At least 42 ps more t_r on that pair would bring the design
-MTBF above the limit.
+The design MTBF is 7.1e8 years with tau as simulated and 5.4e6 years with
+tau x 1.11, above the limit of 1e6 years. It is now set by
+``u_cdc.u_req_sync``.
+
+In release 1.0 every reset synchronizer had cells between its stages,
+because its second stage took the true value of the first through an
+inverter. In ``u_core_rst_async.g_async`` these were an inverter and a
+buffer (89.9 ps), and its stages hung on different leaf buffers with
+30 ps of negative skew, so its t_r was 486.2 ps and the design MTBF with
+tau x 1.11 was 9.8e4 years. ``u_core_rst.g_sync`` had two buffers and an
+inverter across 67 um (127.8 ps, t_r 430.8 ps). Release 1.1 connects every
+reset synchronizer's stages pin to pin, as section 7.2 describes, and
+places the stages of each pair together.
 
 The synchronous clear of ``u_cdc.u_req_sync`` puts an AND gate between its
-stages. The logic between the stages takes 46.7 ps, against 16.8 ps and
-17.1 ps in ``u_cdc.u_exchange_sync`` and ``u_fabric_rst_in_core.g_sync``,
-which have no clear. The gate itself takes 31.4 ps, which is 5.7% of the
-t_r of 552 ps and lowers the MTBF of this synchronizer by a factor of 14
-with tau x 1.11.
+stages, which takes 31.4 ps of the 46.7 ps and lowers the MTBF of this
+synchronizer by a factor of 14 with tau x 1.11. The clear cannot move into
+the flops' own reset at the next full build. The kit's scan flops have no
+reset pin, and its only flop with a reset, DFFASRHQNx1, has an asynchronous
+one and no scan twin. The clear would then be an asynchronous reset decoded
+from the core reset, the fabric reset in the core domain and the exchange
+register, so a glitch on it could clear the synchronizer at any time, and
+the pair would leave the scan chains. The gate can instead move ahead of
+the first stage at the next full build, so that the clear acts on the first
+stage alone and the second stage takes the first one's QN pin to pin. The
+second stage then clears one core cycle later, which is safe because every
+core register that reads ``req_sync`` is held by the same clear, and the
+clear lasts for the whole reset and the exchange after it. The same change
+of polarity would remove the inverter of ``u_cdc.u_exchange_sync``. The NOR
+gate of ``u_cdc.u_ack_sync`` takes 20.3 ps of a ``clk_fabric`` period and
+leaves its MTBF beyond any bound that matters.
 
 These figures rest on the kit's predictive transistor models, at the SS
 corner only, with the clock held high after the edge so that the master
@@ -595,6 +640,15 @@ The testbench catches 27 of the 30 mutants that the sign-off mutant check
 plants, and all 20 of its control mutants. The three that survive change
 nothing that a port shows, for the reasons given below.
 
+Each channel's gated clock must stop within 6 core edges of the channel
+becoming IDLE, out of reset and scan, because the last group in flight
+leaves the gain stage 6 edges after a stop. A second top module of the
+testbench holds every channel to this in all twelve runs
+(``make check-gate-idle``). It catches the survivor that holds one
+channel's clock gate enable at 1, in channel 1 after 7 edges. The module
+watches a net inside the design, which the sign-off testbench may not do,
+so the sign-off mutant check still counts that mutant as a survivor.
+
 =======================================  =================================================
 Mutant                                   Why no port shows it
 =======================================  =================================================
@@ -603,13 +657,26 @@ Descriptor memory write clock inverted   The write address, data and enable are 
                                          written half a cycle early with the same value.
                                          Every core read of it follows a later crossing.
                                          It is a timing fault only.
-Channel clock gate enable held at 1      The gated stages then run while idle. The valid
-(one channel)                            bits keep the lane at 0 and the next arm clears
-                                         the rest, so only power changes.
+Channel clock gate enable held at 1      The gated stages then also run while the channel
+(one channel)                            is IDLE. The valid bits keep the lane at 0, and
+                                         the next arm clears the window and the FIFO
+                                         pointers. Stale FIFO words can differ, but a
+                                         program reads them only after an underrun, whose
+                                         samples are not specified (section 3.4). The
+                                         gated clock is not a port. The testbench's gate
+                                         check catches it, outside the sign-off runs.
 Crossing error reply taken from the      The core side's error is set only by a command to
-wrong channel                            a channel that is not idle, which the fabric's
-                                         busy bit never sends (section 7.4), so the error
-                                         is always 0.
+wrong channel                            a channel that is not IDLE, and the fabric sends
+                                         none. An arm write and either reset set the
+                                         channel's busy bit, which clears only when a
+                                         later snapshot shows the channel IDLE
+                                         (section 7.4). The arm's own reply is taken after
+                                         the channel has left IDLE, and a reset only ever
+                                         moves a channel to IDLE. A command that the core
+                                         took before a fabric reset acts within 3 core
+                                         cycles, long before the reset exchange
+                                         (section 7.3) lets the next snapshot through.
+                                         The error is therefore always 0.
 =======================================  =================================================
 
 10 Sizing
