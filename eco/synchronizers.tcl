@@ -199,15 +199,15 @@ proc move_next_to {inst anchor} {
 set removed_fillers {}
 set added_cells     {}
 
-# A moved first stage is further from the flop that drives its scan input,
-# whose QN does not drive the longer wire within the slew limit. A buffer
-# next to that flop drives the wire instead.
-proc buffer_scan_input {inst} {
-  set scan_in [$inst findITerm SI]
-  if {$scan_in eq "NULL"} {
+# A moved first stage is further from the cells that drive its data and
+# scan inputs, which do not drive the longer wires within the slew limit. A
+# buffer next to each such driver drives the wire instead.
+proc buffer_far_input {inst pin} {
+  set input [$inst findITerm $pin]
+  if {$input eq "NULL"} {
     return
   }
-  set net    [$scan_in getNet]
+  set net    [$input getNet]
   set driver [[net_driver $net] getInst]
   if {[distance $driver $inst] <= 20.0} {
     return
@@ -218,19 +218,19 @@ proc buffer_scan_input {inst} {
     lappend ::removed_fillers [$filler getName]
     odb::dbInst_destroy $filler
   }
-  set buffer [odb::dbInst_create $::block $master eco_scan_buffer_[llength $::added_cells]]
-  set buffered [odb::dbNet_create $::block eco_scan_net_[llength $::added_cells]]
+  set buffer [odb::dbInst_create $::block $master eco_buffer_[llength $::added_cells]]
+  set buffered [odb::dbNet_create $::block eco_net_[llength $::added_cells]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
-  $scan_in disconnect
-  $scan_in connect $buffered
+  $input disconnect
+  $input connect $buffered
   $buffer setOrient [$row getOrient]
   $buffer setLocation $x [[$row getBBox] yMin]
   $buffer setPlacementStatus PLACED
   touch $net
   touch $buffered
   lappend ::added_cells [$buffer getName]
-  utl::info ECO 9 "[$buffer getName] by [$driver getName] drives [$inst getName]/SI, [format %.1f [distance $driver $inst]] um away"
+  utl::info ECO 9 "[$buffer getName] by [$driver getName] drives [$inst getName]/$pin, [format %.1f [distance $driver $inst]] um away"
 }
 
 # --------------------------------------------------------------------------
@@ -310,7 +310,6 @@ foreach pair [lsort -index 0 $pairs] {
   if {[pin_net $first CLK] ne $second_clock || [distance $first $second] > 5.0} {
     move_next_to $first $second
     rewire $first CLK $second_clock
-    buffer_scan_input $first
 
     # The moved first stage takes the ties and the pin net of the second.
     if {$kind eq "async"} {
@@ -323,6 +322,9 @@ foreach pair [lsort -index 0 $pairs] {
         }
       }
       rewire $first RESETN [pin_net $second SETN]
+    }
+    foreach pin {D SI} {
+      buffer_far_input $first $pin
     }
 
     # A hold buffer on the scan link between the stages was there for the
