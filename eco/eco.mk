@@ -55,7 +55,7 @@ ECO_RESULTS = $(LAYOUT_DIR)/results/asap7/lysekil_awc/eco
 ECO_LOGS    = $(LAYOUT_DIR)/logs/asap7/lysekil_awc/eco
 ECO_REPORTS = $(LAYOUT_DIR)/reports/asap7/lysekil_awc/eco
 ECO_FINAL   = $(ECO_DIR)/final
-ECO_INPUTS  = eco/synchronizers.tcl flow/config.mk
+ECO_INPUTS  = eco/synchronizers.tcl eco/eco.mk flow/config.mk
 
 .PHONY: eco eco-layout eco-check-base
 
@@ -74,10 +74,10 @@ eco-layout: eco-check-base
 	  rm $(ECO_RESULTS)/inputs.new; echo "eco: layout up to date"; exit 0; fi; \
 	rm -f $(ECO_RESULTS)/inputs.sum $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_FINAL)/*; \
 	$(LAYOUT_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath eco/synchronizers.tcl) \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_START=../base/6_final run > /dev/null; \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_DB=../base/6_final.odb ECO_SDC=../base/6_1_fill.sdc run > /dev/null; \
 	grep -q "ECO-0008" $(ECO_LOGS)/6_0_eco.log && [ -f $(ECO_RESULTS)/6_1_fill.odb ] \
 	  || { grep -E "ERROR|Error|error:" $(ECO_LOGS)/6_0_eco.log | tail -n 20; echo "eco: the edit failed"; exit 1; }; \
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
 	$(LAYOUT_FLOW) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
 	cd $(ECO_RESULTS) && echo "read_db 6_final.odb; write_def 6_final.def" > write_def.tcl && \
 	  $(OPENROAD_EXE) -no_init -exit write_def.tcl > /dev/null || exit 1; cd $(CURDIR); \

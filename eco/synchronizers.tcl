@@ -4,7 +4,7 @@
 # ==========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_START).odb $::env(ECO_START).sdc
+load_design $::env(ECO_DB) $::env(ECO_SDC)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
