@@ -42,10 +42,20 @@ stage of ``u_core_rst`` took its scan input over 66 um from the QN of
 a BUFx4 beside that flop, the second run failed on the data input of the
 same flop (90.5 ps), 84 um from its ``rst_core_n`` buffer. The ECO now
 buffers every data or scan input of a moved first stage whose driver lies
-more than 20 um away, which gives those two buffers. The third run, with
-``--record --only`` on the checks that read the layout, recorded the final
-layout. The bench, coverage, mutant, gate simulation, rtl and DRC checks of
-the second run stand for it, since only two buffers differ.
+more than 20 um away, which gives those two buffers.
+
+The first try of the release run from an empty build stopped in the ECO:
+the script read the released layout's ``6_final.sdc``, which a clean build
+of the flow does not write, and the development build's copy was stale from
+an earlier layout. The ECO now reads ``6_1_fill.sdc``, the constraints that
+the flow's final stage reads. The router is timing driven, so the 27 nets
+took a slightly different route; the counted changes are the same. A last
+run with ``--record --only`` on the checks that read the layout recorded
+this final layout. The bench, coverage, mutant, gate simulation, rtl and
+DRC checks of the second full run stand for it in the record, since the
+RTL is the same and the layouts differ in two buffers and the routes of
+the touched nets; the release run (run 10) ran them all on the final
+layout.
 
 2 Changes
 =========
@@ -72,7 +82,8 @@ Figure               Value  Cells
 A metal-only change was not enough. The asynchronous pair would have kept
 its 73 um link and the 30 ps of skew between its leaves, and the flow's
 report of the first try shows what that wire costs on the output path. The
-ECO script and its re-run both gave the final DEF with SHA-256 ee261983....
+ECO script and its re-runs all gave the final DEF with SHA-256
+fcfa6808....
 
 3 Synchronizers
 ===============
@@ -132,7 +143,7 @@ one leaf (25 ps of clock to QN, 0.3 ps of skew). Shift setup stays at
 5 What failed or went unchecked
 ===============================
 
-The first two full runs failed as section 1 says; run 9's third run and the
+The first two full runs failed as section 1 says; the recording run and the
 release run (run 10) judge the final layout. Hold at FF is now worst on the
 new pin-to-pin link of the asynchronous pair, which no repair touched
 because it meets hold. ``u_cdc.u_req_sync`` keeps the AND gate of its clear

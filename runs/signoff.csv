@@ -16,4 +16,4 @@ lysekil_awc,power_mw,185.417
 lysekil_awc,setup_slack_ns,0.014919
 lysekil_awc,synth_cells,66654
 lysekil_awc,timed_endpoints,50027
-lysekil_awc,wire_length_um,609786
+lysekil_awc,wire_length_um,609785
