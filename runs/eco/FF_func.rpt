@@ -1,8 +1,8 @@
 lysekil_awc timing at FF in func mode
 
 input        file                                                             sha256
-layout       build/eco/final/lysekil_awc.def                                  ee26198301743e278d4d8fe68ccbd69247620a2149ed34b914e08e553cdb93ff
-parasitics   build/signoff/full/parasitics/FF.spef                            7867a74188a8c23126e50edd9eb31cc5ef8c709af6cff9df4b4e823cc3d17107
+layout       build/eco/final/lysekil_awc.def                                  fcfa680851d2b8d62cc99c7db326394b97de86775eff9f3b8c1e9591815b5e50
+parasitics   build/signoff/full/parasitics/FF.spef                            5e72b6fd9ae6c93a90c9a3d76215637dbe0fb642a6a4c2ec434971f010c9e8da
 constraints  constraints/lysekil_awc_func.sdc                                 4f05ef00ece206f84306ecedc447f6ece9ef69acb0ea2ff31d0f76f7b3ed5d54
 
 Liberty FF, RVT, LVT, SLVT, fakeram7_128x64, fakeram_256x64, fakeregfile_64x64

@@ -1,8 +1,8 @@
 lysekil_awc timing at SS in func mode
 
 input        file                                                             sha256
-layout       build/eco/final/lysekil_awc.def                                  ee26198301743e278d4d8fe68ccbd69247620a2149ed34b914e08e553cdb93ff
-parasitics   build/signoff/full/parasitics/SS.spef                            7867a74188a8c23126e50edd9eb31cc5ef8c709af6cff9df4b4e823cc3d17107
+layout       build/eco/final/lysekil_awc.def                                  fcfa680851d2b8d62cc99c7db326394b97de86775eff9f3b8c1e9591815b5e50
+parasitics   build/signoff/full/parasitics/SS.spef                            5e72b6fd9ae6c93a90c9a3d76215637dbe0fb642a6a4c2ec434971f010c9e8da
 constraints  constraints/lysekil_awc_func.sdc                                 4f05ef00ece206f84306ecedc447f6ece9ef69acb0ea2ff31d0f76f7b3ed5d54
 
 Liberty SS, RVT, LVT, SLVT, fakeram7_128x64, fakeram_256x64, fakeregfile_64x64
@@ -175,7 +175,7 @@ clk_core   registers  11128 late       354.6    371.4    389.4     34.8
 clk_core   registers  11128 early      294.0    307.4    322.0     28.0
 clk_core   memories      24 late       366.1    382.6    404.3     38.2
 clk_core   memories      24 early      305.2    319.3    337.0     31.8
-clk_fabric registers    268 late       357.5    361.2    369.1     11.7
+clk_fabric registers    268 late       357.5    361.2    369.2     11.7
 clk_fabric registers    268 early      298.0    300.9    306.8      8.8
 clk_fabric memories       4 late       430.8    462.5    517.6     86.8
 clk_fabric memories       4 early      360.8    387.0    432.7     71.9
