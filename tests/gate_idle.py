@@ -54,7 +54,7 @@ def main():
             stop(f"missing {name}")
 
     os.makedirs(arguments.work, exist_ok=True)
-    listing = os.path.join(arguments.work, "files.f")
+    listing = os.path.abspath(os.path.join(arguments.work, "files.f"))
     with open(listing, "w") as handle:
         handle.write("".join(os.path.join(root, name) + "\n" for name in files))
 
