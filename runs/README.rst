@@ -33,6 +33,11 @@ run8-pl   place     +15.4     0         -8.3        --        --   12,242      r
 run8-cts  cts       +7.6      0         +10.0       --        --   12,587      run8_release.rst
 run8-grt  grt       +8.0      0         +10.0       313 soft  --   12,660      run8_release.rst
 run8      sign-off  +14.9     0         +11.7       --        0    12,696      run8_release.rst
+run9-eco  eco       +11.1     0         +7.7        --        0    12,695      run9_eco.rst
+run9a     sign-off  +14.9     0         +7.5        --        0    12,695      run9_eco.rst
+run9b     sign-off  +14.9     0         +7.5        --        0    12,695      run9_eco.rst
+run9c     record    +14.9     0         +7.5        --        --   12,695      run9_eco.rst
+run10     sign-off  +14.9     0         +7.5        --        0    12,695      run10_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the

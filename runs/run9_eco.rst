@@ -98,7 +98,7 @@ Synchronizer                     t_r before  t_r after   MTBF before       MTBF 
 ===============================  ==========  ==========  ================  ================
 ``u_cdc.u_req_sync``             552.0       552.5       5.3e6             5.5e6
 ``u_cdc.u_ack_sync``             2678.0      2678.0      2.1e81            2.1e81
-``u_cdc.u_exchange_sync``        573.0       573.0       3.3e12            3.4e12
+``u_cdc.u_exchange_sync``        573.0       573.0       3.3e12            3.3e12
 ``u_core_rst.g_sync``            430.8       607.2       3.5e7             5.3e13
 ``u_core_rst_async.g_async``     486.2       620.0       1.0e5             3.7e8
 ``u_core_rst_in_fabric.g_sync``  2684.4      2700.1      4.1e86            1.5e87
