@@ -18,10 +18,13 @@ the end-of-life derate, TT and FF, the routed netlists with and without
 physical cells, SPEF at the same corners, the SDC of the modes ``func`` and
 ``shift``, and the scan order files of the flow.
 
-Each figure below names the run that gave it. Layout figures come from the
-released 2-tap layout (``FIR_TAPS`` = 2), which ``make signoff`` rebuilt
-byte for byte in the release run (run 8), unless they are marked as coming
-from sign-off run 2 on the earlier 3-tap layout.
+Each figure below names the run that gave it. Release 1.1 is the layout of
+release 1.0 (``FIR_TAPS`` = 2, run 8) with the reset synchronizer ECO
+(run 9), which changed 24 cells near the five reset synchronizers and
+rerouted 47 nets; outline, pins, pin order, placement elsewhere and the
+clock tree are those of 1.0. Layout figures come from the release 1.0 layout
+as run 8 signed it off, unless they name run 9 or 10, or sign-off run 2 on
+the earlier 3-tap layout. The views are those of release 1.1.
 
 1 Outline and pin sides
 =======================
@@ -266,8 +269,9 @@ all 8 chains of the 2-tap layout with these lengths and polarities.
 Chain 7 changes clock once. A latch on ``clk_core``, transparent while
 ``clk_core`` is low, stands between its last core flop and its first fabric
 flop, so skew between the two trees cannot lose a bit. The two flops that
-release the asynchronous reset copy of ``load_ready`` have an asynchronous
-clear and no scan twin, and stay outside the chains with the 24 memories.
+release the asynchronous reset copy of ``load_ready``, the first with an
+asynchronous clear and the second with an asynchronous set, have no scan
+twin and stay outside the chains with the 24 memories.
 The memories have no test access, and their outputs are unknown to a
 pattern.
 
@@ -409,15 +413,12 @@ the chip's DRC and LVS.
 8 Open items
 ============
 
-The release sign-off (run 8) passed with nothing open on the sign-off
-command's list. The items below remain, with their figures.
+The release sign-off of 1.1 (run 10) passed with nothing open on the
+sign-off command's list. The items below remain, with their figures.
 
 =========================  ==================================================  ======================
 Item                       Figure                                              Source
 =========================  ==================================================  ======================
-Synchronizer MTBF          2.7e6 years as simulated, 9.8e4 years with the      ``make mtbf``, the
-                           time constant derated, below the 1e6-year target;   specification,
-                           set by the asynchronous release pair                section 7.5
 Memory views               typical-only timing, placeholder power              section 7.2
 Clock pin slew             48.7 ps at SS at the fabric root buffer's input,    own clock slew check
                            50 ps limit, set by the assumed pin driver

@@ -522,7 +522,7 @@ Synchronizer                     Clock           t_r (ps)  Edges per second  MTB
 ===============================  ==============  ========  ================  ============  ============================
 ``u_cdc.u_req_sync``             ``clk_core``    552.5     1.17e8            7.3e8         5.5e6
 ``u_cdc.u_ack_sync``             ``clk_fabric``  2678.0    1.17e8            3.7e91        2.1e81
-``u_cdc.u_exchange_sync``        ``clk_core``    573.0     1,000             5.3e14        3.4e12
+``u_cdc.u_exchange_sync``        ``clk_core``    573.0     1,000             5.3e14        3.3e12
 ``u_core_rst.g_sync``            ``clk_core``    607.2     1,000             1.1e16        5.3e13
 ``u_core_rst_async.g_async``     ``clk_core``    620.0     1,000             2.5e10        3.7e8
 ``u_core_rst_in_fabric.g_sync``  ``clk_fabric``  2700.1    1,000             3.1e97        1.5e87
