@@ -48,6 +48,8 @@ include tools/equiv.mk
 -include flow/reports.mk
 -include tests/mtbf.mk
 -include flow/handoff.mk
+-include flow/tables.mk
+-include flow/enable_groups.mk
 include eco/eco.mk
 
 # --------------------------------------------------------------------------
