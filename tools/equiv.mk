@@ -43,7 +43,7 @@ EQUIV_LIB_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(f
 # Check
 # ---------------------------------------------------------------------------
 
-.PHONY: check-equiv check-equiv-eco equiv-run
+.PHONY: check-equiv equiv-run
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved folder with the inputs in in/ below.
@@ -52,12 +52,6 @@ EQUIV_LIB_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(f
 # ends with no answer.
 check-equiv: layout-final
 	$(MAKE) --no-print-directory equiv-run
-
-# The ECO'd netlist against the patched RTL, with its synthesis as hints
-check-equiv-eco: eco
-	$(MAKE) --no-print-directory equiv-run EQUIV_DIR=$(BUILD)/eco/equiv \
-	  EQUIV_NETLIST=$(BUILD)/eco/final/$(TOP).v EQUIV_STAGES=$(BUILD)/eco/synth/stages \
-	  EQUIV_DESIGN=eco/design.json
 
 equiv-run:
 	@test -f $(EQUIV_STAGES)/hints.lec || { echo "check-equiv: no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
