@@ -624,6 +624,56 @@ its read data within 253 ps at the slow corner including its derate; the
 margin and up to 50 ps of useful skew on the read data registers absorb a
 slower one.
 
+8.2 Power and clock gating
+--------------------------
+
+Release 1.1 draws 185.4 mW at the sustained workload at the typical corner,
+of which 54.0 mW are the fixed macro figures of section 8. The table below
+gives the rest by kind, measured on the release 1.1 layout by
+``flow/power_units.py`` from the sign-off power analysis (``runs/baseline/``).
+
+=======================  ==========  ===============================================
+Kind                     Power (mW)  Where it goes
+=======================  ==========  ===============================================
+Macros, clock pins       94.5        1.345 pJ for every edge of every macro clock,
+                                     whether the macro is enabled or not
+Register internal        15.4        8.4 mW in the sequencers, whose registers
+                                     run on the free clock
+Combinational            10.5        gain, FIR and window arithmetic
+Clock network            7.7         tree and channel gates
+Leakage                  3.3         mostly the macros
+=======================  ==========  ===============================================
+
+Each memory therefore has a clock gate of its own in its wrapper, enabled by
+the memory's own enable (``ce`` of a bank or tap memory, ``wen`` and ``ren``
+of a descriptor memory). The macro samples the same enable at the same edge,
+and a cycle without an enable changes nothing in it, so the gate changes no
+function. While playing, the four channels read about two of the 16 banks a
+cycle, and the tap and descriptor memories are read a few times per segment.
+
+Registers written under an enable were found by ``flow/enable_groups.py``
+from the RTL and the workload (``runs/baseline/enable_groups.rst``). Groups
+that are wide and seldom written get a clock gate in place of a hold
+multiplexer on every bit. The gated groups are listed below.
+
+=====================================  =======================  ==========  ==========
+Group                                  Enable                   Bits        Write rate
+=====================================  =======================  ==========  ==========
+Segment queue entry (16 per channel)   ``raw_valid_q`` and the  42 x 64     0.004
+                                       entry's write index
+FIR tap sets (one per channel)         ``tap_shift``            64 x 4      0.004
+Window FIFO place (32 per channel)     ``write`` and the        8 x 128     0.045
+                                       place's write mask
+=====================================  =======================  ==========  ==========
+
+Every gate is ``awc_clock_gate``, whose test enable is ``scan_en``, so shift
+clocks every scan flop. Its enable is timed at SS with the end-of-life derate
+against the gate's own clock, which the tree brings in one gate delay ahead
+of the registers behind it. Groups whose enable comes late or changes often
+keep their multiplexers: the loader's beat register (enable from the
+``load_valid`` pin, rate 0.41), the window register (0.36), the lane gains
+(0.36) and the next fetch (0.19).
+
 9 Test
 ======
 
