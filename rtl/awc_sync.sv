@@ -13,16 +13,14 @@ module awc_sync (
   logic meta_q;
   logic sync_q;
 
+  // The clear acts on the first stage alone and the second stage holds the
+  // complement, so it takes the first stage's QN pin to pin with no cell
+  // between them. The output clears one clock after the first stage.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      meta_q <= 1'b0;
-      sync_q <= 1'b0;
-    end else begin
-      meta_q <= d;
-      sync_q <= meta_q;
-    end
+    meta_q <= d & ~rst;
+    sync_q <= ~meta_q;
   end
 
-  assign q = sync_q;
+  assign q = ~sync_q;
 
 endmodule
