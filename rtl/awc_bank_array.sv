@@ -7,6 +7,7 @@ module awc_bank_array
   import awc_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      scan_en,
   input  logic [CHANNELS-1:0]       req_valid,
   input  logic [CHANNELS-1:0][3:0]  req_bank,
   input  logic [CHANNELS-1:0][7:0]  req_word,
@@ -61,6 +62,7 @@ module awc_bank_array
 
     awc_bank_ram u_bank_ram (
       .clk   (clk),
+      .test_enable (scan_en),
       .ce    (taken),
       .we    (write_hit),
       .addr  (bank_addr),

@@ -57,6 +57,7 @@ module awc_channel
   logic [63:0] tap_rdata;
 
   awc_desc_ram u_desc_ram (
+    .test_enable (scan_en),
     .wclk  (clk_fabric),
     .wen   (desc_wen),
     .waddr (desc_waddr),
@@ -70,6 +71,7 @@ module awc_channel
 
   awc_tap_ram u_tap_ram (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (tap_ce),
     .we    (tap_we),
     .addr  (tap_addr),
@@ -93,6 +95,7 @@ module awc_channel
 
   awc_sequencer u_sequencer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .trigger_event (trigger_event),
     .x_valid       (x_valid),
@@ -165,6 +168,7 @@ module awc_channel
 
   awc_window u_window (
     .clk          (clk_gated),
+    .scan_en      (scan_en),
     .rst          (rst),
     .clear        (window_clear),
     .fetch_valid  (fetch_valid),
@@ -181,6 +185,7 @@ module awc_channel
 
   awc_fir u_fir (
     .clk            (clk_gated),
+    .scan_en        (scan_en),
     .rst            (rst),
     .tap_shift      (tap_shift),
     .tap_word       (tap_rdata),

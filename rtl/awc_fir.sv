@@ -7,6 +7,7 @@ module awc_fir
   import awc_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           scan_en,
   input  logic                           rst,
 
   input  logic                           tap_shift,
@@ -30,12 +31,18 @@ module awc_fir
   // The current set changes at the edge that loads a segment's first group.
   logic [FIR_TAPS-1:0][TAP_W-1:0] taps_current_q;
   logic [FIR_TAPS-1:0][TAP_W-1:0] taps_next_q;
+  logic                           tap_clk;
 
-  always_ff @(posedge clk) begin
-    if (tap_shift) begin
-      taps_current_q <= taps_next_q;
-      taps_next_q    <= tap_word[FIR_TAPS*TAP_W-1:0];
-    end
+  awc_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tap_shift),
+    .test_enable (scan_en),
+    .gclk        (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    taps_current_q <= taps_next_q;
+    taps_next_q    <= tap_word[FIR_TAPS*TAP_W-1:0];
   end
 
   // --------------------------------------------------------------------------

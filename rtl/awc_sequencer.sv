@@ -7,6 +7,7 @@ module awc_sequencer
   import awc_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst,
   input  logic             trigger_event,
 
@@ -499,14 +500,40 @@ module awc_sequencer
   logic [SEG_QUEUE-1:0][6:0]  queue_phase_q;
   logic [SEG_QUEUE-1:0]       queue_last_q;
 
-  always_ff @(posedge clk) begin
-    if (raw_valid_q) begin
-      queue_length_q[write_index_q[SEG_BITS-1:0]] <= raw_length;
-      queue_gain_q[write_index_q[SEG_BITS-1:0]]   <= raw_gain;
-      queue_slope_q[write_index_q[SEG_BITS-1:0]]  <= raw_slope;
-      queue_phase_q[write_index_q[SEG_BITS-1:0]]  <= raw_phase;
-      queue_last_q[write_index_q[SEG_BITS-1:0]]   <= (write_index_q[5:0] == seg_last_q);
+  logic                       raw_last;
+
+  assign raw_last = (write_index_q[5:0] == seg_last_q);
+
+  // An entry is written once per segment and read many times, so each entry
+  // has a clock gate of its own in place of a hold multiplexer on every bit.
+  for (genvar e = 0; e < SEG_QUEUE; e++) begin : g_queue
+    logic        entry_clk;
+    logic [9:0]  length_q;
+    logic [11:0] gain_q;
+    logic [11:0] slope_q;
+    logic [6:0]  phase_q;
+    logic        last_q;
+
+    awc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (raw_valid_q && write_index_q[SEG_BITS-1:0] == SEG_BITS'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      length_q <= raw_length;
+      gain_q   <= raw_gain;
+      slope_q  <= raw_slope;
+      phase_q  <= raw_phase;
+      last_q   <= raw_last;
     end
+
+    assign queue_length_q[e] = length_q;
+    assign queue_gain_q[e]   = gain_q;
+    assign queue_slope_q[e]  = slope_q;
+    assign queue_phase_q[e]  = phase_q;
+    assign queue_last_q[e]   = last_q;
   end
 
   // --------------------------------------------------------------------------

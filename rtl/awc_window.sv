@@ -7,6 +7,7 @@ module awc_window
   import awc_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           scan_en,
   input  logic                           rst,
   input  logic                           clear,
 
@@ -95,12 +96,24 @@ module awc_window
     write_mask   = span_shifted[31:0] | span_shifted[63:32];
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (write && write_mask[i]) begin
-        fifo_q[i] <= rotated[i % 8];
-      end
+  // A group writes at most 8 of the 32 places, so each place has a clock
+  // gate of its own in place of a hold multiplexer on every bit.
+  for (genvar i = 0; i < 32; i++) begin : g_fifo
+    logic       place_clk;
+    logic [7:0] place_q;
+
+    awc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write && write_mask[i]),
+      .test_enable (scan_en),
+      .gclk        (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_q <= rotated[i % 8];
     end
+
+    assign fifo_q[i] = place_q;
   end
 
   always_ff @(posedge clk) begin

@@ -256,6 +256,7 @@ module lysekil_awc
 
   awc_bank_array u_bank_array (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .req_valid  (req_valid),
     .req_bank   (req_bank),
     .req_word   (req_word),
