@@ -18,8 +18,13 @@ read_sdc $::env(FUNC_SDC_FILE)
 read_sdc $flow_dir/shift.sdc
 set_propagated_clock [all_clocks]
 
+# Links of the reordered chains that leave a leaf can be long, and their
+# scan inputs load the functional outputs that drive them. Slew repair
+# buffers those links first, so that setup repair does not size up the
+# cones behind them.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 
 detailed_placement

@@ -33,7 +33,11 @@ foreach region [$block getRegions] {
 
 # The tree builder gives memories short branches of their own, which clocked
 # them ahead of the registers. Their clock pins leave the tree here and get
-# buffers of their own on it below.
+# buffers of their own on it below. Each memory clock has a gate of its own
+# that drives nothing else, so the gate's clock input leaves the tree and the
+# gate goes beside the memory's clock pin. A 25 fF clock pin takes the
+# strongest gate to stay within 50 ps.
+set memory_gate [$db findMaster ICGx8DC_ASAP7_75t_L]
 set detached {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -47,8 +51,30 @@ foreach inst [$block getInsts] {
     if {$clock eq ""} {
       utl::error FLW 871 "[plain_name $inst]/[[$iterm getMTerm] getName] has no clock port"
     }
-    lappend detached [list $iterm $clock]
-    $iterm disconnect
+    set gate ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set gate [$candidate getInst]
+      }
+    }
+    if {$gate eq "" || ![is_gate $gate] || [llength [[$iterm getNet] getITerms]] != 2} {
+      utl::error FLW 875 "[plain_name $inst]/[[$iterm getMTerm] getName] is not driven by a gate of its own"
+    }
+    $gate swapMaster $memory_gate
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set outline [$inst getBBox]
+    set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+    if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+      set gate_x [expr {[$outline xMin] - $halo - [$memory_gate getWidth]}]
+    } else {
+      set gate_x [expr {[$outline xMax] + $halo}]
+    }
+    set row_height [$memory_gate getHeight]
+    set core_y [[$block getCoreArea] yMin]
+    $gate setLocation $gate_x [expr {$pin_y - ($pin_y - $core_y) % $row_height}]
+    set gate_clock [$gate findITerm CLK]
+    lappend detached [list $gate_clock $clock]
+    $gate_clock disconnect
   }
 }
 
@@ -72,6 +98,9 @@ clock_tree_synthesis \
   -max_slew 36 \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40
+
+set moved [share_synchronizer_leaves $block]
+utl::info FLW 876 "$moved synchronizer first stages moved to their second stage's leaf"
 
 # Each port drives its root buffer against an outside load of 10 fF, so the
 # root buffer stands at the pin, where the wire between them is shortest.
@@ -127,10 +156,11 @@ utl::info FLW 874 [format "fabric tree delayed by %d buffers, %.1f ps from the c
 # Memories back on the tree
 # ---------------------------------------------------------------------------
 
-# Each memory clock pin hangs on the input net of the nearest ungated leaf
+# Each memory clock gate hangs on the input net of the nearest ungated leaf
 # buffer of its clock, through a chain of strong buffers from that leaf to
-# the pin, at most 20 um apart. A memory near the leaf then sits one buffer
-# below the net that feeds the registers' leaves.
+# the gate, at most 20 um apart. A memory within 20 um of the leaf then sits
+# one gate below the net that feeds the registers' leaves, as they sit one
+# leaf buffer below it.
 set leaves [leaf_buffers]
 set step_length [expr {20.0 * [$block getDbUnitsPerMicron]}]
 set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
@@ -149,7 +179,7 @@ foreach item $detached {
     }
   }
   lassign [$nearest getLocation] leaf_x leaf_y
-  set steps [expr {max(1, int(ceil($distance / $step_length)))}]
+  set steps [expr {max(0, int(ceil($distance / $step_length)) - 1)}]
   set net [[passed_input $nearest] getNet]
   for {set step 0} {$step < $steps} {incr step} {
     set name "clock_memory_$count"
@@ -167,7 +197,7 @@ foreach item $detached {
   $iterm connect $net
 }
 global_connect
-utl::info FLW 872 "[llength $detached] memory clock pins hung on the tree with $count buffers"
+utl::info FLW 872 "[llength $detached] memory clock gates hung on the tree with $count buffers"
 
 # The memories' buffers leave some leaf inputs slower than the tree's own.
 repair_clock_tree -max_slew 36 -max_skew 45

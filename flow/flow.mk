@@ -14,6 +14,7 @@ LAYOUT_REPORTS  = $(LAYOUT_DIR)/reports/asap7/lysekil_awc/base
 LAYOUT_STAMPS   = $(LAYOUT_DIR)/stamps
 LAYOUT_FINAL    = $(LAYOUT_DIR)/final
 LAYOUT_VIEWER  ?= openroad
+LAYOUT_THREADS ?= 8
 LAYOUT_STREAM_VIEWER ?= klayout
 
 # The kit's own list bars the scan flops, which the flow needs, and misses
@@ -37,7 +38,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(LAYOUT_DIR) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-  NUM_CORES=8 \
+  NUM_CORES=$(LAYOUT_THREADS) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   FILL_CELLS='$(LAYOUT_FILL_CELLS)' \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v \

@@ -8,8 +8,6 @@ source $flow_dir/query.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set fanout 24
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set old_buffers {}
 
 # The tree starts behind the port buffer, if the flow has put one there.
@@ -94,9 +92,14 @@ proc clusters {points limit} {
 
 set sink_count [llength $sinks]
 
-# Leaves first, then each level drives the one below, up to the root.
+# Leaves first, then each level drives the one below, up to the root. A
+# leaf buffer drives 24 flops close together. Above the leaves, the nets
+# span the die, so each strong buffer drives eight from the middle of its
+# group and slew repair has little left to do.
 set level 0
 set count 0
+set fanout 24
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 while {[llength $sinks] > $fanout} {
   set drivers {}
   foreach cluster [clusters $sinks $fanout] {
@@ -123,6 +126,8 @@ while {[llength $sinks] > $fanout} {
   }
   set sinks $drivers
   incr level
+  set fanout 8
+  set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
 }
 foreach point $sinks {
   set sink [lindex $point 0]
@@ -135,6 +140,7 @@ foreach point $sinks {
 global_connect
 utl::info FLW 851 "scan enable: $sink_count sinks under $count buffers in $level levels, $old_count placement buffers removed"
 
-# Synchronizer stages held from here to the clock tree
+# Synchronizer stages joined and held from here to the clock tree
 source $flow_dir/synchronizers.tcl
+join_synchronizers $block
 hold_synchronizers $block 1
