@@ -50,29 +50,25 @@ include tools/equiv.mk
 -include flow/handoff.mk
 -include flow/tables.mk
 -include flow/enable_groups.mk
-include eco/eco.mk
 
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 
-# Release 1.1 is the synchronizer ECO on the layout of release 1.0, which
-# the base configuration still describes.
-SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-BASE_CONFIG    := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 4
 PLACED_DIR      = $(LAYOUT_RESULTS)
 
-.PHONY: ci check-function check-early check-floorplan check-layout-run check-eco-run signoff
+.PHONY: ci check-function check-early check-floorplan check-layout-run signoff
 
-# Bench on the patched RTL with coverage and mutants, and the design description
-check-function: eco-rtl
+# Bench with coverage and mutants, and the design description
+check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/function
 
-# Constraints and taps on the ECO'd layout
-check-early: eco
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(ECO_FINAL)/$(TOP).def \
+# Constraints and taps on the routed layout
+check-early: layout-final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(LAYOUT_FINAL)/$(TOP).def \
 	  --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets, and the same check on broken layouts
@@ -93,27 +89,20 @@ check-layout-run: layout-final
 	  --drc $(FINAL_REPORTS)/5_route_drc.rpt --pending signoff/pending
 	bash tests/check_layout_run_bad.sh $(FINAL_REPORTS)/6_final_summary.rpt
 
-# Slack and router markers of the ECO'd layout
-ECO_FINAL_REPORTS = $(LAYOUT_DIR)/reports/asap7/lysekil_awc/eco
-check-eco-run: eco
-	python3 tests/check_layout_run.py --summary $(ECO_FINAL_REPORTS)/6_final_summary.rpt \
-	  --drc $(ECO_FINAL_REPORTS)/eco_route_drc.rpt --pending signoff/pending
-
-ci: check-function synth layout-final check-early check-floorplan check-layout-run check-equiv \
-    eco check-eco-run check-equiv-eco
+ci: check-function synth layout-final check-early check-floorplan check-layout-run check-equiv
 
 -include tests/checks.mk
 
-# Full sign-off from a clean checkout: synthesis, the released layout to
-# GDS, the ECO on it, the sign-off parasitics, the small hand-off views that
-# sign-off holds equal to the committed ones, the sign-off command, then the
-# project's own checks and the synchronizer MTBF on the ECO'd layout.
+# Full sign-off from a clean checkout: synthesis, the layout to GDS, the
+# sign-off parasitics, the small hand-off views that sign-off holds equal to
+# the committed ones, the sign-off command, then the project's own checks and
+# the synchronizer MTBF on the routed layout.
 # A release is make signoff SIGNOFF_FLAGS=--release, which compares the
 # figures with runs/signoff.csv; the record is written by a run of its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARASITICS = $(BUILD)/signoff/parasitics
 
-signoff: synth layout-final eco
+signoff: synth layout-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PARASITICS) || status=1; \
 	$(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 \

@@ -3,7 +3,7 @@
 # Power, cell and repair tables of a routed layout
 # ===========================================================================
 
-TABLES_FINAL   ?= $(or $(BUILD),build)/eco/final
+TABLES_FINAL   ?= $(or $(BUILD),build)/layout/final
 TABLES_DEF     ?= $(TABLES_FINAL)/lysekil_awc.def
 TABLES_NETLIST ?= $(TABLES_FINAL)/lysekil_awc.v
 TABLES_SYNTH   ?= $(or $(BUILD),build)/synth/lysekil_awc.v

@@ -9,13 +9,13 @@ include tests/ir.mk
 CHECKS_OUT     ?= $(or $(BUILD),build)/checks
 CHECKS_THREADS ?= 3
 CHECKS_RESULTS ?= $(or $(BUILD),build)/layout/results/asap7/lysekil_awc/base
-CHECKS_FINAL   ?= $(or $(BUILD),build)/eco/final
+CHECKS_FINAL   ?= $(or $(BUILD),build)/layout/final
 CHECKS_DEF     ?= $(CHECKS_FINAL)/lysekil_awc.def
 CHECKS_NETLIST ?= $(CHECKS_FINAL)/lysekil_awc.v
 CHECKS_SPEF    ?= $(CHECKS_OUT)/lysekil_awc.spef
 CHECKS_CHAINS  ?= $(CHECKS_RESULTS)/scan_chains.txt
 CHECKS_ORDER   ?= $(CHECKS_RESULTS)/scan_order.txt
-CHECKS_DESIGN  ?= eco/design.json
+CHECKS_DESIGN  ?= design.json
 CHECKS_TIMER   ?= openroad
 CHECKS_STA     ?= sta
 

@@ -5,7 +5,7 @@
 
 MTBF_OUT     ?= $(or $(BUILD),build)/mtbf
 MTBF_THREADS ?= 2
-MTBF_FINAL   ?= $(or $(BUILD),build)/eco/final
+MTBF_FINAL   ?= $(or $(BUILD),build)/layout/final
 MTBF_DEF     ?= $(MTBF_FINAL)/lysekil_awc.def
 MTBF_NETLIST ?= $(MTBF_FINAL)/lysekil_awc.v
 MTBF_SPEF    ?= $(MTBF_OUT)/lysekil_awc.spef

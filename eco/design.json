@@ -1,95 +1,0 @@
-{
-  "top": "lysekil_awc",
-  "files": [
-    "build/eco/rtl/awc_pkg.sv",
-    "build/eco/rtl/awc_sync.sv",
-    "build/eco/rtl/awc_reset_sync.sv",
-    "build/eco/rtl/awc_clock_gate.sv",
-    "build/eco/rtl/awc_bank_ram.sv",
-    "build/eco/rtl/awc_tap_ram.sv",
-    "build/eco/rtl/awc_desc_ram.sv",
-    "build/eco/rtl/awc_ahb_slave.sv",
-    "build/eco/rtl/awc_cdc.sv",
-    "build/eco/rtl/awc_loader.sv",
-    "build/eco/rtl/awc_bank_array.sv",
-    "build/eco/rtl/awc_crossbar.sv",
-    "build/eco/rtl/awc_sequencer.sv",
-    "build/eco/rtl/awc_window.sv",
-    "build/eco/rtl/awc_fir.sv",
-    "build/eco/rtl/awc_gain.sv",
-    "build/eco/rtl/awc_channel.sv",
-    "build/eco/rtl/lysekil_awc.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 0.714,
-      "target_ns": 0.714
-    },
-    {
-      "port": "clk_fabric",
-      "period_ns": 2.857,
-      "target_ns": 2.857
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_fabric_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "lysekil_awc_tb",
-    "files": [
-      "tb/awc_model.sv",
-      "tb/lysekil_awc_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=seams +seed=2",
-      "+test=conflict +seed=3",
-      "+test=load +seed=4",
-      "+test=ahb +seed=5",
-      "+test=reset_core +seed=6",
-      "+test=reset_fabric +seed=7",
-      "+test=reset_both +seed=8",
-      "+test=reset_sweep +seed=9",
-      "+test=random +seed=10",
-      "+test=stop +seed=11",
-      "+test=underrun +seed=12"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "tb/awc_model.sv",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_128x64",
-    "fakeregfile_64x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/lysekil_awc_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_samples_per_kcycle",
-    "claimed": 16000
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
