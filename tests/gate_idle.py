@@ -7,10 +7,15 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import shutil
 import subprocess
 import sys
+
+
+# 16 banks, and per channel a tap memory and the descriptor memory's two clocks
+MEMORY_CLOCKS = 28
 
 
 def stop(message):
@@ -48,7 +53,7 @@ def main():
         if not names:
             stop(f"no models in {folder}")
         models += [os.path.join(folder, name) for name in names]
-    files = models + design["files"] + bench["files"] + ["tb/awc_gate_check.sv"]
+    files = models + design["files"] + bench["files"] + ["tb/awc_gate_check.sv", "tests/memory_gate_check.sv"]
     for name in files:
         if not os.path.isfile(os.path.join(root, name)):
             stop(f"missing {name}")
@@ -62,15 +67,22 @@ def main():
     for run in runs:
         name = run.replace("+", "").replace(" ", "_")
         log_path = os.path.join(arguments.work, name + ".log")
-        result = subprocess.run(command + ["-f", listing, "--top", bench["top"], "--top", "awc_gate_check"]
+        result = subprocess.run(command + ["-f", listing, "--top", bench["top"], "--top", "awc_gate_check",
+                                           "--top", "awc_memory_gate_check"]
                                 + run.split(), cwd=root,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         with open(log_path, "w") as log:
             log.write(result.stdout)
         lines = result.stdout.splitlines()
-        errors = [line for line in lines if "gate: channel" in line]
-        passed = result.returncode == 0 and "BENCH PASS" in lines and not errors
-        print(f"gate: {run}: {'pass' if passed else 'FAIL'}")
+        errors = [line for line in lines if "gate: channel" in line or "memory gate:" in line and "rose" in line]
+        counts = [re.search(r"memory gate: (.+) passed (\d+) of (\d+) clock edges", line) for line in lines]
+        counts = [match for match in counts if match]
+        passed = (result.returncode == 0 and "BENCH PASS" in lines and not errors
+                  and len(counts) == MEMORY_CLOCKS)
+        gated = sum(int(match.group(2)) for match in counts)
+        edges = sum(int(match.group(3)) for match in counts)
+        print(f"gate: {run}: {'pass' if passed else 'FAIL'}, "
+              f"{len(counts)} memory clocks, {gated} of {edges} edges passed")
         for line in errors[:3]:
             print("  " + line.strip())
         if not passed:

@@ -23,9 +23,11 @@ mtbf: $(MTBF_SPEF)
 	python3 tests/mtbf/mtbf.py --netlist $(MTBF_NETLIST) --spef $(MTBF_SPEF) --sdc $(MTBF_SDC) \
 	  --work $(MTBF_OUT) --threads $(MTBF_THREADS)
 	bash tests/mtbf/missed_window_bad.sh $(MTBF_OUT)/bad
+	bash tests/mtbf/joined_bad.sh $(MTBF_NETLIST) $(MTBF_OUT)/joined_bad
 
 mtbf-bad:
 	bash tests/mtbf/missed_window_bad.sh $(MTBF_OUT)/bad
+	bash tests/mtbf/joined_bad.sh $(MTBF_NETLIST) $(MTBF_OUT)/joined_bad
 
 # ---------------------------------------------------------------------------
 # Parasitics, unless a sign-off run's are given

@@ -122,9 +122,21 @@ def synchronizers(netlist):
                 'directions': directions,
                 'input': rules[0],
             })
+            check_joined(name, instance, seconds[0], instances[seconds[0]])
     if not found:
         raise SystemExit(f'no synchronizer found in {netlist}')
     return found
+
+
+def check_joined(first_name, first, second_name, second):
+    """The second stage takes the first stage's output pin to pin, on the same clock net."""
+    output = first['pins'].get('QN') or first['pins'].get('Q')
+    if output is None or second['pins'].get('D') != output:
+        raise SystemExit(f'mtbf: a cell stands between {first_name} and {second_name} '
+                         f'(output net {output}, D net {second["pins"].get("D")})')
+    if first['pins'].get('CLK') != second['pins'].get('CLK'):
+        raise SystemExit(f'mtbf: {first_name} and {second_name} hang on different clock nets '
+                         f'({first["pins"].get("CLK")}, {second["pins"].get("CLK")})')
 
 
 def sta_name(name):
@@ -304,7 +316,14 @@ def main():
     parser.add_argument('--threads', type=int, default=2)
     parser.add_argument('--min-years', type=float, default=1e6,
                         help='least design MTBF with the derated time constant')
+    parser.add_argument('--stages-only', action='store_true',
+                        help='check only that every pair is joined pin to pin on one clock net')
     arguments = parser.parse_args()
+
+    if arguments.stages_only:
+        for sync in synchronizers(arguments.netlist):
+            print(f'mtbf: {sync["name"]}: {sync["first"]} to {sync["second"]}, pin to pin on one leaf')
+        return
 
     for path in (arguments.netlist, arguments.spef, arguments.sdc):
         if not Path(path).is_file():
