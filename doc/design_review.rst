@@ -29,24 +29,24 @@ R1   The channel clock gate opened only while arming, running or     high      T
      reset from a random start left the lanes at random values                 wrappers and the lane register run on the free clock
 R2   The kit's bank model ORs writes, its tap model is an empty      high      The project's own model of each macro, with the kit's LEF and   ``load`` (reloads a bank with a second
      stub, and its register file model has other ports than the LEF            Liberty                                                         waveform and plays it)
-R3   A crossfade of two streams cannot pass one read port and one    medium    The crossfade is a gain envelope; seams between channels are   ``seams``
+R3   A crossfade of two streams cannot pass one read port and one    medium    The crossfade is a gain envelope; seams between channels are    ``seams``
      FIR                                                                       complementary ramps
-R4   The tap memory has no write mask, so two 32-bit writes of one   high      The core holds the low half and writes the word with the high  ``ahb``
+R4   The tap memory has no write mask, so two 32-bit writes of one   high      The core holds the low half and writes the word with the high   ``ahb``
      tap word lose the low half                                                half; the order is specified
 R5   The latency table counted the bank read one edge short          low       Latency recounted edge by edge                                  ``workload`` latency and spread figures
-R6   A reset of one side replays or invents a command through a      high      Crossing flops of both sides reset while either reset is       ``reset_sweep``, ``reset_core``,
+R6   A reset of one side replays or invents a command through a      high      Crossing flops of both sides reset while either reset is        ``reset_sweep``, ``reset_core``,
      toggle handshake                                                          asserted, a reset exchange, and ERROR until ready               ``reset_fabric``
-R7   A descriptor write can meet the arm's read of the two-clock     high      Busy bit set by the arm write, cleared only by a later idle    ``ahb`` (writes in each fabric cycle
+R7   A descriptor write can meet the arm's read of the two-clock     high      Busy bit set by the arm write, cleared only by a later idle     ``ahb`` (writes in each fabric cycle
      macro                                                                     snapshot; writes to a busy channel get ERROR                    after an arm)
-R8   The conflict counter crossed as loose bits                      medium    The counter crosses inside the status snapshot of the          ``conflict``, the crossings check
+R8   The conflict counter crossed as loose bits                      medium    The counter crosses inside the status snapshot of the           ``conflict``, the crossings check
                                                                                handshake
-R9   ``load_ready`` accepted a beat in the cycle a core reset        medium    ``load_ready`` is its register ANDed with a reset of           ``reset_core``
+R9   ``load_ready`` accepted a beat in the cycle a core reset        medium    ``load_ready`` is its register ANDed with a reset of            ``reset_core``
      arrived                                                                   asynchronous assertion
-R10  The south band could not hold the channels                      high      Outline from the first synthesis; descriptor memories beside   Placement run record, region densities
+R10  The south band could not hold the channels                      high      Outline from the first synthesis; descriptor memories beside    Placement run record, region densities
                                                                                their groups; channel regions reach into the bank band
 R11  The bank read budget used cell delays faster than the kit's     high      Budget from kit figures; see row C3                             Placement timing of the bank read
 R12  Port registers behind the channel gate arrived late             medium    Port registers on ungated branches                              Sign-off clocks check, port slack
-R13  The drop analysis counted only the macros                       medium    Cell power from the workload plus macro power; straps over     Sign-off drop check
+R13  The drop analysis counted only the macros                       medium    Cell power from the workload plus macro power; straps over      Sign-off drop check
                                                                                the cell bands
 ===  ==============================================================  ========  ==============================================================  ======================================
 
@@ -59,18 +59,97 @@ specification now says and where it is shown.
 ===  ==============================================================  ========  ==============================================================  ======================================
 No.  Failing case                                                    Severity  Fix                                                             Covered by
 ===  ==============================================================  ========  ==============================================================  ======================================
-C1   A reset that asserts asynchronously into synchronous-reset      high      Every synchronous reset is synchronized on assertion as well   ``reset_fabric``, ``reset_sweep``
+C1   A reset that asserts asynchronously into synchronous-reset      high      Every synchronous reset is synchronized on assertion as well    ``reset_fabric``, ``reset_sweep``
      flops splits a synchronizer and its edge detector, which                  as release. The toggle handshake is replaced by a four-phase
      decodes as a command; a cleared sending toggle does the same              level handshake, in which a reset only lowers a request
-C2   A fabric reset clears the busy bit of a playing channel, and a  high      Busy is set by either reset and cleared only by an idle        ``reset_fabric``, ``reset_core``
+C2   A fabric reset clears the busy bit of a playing channel, and a  high      Busy is set by either reset and cleared only by an idle         ``reset_fabric``, ``reset_core``
      busy bit set by a reset could never clear                                 snapshot of a transaction sent after the setting event
-C3   The bank read route exceeds 150 um and 16 inputs need four      high      Read data registers in the middle of the bank band, a          Placement timing of the bank read
+C3   The bank read route exceeds 150 um and 16 inputs need four      high      Read data registers in the middle of the bank band, a           Placement timing of the bank read
      select levels                                                             transport register in the channel column on the spare edge,
                                                                                four select levels. The trigger latency becomes 14
 C4   An AHB read of a playing channel's descriptors or taps meets    high      Descriptor and tap reads of a busy channel get ERROR and never  ``ahb``
      the sequencer on the only read port                                       reach the read port
-C5   Integer delay and filter history at a seam had two readings     medium    The delay fills the start of the segment's own slot with       ``seams``, ``random``
+C5   Integer delay and filter history at a seam had two readings     medium    The delay fills the start of the segment's own slot with        ``seams``, ``random``
                                                                                zeros; one FIR runs over the whole stream
-C6   Conflicts depended on an undefined read-ahead schedule          medium    Fetches and the credit rule are specified exactly, and the     ``conflict``
+C6   Conflicts depended on an undefined read-ahead schedule          medium    Fetches and the credit rule are specified exactly, and the      ``conflict``
                                                                                model follows them; bank occupancy is bounded
 ===  ==============================================================  ========  ==============================================================  ======================================
+
+4 Release 1.2 review
+====================
+
+The cases below were worked through the power and area recovery plan of
+release 1.2 and through the layout built from its changes.
+
+===  ==============================================================  ========  ==============================================================  ======================================
+No.  Failing case                                                    Severity  Fix                                                             Covered by
+===  ==============================================================  ========  ==============================================================  ======================================
+G1   On the routed release 1.2 layout at SS the clock pins of the    high      Keep at least one BUFx12f between the tree and every memory     to run: ``make check-clock-slew``, the
+     gates of banks 0 and 1 see 62.7 and 62.3 ps, the descriptor               gate, as in release 1.1, so that a tree net carries no more     sign-off electrical check at SS in
+     read gate of channel 0 58.3 ps and three leaf buffer inputs up            than one 2.3 fF pin for each hung memory. The clock tree        func and shift
+     to 60.1 ps, against the 50 ps clock limit, in func and in                 script stops when a net that it hung a memory on is over 36 ps
+     shift (release 1.1: 48.7 ps worst). A gate within 20 um of its
+     leaf now hangs with no buffer on the leaf's input net, here
+     clknet_10_6__f (a BUFx8, 64 um of wire, three leaves and three
+     gates, 30 fF). The ICGx8DC clock pin is 5.7 fF against 2.3 fF
+     for the BUFx12f it replaces, and repair_clock_tree leaves
+     these nets as they are (60.3 ps already at the tree stage)
+G2   The gated branches use up the skew that the tree leaves to      medium    Balance the queue entry and window place gates in the tree so   to run: ``make check-clock-skew`` on
+     routing. The builder ends at 57.2 ps of clk_core skew (65.7 ps            that the builder ends within 45 ps again, and hold the tree     the routed layout, and the skew of the
+     before its repair) against its own bound of 45 ps, and the                stage's skew to that bound in the flow. If that cannot be       tree stage against 45 ps
+     routed register skew at SS is 49.9 ps against 34.3 ps in                  reached, the queue entries go back to hold multiplexers
+     release 1.1, 10 ps inside the 60 ps limit. The latest register
+     is a sequencer queue entry behind its gate
+     (g_queue[10].gain_q, 433.8 ps). Not failing on this build
+G3   The specification times each enable against a gate clock one    medium    Give the budget in the specification with the measured gate     to run: timing report of every clock
+     gate delay ahead of the registers. The channel gates' clocks              lead and the gate's own setup, and keep a stated margin on      gate enable at SS in func, at the tree
+     come about 210 to 250 ps ahead, each memory gate sits one leaf            every clock gate enable from the tree stage on. The memory      stage and after routing, and the
+     buffer ahead of the registers that launch its enable, and                 gate is the smallest ICG that keeps its macro clock pin within  sign-off slack check
+     ICGx8DC needs about 75 ps of enable setup at SS (46 ps for                50 ps, not ICGx8DC in every case
+     ICGx5). At the tree stage the tap memory gate's enable (tap_ce
+     through advance and head_ready) fails by 206 ps at SS with the
+     end-of-life derate, and the route closes it at +22.4 ps only
+     after 24,500 cells are resized. The descriptor read gates keep
+     45.2 ps and the window place gates 56.4 ps
+G4   In one release 1.2 build the stages of u_cdc.u_ack_sync and of  low       Share the leaves last in the clock tree script and again after  to run: ``make mtbf`` with a check of
+     u_fabric_rst.g_sync ended the tree stage on different leaves              routing repair, and stop the flow when a pair is split          each pair's leaf, and hold of each
+     of clk_fabric (leaf 11 and 9, leaf 4 and 6). The second pair                                                                              pair at FF
+     is 34 ps apart with 10.9 ps of hold at FF on a dont_touch net
+     that hold repair cannot buffer. The leaf sharing runs right
+     after the builder, ahead of the fabric root delay, the memory
+     chains and repair_clock_tree, and no later step checks it. The
+     next build kept all 8 pairs together
+G5   No check sees the 28 memory gates. The idle gate check watches  low       Extend the idle gate check to the memory gates, so that a       to run: ``make check-gate-idle`` with
+     only the four channel gates, and sign-off replaces a mutant of            gated macro clock edge comes exactly at the edges with ce, wen  the memory gates, and the power
+     a power-saving enable that changes no output. A memory gate               or ren, count the gated edges in the workload run, and repeat   breakdown of the release 1.2 layout
+     with its enable tied high passes every bench, gate-level and              the power breakdown on the release 1.2 layout
+     equivalence run, and the saving of section 8.2 is not measured
+     on release 1.2
+===  ==============================================================  ========  ==============================================================  ======================================
+
+The items below were checked on the same layout and sources and need no
+change.
+
+========================================  ======================================================================
+Item                                      Result
+========================================  ======================================================================
+Clock gate enables at SS and FF with the  Met on the routed layout: setup from +22.4 ps, hold from +51.4 ps
+end-of-life derate
+Hold into gated registers and memories    Met: queue entries +13.3 ps, tap sets +12.3 ps, window places +15.8
+                                          ps, design minimum +6.8 ps
+Scan shift through the gates              Met in shift mode: setup +311 ps, hold +6.8 ps, no slew violation on
+                                          the scan enable tree
+Clear of awc_sync one clock later         Breaks no claim of sections 7.2 to 7.4. Every reader of req_sync is
+                                          held by the same clear, both readers of ack_sync by fabric_xrst, and
+                                          both clears last at least 2 cycles. t_r of u_req_sync rises from 552.5
+                                          to 607.3 ps
+Complement stages of awc_reset_sync       The asynchronous pair's second stage never resolves an event, and the
+                                          bypass has the right polarity in both modes
+Resets behind the new gates               No gated register has a reset, and the channel gate's enable holds the
+                                          core reset
+Memory gate placement                     1.3 to 5.5 um from the macro clock pins and 32 to 34 ps at the pins,
+                                          in a build with the memory and queue gates
+Descriptor memory crossing                Write gate enabled from a fabric register, read gate from the core, no
+                                          new path between the clocks. The crossings check was not run
+Function of the release 1.2 sources       Sign-off design and bench checks pass, with all 12 runs
+========================================  ======================================================================

@@ -668,8 +668,13 @@ Window FIFO place (32 per channel)     ``write`` and the        8 x 128     0.04
 
 Every gate is ``awc_clock_gate``, whose test enable is ``scan_en``, so shift
 clocks every scan flop. Its enable is timed at SS with the end-of-life derate
-against the gate's own clock, which the tree brings in one gate delay ahead
-of the registers behind it. Groups whose enable comes late or changes often
+against the gate's own clock, which arrives ahead of the registers behind it
+by the depth of the tree below the gate: about 210 to 250 ps for a channel
+gate, one leaf buffer for a memory gate. The memory gates are ICGx8DC, the
+only gate that drives a 25 fF macro clock pin within 50 ps, and it needs
+about 75 ps of enable setup at SS. The gate enables are therefore the
+tightest paths of their units, and the flow repairs them with the rest.
+Groups whose enable comes late or changes often
 keep their multiplexers: the loader's beat register (enable from the
 ``load_valid`` pin, rate 0.41), the window register (0.36), the lane gains
 (0.36) and the next fetch (0.19).
