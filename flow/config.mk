@@ -91,6 +91,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOK_DIR)/clock_timing.tcl
 export FUNC_SDC_FILE          = $(SDC_FILE)
 
+# Setup is repaired to 15 ps at every stage. The routed estimate read 2.4 ps
+# better than sign-off's extraction, and the worst path, from load_valid into
+# the loader's beat register, also carries hold buffers.
+export SETUP_SLACK_MARGIN = 15
+
 # Hold is repaired at both corners to 10 ps, for what extraction adds. The
 # stock flow drops HOLD_SLACK_MARGIN before detailed routing, so the routed
 # repair reads it under a name of its own.
