@@ -47,7 +47,9 @@ def read_instances(path):
             except ValueError:
                 fail(f"{path} line {number}: power figure is not a number")
             figures = (internal, switching, leakage, total)
-            if not all(math.isfinite(value) and value >= 0 for value in figures):
+            # Liberty tables may give a cell a slightly negative internal
+            # power, so only the other figures must be at least 0.
+            if not all(math.isfinite(value) for value in figures) or min(switching, leakage) < 0:
                 fail(f"{path} line {number}: power figure negative or not finite")
             if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * total:
                 fail(f"{path} line {number}: total_w differs from the sum of its parts")
