@@ -22,12 +22,23 @@ CHECKS_STA     ?= sta
 CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
 
 .PHONY: own-checks check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
-        check-clock-layers check-cell-mix check-derates check-ir-bumps
+        check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins
 
 # Every check runs on the final layout, then on its bad input, which it must
 # be seen to fail.
 own-checks: check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
-            check-clock-layers check-cell-mix check-derates check-ir-bumps
+            check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins
+
+# ---------------------------------------------------------------------------
+# Drop-in replacement
+# ---------------------------------------------------------------------------
+
+# The LEF abstract that make signoff builds keeps the pins of release 1.1
+CHECKS_LEF ?= $(or $(BUILD),build)/handoff/lysekil_awc.lef
+
+check-lef-pins:
+	python3 tests/lef_pins.py $(CHECKS_LEF) signoff/release11_lef_pins.txt
+	bash tests/lef_pins_bad.sh $(CHECKS_LEF) signoff/release11_lef_pins.txt $(CHECKS_OUT)/lef_pins_bad
 
 # ---------------------------------------------------------------------------
 # Parasitics
