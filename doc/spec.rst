@@ -3,9 +3,9 @@
 .. Lysekil-AWC functional and physical specification
 .. ==========================================================================
 
-==========================================
+============================================
 Lysekil-AWC waveform combiner: specification
-==========================================
+============================================
 
 1 Design
 ========
@@ -498,70 +498,59 @@ DFFASRHQNx1_ASAP7_75t_SL  RESETN rise  14.7      4.24e-12  76.6
 ========================  ===========  ========  ========  =====================
 
 Every synchronizer uses SDFHx4_ASAP7_75t_L as its first stage, except
-``u_core_rst_async.g_async``, which uses DFFASRHQNx1_ASAP7_75t_SL. The table
-below gives what stands between the stages of each synchronizer and its
-delay, which is part of t_r, on the routed layout of release 1.1.
+``u_core_rst_async.g_async``, which uses DFFASRHQNx1_ASAP7_75t_SL. In every
+synchronizer the second stage holds the complement of the first and takes
+the first stage's QN pin to pin, and the two stages hang on one leaf buffer.
+The clear of a crossing synchronizer (``awc_sync``) acts on its first stage
+only, so the second stage clears one clock later. That is safe because
+every register that reads ``req_sync`` is held by the same clear, both
+readers of ``ack_sync`` are held by ``fabric_xrst``, and both clears last
+at least two cycles. ``make mtbf`` refuses a layout in which a cell stands
+between the stages or the stages hang on different clock nets. The table
+below gives the resolution time of each synchronizer on the routed layout
+of release 1.2.
 
-===============================  ========================================  ==========
-Synchronizer                     Between the stages                        Delay (ps)
-===============================  ========================================  ==========
-``u_cdc.u_req_sync``             Inverter and the AND gate of its clear    46.7
-``u_cdc.u_ack_sync``             NOR gate of its clear                     20.3
-``u_cdc.u_exchange_sync``        Inverter                                  16.8
-``u_core_rst.g_sync``            Nothing                                   0.1
-``u_core_rst_async.g_async``     Nothing                                   0.0
-``u_core_rst_in_fabric.g_sync``  Nothing                                   0.1
-``u_fabric_rst.g_sync``          Nothing                                   0.0
-``u_fabric_rst_in_core.g_sync``  Nothing                                   0.1
-===============================  ========================================  ==========
+===============================  ==============  ==========  ========  ==============  ========
+Synchronizer                     Clock           Setup (ps)  Clock to  Between stages  t_r (ps)
+                                                             Q (ps)    (ps)
+===============================  ==============  ==========  ========  ==============  ========
+``u_cdc.u_req_sync``             ``clk_core``    27.0        59.0      0.0             607.8
+``u_cdc.u_ack_sync``             ``clk_fabric``  26.6        59.8      0.0             2699.9
+``u_cdc.u_exchange_sync``        ``clk_core``    27.4        58.5      0.0             607.9
+``u_core_rst.g_sync``            ``clk_core``    26.1        60.7      0.1             606.7
+``u_core_rst_async.g_async``     ``clk_core``    16.8        55.6      0.0             621.1
+``u_core_rst_in_fabric.g_sync``  ``clk_fabric``  26.4        59.7      0.0             2700.9
+``u_fabric_rst.g_sync``          ``clk_fabric``  26.5        60.3      0.1             2699.6
+``u_fabric_rst_in_core.g_sync``  ``clk_core``    27.2        59.0      0.1             607.4
+===============================  ==============  ==========  ========  ==============  ========
 
 The next table gives the MTBF of each synchronizer on the same layout.
 
-===============================  ==============  ========  ================  ============  ============================
-Synchronizer                     Clock           t_r (ps)  Edges per second  MTBF (years)  MTBF with tau x 1.11 (years)
-===============================  ==============  ========  ================  ============  ============================
-``u_cdc.u_req_sync``             ``clk_core``    552.5     1.17e8            7.3e8         5.5e6
-``u_cdc.u_ack_sync``             ``clk_fabric``  2678.0    1.17e8            3.7e91        2.1e81
-``u_cdc.u_exchange_sync``        ``clk_core``    573.0     1,000             5.3e14        3.3e12
-``u_core_rst.g_sync``            ``clk_core``    607.2     1,000             1.1e16        5.3e13
-``u_core_rst_async.g_async``     ``clk_core``    620.0     1,000             2.5e10        3.7e8
-``u_core_rst_in_fabric.g_sync``  ``clk_fabric``  2700.1    1,000             3.1e97        1.5e87
-``u_fabric_rst.g_sync``          ``clk_fabric``  2700.7    1,000             3.3e97        1.5e87
-``u_fabric_rst_in_core.g_sync``  ``clk_core``    607.3     1,000             1.1e16        5.3e13
-Design                                                                       7.1e8         5.4e6
-===============================  ==============  ========  ================  ============  ============================
+===============================  ================  ============  ============================
+Synchronizer                     Edges per second  MTBF (years)  MTBF with tau x 1.11 (years)
+===============================  ================  ============  ============================
+``u_cdc.u_req_sync``             1.17e8            1.0e11        4.7e8
+``u_cdc.u_ack_sync``             1.17e8            2.6e92        1.2e82
+``u_cdc.u_exchange_sync``        1,000             1.2e16        5.5e13
+``u_core_rst.g_sync``            1,000             1.1e16        5.1e13
+``u_core_rst_async.g_async``     1,000             2.7e10        4.0e8
+``u_core_rst_in_fabric.g_sync``  1,000             3.3e97        1.5e87
+``u_fabric_rst.g_sync``          1,000             3.0e97        1.4e87
+``u_fabric_rst_in_core.g_sync``  1,000             1.2e16        5.4e13
+Design                                             2.1e10        2.2e8
+===============================  ================  ============  ============================
 
-The design MTBF is 7.1e8 years with tau as simulated and 5.4e6 years with
-tau x 1.11, above the limit of 1e6 years. It is now set by
-``u_cdc.u_req_sync``.
+The design MTBF is 2.1e10 years with tau as simulated and 2.2e8 years with
+tau x 1.11, above the limit of 1e6 years. It is set by the asynchronous
+release pair and ``u_cdc.u_req_sync`` together.
 
 In release 1.0 every reset synchronizer had cells between its stages,
 because its second stage took the true value of the first through an
-inverter. In ``u_core_rst_async.g_async`` these were an inverter and a
-buffer (89.9 ps), and its stages hung on different leaf buffers with
-30 ps of negative skew, so its t_r was 486.2 ps and the design MTBF with
-tau x 1.11 was 9.8e4 years. ``u_core_rst.g_sync`` had two buffers and an
-inverter across 67 um (127.8 ps, t_r 430.8 ps). Release 1.1 connects every
-reset synchronizer's stages pin to pin, as section 7.2 describes, and
-places the stages of each pair together.
-
-The synchronous clear of ``u_cdc.u_req_sync`` puts an AND gate between its
-stages, which takes 31.4 ps of the 46.7 ps and lowers the MTBF of this
-synchronizer by a factor of 14 with tau x 1.11. The clear cannot move into
-the flops' own reset at the next full build. The kit's scan flops have no
-reset pin, and its only flop with a reset, DFFASRHQNx1, has an asynchronous
-one and no scan twin. The clear would then be an asynchronous reset decoded
-from the core reset, the fabric reset in the core domain and the exchange
-register, so a glitch on it could clear the synchronizer at any time, and
-the pair would leave the scan chains. The gate can instead move ahead of
-the first stage at the next full build, so that the clear acts on the first
-stage alone and the second stage takes the first one's QN pin to pin. The
-second stage then clears one core cycle later, which is safe because every
-core register that reads ``req_sync`` is held by the same clear, and the
-clear lasts for the whole reset and the exchange after it. The same change
-of polarity would remove the inverter of ``u_cdc.u_exchange_sync``. The NOR
-gate of ``u_cdc.u_ack_sync`` takes 20.3 ps of a ``clk_fabric`` period and
-leaves its MTBF beyond any bound that matters.
+inverter, and the design MTBF with tau x 1.11 was 9.8e4 years. Release 1.1
+joined the reset synchronizers pin to pin by an ECO (5.4e6 years), and
+``u_cdc.u_req_sync`` kept an inverter and the AND gate of its clear between
+its stages (46.7 ps). Release 1.2 builds both fixes from the RTL, which
+raised the resolution time of ``u_cdc.u_req_sync`` from 552.5 to 607.8 ps.
 
 These figures rest on the kit's predictive transistor models, at the SS
 corner only, with the clock held high after the edge so that the master
@@ -688,8 +677,8 @@ tree is built, each chain keeps its flops and is reordered so that its flops
 follow one leaf buffer after another, which keeps most links free of skew and
 of hold buffers. Chain lengths stay within 10% of each other, and no chain
 ends on a synchronizer's first stage. The macros are outside the chains.
-``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables the
-clock gates.
+``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables every
+clock gate, those of the memories and of the gated register groups too.
 
 The testbench catches 27 of the 30 mutants that the sign-off mutant check
 plants, and all 20 of its control mutants. The three that survive change
@@ -703,6 +692,13 @@ testbench holds every channel to this in all twelve runs
 channel's clock gate enable at 1, in channel 1 after 7 edges. The module
 watches a net inside the design, which the sign-off testbench may not do,
 so the sign-off mutant check still counts that mutant as a survivor.
+
+The same runs hold each of the 28 gated memory clocks (16 banks, and per
+channel the tap memory and both clocks of the descriptor memory) to its
+enable: the gated clock must rise in exactly the cycles in which the memory
+is enabled or ``scan_en`` is high. A memory gate held open changes no port,
+so only this check sees it. In the workload run 11,873 of the 247,344
+memory clock edges pass the gates.
 
 =======================================  =================================================
 Mutant                                   Why no port shows it
@@ -815,3 +811,53 @@ and the macros take 13,617 um2, so the rows must hold 37,462 um2. A 3:2 die
 with the core 1.08 um inside it on every side has 584 rows of 4,400 sites,
 a core of 237.60 by 157.68 um (37,465 um2), and a die of 239.76 by 159.84 um
 (38,323 um2).
+
+10.1 Release 1.2 recovery
+-------------------------
+
+Release 1.2 recovers power and area on the outline, pins and memories of
+release 1.1. The baseline tables of release 1.1 and the tables of release
+1.2 stand side by side in ``runs/baseline/`` and ``runs/release12/``. Each
+change below answers a cause in the baseline and names the figure that it
+moved, from the release 1.1 layout to the release 1.2 layout.
+
+==========================================  ============================================  =====================================
+Change                                      Cause in the baseline                         Figure moved
+==========================================  ============================================  =====================================
+A clock gate for each memory clock,         94.5 mW on macro clock pins, every edge        Macro Liberty power 94.5 to 4.8 mW
+enabled by the memory's own enable          charged whether enabled or not
+(section 8.2)
+Clock gates for the segment queue entries,  4,252 sequencer flops under an enable,         Sequencer register power 8.4 to
+the FIR tap sets and the window FIFO        8.4 mW of sequencer register power,            4.0 mW; synthesized cells 66,487 to
+places in place of hold multiplexers        1,024 FIFO bits written at 0.045              56,901, cell area 9,153 to 8,424 um2
+Synchronizer fix in the RTL, the clear of   5.4e6 years of design MTBF, set by the         Design MTBF 2.2e8 years with tau
+``u_req_sync`` ahead of its first stage,    AND gate between the stages of                 x 1.11; no cell between any stages
+stages placed together on one leaf          ``u_req_sync``
+Scan enable tree of 24-flop leaves and      1,032 repair buffers below ``scan_en``         Placed cells 74,813 to 72,257
+levels of eight strong buffers above
+Slew repair ahead of the tree stage's       Reordered scan links with up to 607 ps of      Tree stage start -100.7 to -45.6 ps,
+setup repair                                slew on functional outputs                     inserted buffers 11,586 to 6,271
+Setup repaired to 15 ps at every stage      Sign-off 2.4 ps worse than the routed          Sign-off setup +21.9 ps
+                                            estimate on the ``load_valid`` path
+==========================================  ============================================  =====================================
+
+The gates were chosen from the enable groups of the workload
+(``flow/enable_groups.py``). Groups with a late enable or a high write rate
+keep their multiplexers, as section 8.2 lists. The sign-off power of release
+1.2 is 89.3 mW at the workload, against 185.4 mW, with the fixed macro
+figures of 54 mW in both.
+
+Cell area stays above the goal of 11,400 um2 at 11,779 um2. Three further
+attempts were made on it and dropped (``runs/run11_recovery.rst``):
+synthesis with the floorplan's die, memories and pins, which placed 2,011
+more cells; a placement density of 0.80, which placed 2,578 more; and setup
+repair only from the tree stage on, which saved 230 um2 but put SLVT in
+30.9% of the cells, over the limit of 28%. What limits the area is the
+repair of the gain and FIR arithmetic after placement (most of the 8,191
+cells of rebuilt logic) and the slew repair of the nets that fan out to all 16 banks
+across the bank band (14,585 repair buffers in all).
+
+The starting utilization that the release 1.2 netlist gives on the
+unchanged outline is 61.0% by the rule of this section (8,424 um2 of cells,
+831 um2 more for the scan flops and 13,617 um2 of memories over 37,465 um2
+of rows), against 63% for release 1.1.
