@@ -79,51 +79,52 @@ C6   Conflicts depended on an undefined read-ahead schedule          medium    F
 ====================
 
 The cases below were worked through the power and area recovery plan of
-release 1.2 and through the layout built from its changes.
+release 1.2 and through the layout built from its changes. The last column
+gives the fix's result on the release 1.2 layout.
 
 ===  ==============================================================  ========  ==============================================================  ======================================
 No.  Failing case                                                    Severity  Fix                                                             Covered by
 ===  ==============================================================  ========  ==============================================================  ======================================
-G1   On the routed release 1.2 layout at SS the clock pins of the    high      Keep at least one BUFx12f between the tree and every memory     to run: ``make check-clock-slew``, the
-     gates of banks 0 and 1 see 62.7 and 62.3 ps, the descriptor               gate, as in release 1.1, so that a tree net carries no more     sign-off electrical check at SS in
-     read gate of channel 0 58.3 ps and three leaf buffer inputs up            than one 2.3 fF pin for each hung memory. The clock tree        func and shift
-     to 60.1 ps, against the 50 ps clock limit, in func and in                 script stops when a net that it hung a memory on is over 36 ps
-     shift (release 1.1: 48.7 ps worst). A gate within 20 um of its
-     leaf now hangs with no buffer on the leaf's input net, here
+G1   On the routed release 1.2 layout at SS the clock pins of the    high      Keep at least one BUFx12f between the tree and every memory     Fixed in the flow. ``make
+     gates of banks 0 and 1 see 62.7 and 62.3 ps, the descriptor               gate, as in release 1.1, so that a tree net carries no more     check-clock-slew`` on the release 1.2
+     read gate of channel 0 58.3 ps and three leaf buffer inputs up            than one 2.3 fF pin for each hung memory. The clock tree        layout: worst 48.7 ps at SS (the
+     to 60.1 ps, against the 50 ps clock limit, in func and in                 script stops when a net that it hung a memory on is over 36 ps  fabric root input, as in 1.1), no pin
+     shift (release 1.1: 48.7 ps worst). A gate within 20 um of its                                                                            over 50 ps; sign-off electrical passed
+     leaf now hangs with no buffer on the leaf's input net, here                                                                               (run 12)
      clknet_10_6__f (a BUFx8, 64 um of wire, three leaves and three
      gates, 30 fF). The ICGx8DC clock pin is 5.7 fF against 2.3 fF
      for the BUFx12f it replaces, and repair_clock_tree leaves
      these nets as they are (60.3 ps already at the tree stage)
-G2   The gated branches use up the skew that the tree leaves to      medium    Balance the queue entry and window place gates in the tree so   to run: ``make check-clock-skew`` on
-     routing. The builder ends at 57.2 ps of clk_core skew (65.7 ps            that the builder ends within 45 ps again, and hold the tree     the routed layout, and the skew of the
-     before its repair) against its own bound of 45 ps, and the                stage's skew to that bound in the flow. If that cannot be       tree stage against 45 ps
-     routed register skew at SS is 49.9 ps against 34.3 ps in                  reached, the queue entries go back to hold multiplexers
+G2   The gated branches use up the skew that the tree leaves to      medium    Balance the queue entry and window place gates in the tree so   Open as a margin: sign-off clock skew
+     routing. The builder ends at 57.2 ps of clk_core skew (65.7 ps            that the builder ends within 45 ps again, and hold the tree     50.7 ps against 60 ps (run 12), ``make
+     before its repair) against its own bound of 45 ps, and the                stage's skew to that bound in the flow. If that cannot be       check-clock-skew`` passed. The queue
+     routed register skew at SS is 49.9 ps against 34.3 ps in                  reached, the queue entries go back to hold multiplexers         gates stay
      release 1.1, 10 ps inside the 60 ps limit. The latest register
      is a sequencer queue entry behind its gate
      (g_queue[10].gain_q, 433.8 ps). Not failing on this build
-G3   The specification times each enable against a gate clock one    medium    Give the budget in the specification with the measured gate     to run: timing report of every clock
-     gate delay ahead of the registers. The channel gates' clocks              lead and the gate's own setup, and keep a stated margin on      gate enable at SS in func, at the tree
-     come about 210 to 250 ps ahead, each memory gate sits one leaf            every clock gate enable from the tree stage on. The memory      stage and after routing, and the
-     buffer ahead of the registers that launch its enable, and                 gate is the smallest ICG that keeps its macro clock pin within  sign-off slack check
+G3   The specification times each enable against a gate clock one    medium    Give the budget in the specification with the measured gate     Budget corrected in section 8.2. Every
+     gate delay ahead of the registers. The channel gates' clocks              lead and the gate's own setup, and keep a stated margin on      gate enable met in sign-off slack at
+     come about 210 to 250 ps ahead, each memory gate sits one leaf            every clock gate enable from the tree stage on. The memory      SS (run 12, worst setup +21.9 ps)
+     buffer ahead of the registers that launch its enable, and                 gate is the smallest ICG that keeps its macro clock pin within
      ICGx8DC needs about 75 ps of enable setup at SS (46 ps for                50 ps, not ICGx8DC in every case
      ICGx5). At the tree stage the tap memory gate's enable (tap_ce
      through advance and head_ready) fails by 206 ps at SS with the
      end-of-life derate, and the route closes it at +22.4 ps only
      after 24,500 cells are resized. The descriptor read gates keep
      45.2 ps and the window place gates 56.4 ps
-G4   In one release 1.2 build the stages of u_cdc.u_ack_sync and of  low       Share the leaves last in the clock tree script and again after  to run: ``make mtbf`` with a check of
-     u_fabric_rst.g_sync ended the tree stage on different leaves              routing repair, and stop the flow when a pair is split          each pair's leaf, and hold of each
-     of clk_fabric (leaf 11 and 9, leaf 4 and 6). The second pair                                                                              pair at FF
-     is 34 ps apart with 10.9 ps of hold at FF on a dont_touch net
+G4   In one release 1.2 build the stages of u_cdc.u_ack_sync and of  low       Share the leaves last in the clock tree script and again after  Fixed in the flow. ``make mtbf`` now
+     u_fabric_rst.g_sync ended the tree stage on different leaves              routing repair, and stop the flow when a pair is split          refuses a pair not pin to pin on one
+     of clk_fabric (leaf 11 and 9, leaf 4 and 6). The second pair                                                                              clock net, and all 8 pairs pass on the
+     is 34 ps apart with 10.9 ps of hold at FF on a dont_touch net                                                                             release 1.2 layout
      that hold repair cannot buffer. The leaf sharing runs right
      after the builder, ahead of the fabric root delay, the memory
      chains and repair_clock_tree, and no later step checks it. The
      next build kept all 8 pairs together
-G5   No check sees the 28 memory gates. The idle gate check watches  low       Extend the idle gate check to the memory gates, so that a       to run: ``make check-gate-idle`` with
-     only the four channel gates, and sign-off replaces a mutant of            gated macro clock edge comes exactly at the edges with ce, wen  the memory gates, and the power
-     a power-saving enable that changes no output. A memory gate               or ren, count the gated edges in the workload run, and repeat   breakdown of the release 1.2 layout
-     with its enable tied high passes every bench, gate-level and              the power breakdown on the release 1.2 layout
-     equivalence run, and the saving of section 8.2 is not measured
+G5   No check sees the 28 memory gates. The idle gate check watches  low       Extend the idle gate check to the memory gates, so that a       ``make check-gate-idle`` counts the 28
+     only the four channel gates, and sign-off replaces a mutant of            gated macro clock edge comes exactly at the edges with ce, wen  memory clocks in all 12 runs
+     a power-saving enable that changes no output. A memory gate               or ren, count the gated edges in the workload run, and repeat   (workload: 11,873 of 247,344 edges
+     with its enable tied high passes every bench, gate-level and              the power breakdown on the release 1.2 layout                   pass), bad case caught;
+     equivalence run, and the saving of section 8.2 is not measured                                                                            ``runs/release12/power_units.rst``
      on release 1.2
 ===  ==============================================================  ========  ==============================================================  ======================================
 
