@@ -38,6 +38,14 @@ run9a     sign-off  +14.9     0         +7.5        --        0    12,695      r
 run9b     sign-off  +14.9     0         +7.5        --        0    12,695      run9_eco.rst
 run9c     record    +14.9     0         +7.5        --        --   12,695      run9_eco.rst
 run10     sign-off  +14.9     0         +7.5        --        0    12,695      run10_release.rst
+run11a    final     -19.5     --        +6.8        --        --   12,011      run11_recovery.rst
+run11b    final     +4.5      0         --          --        --   11,881      run11_recovery.rst
+run11c    final     +12.2     0         --          --        --   11,864      run11_recovery.rst
+run11e    final     +11.5     0         +6.8        --        --   11,706      run11_recovery.rst
+run11e-s  sign-off  +9.1      0         +6.7        --        --   11,706      run11_recovery.rst
+run11f    final     +6.0      0         +6.8        --        --   11,738      run11_recovery.rst
+run11g    final     +22.2     0         +6.8        --        0    11,779      run11_recovery.rst
+run12     sign-off  +21.9     0         +6.7        --        0    11,779      run12_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
