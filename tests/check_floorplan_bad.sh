@@ -36,7 +36,11 @@ sed 's/\(g_bank\\\[0\\\]\.u_bank_ram\.u_macro fakeram_256x64 + FIXED ( [0-9]* [0
 awk '/^    - dac0_data\[3\] /{hit=1} hit && /FIXED|PLACED/{sub(/\( [0-9]+ [0-9]+ \)/, "( 5000 166000 )"); hit=0} {print}' \
   "$placed" > "$scratch/pin.def"
 
+# the die widened by 1.08 um and heightened by 0.72 um, still 3:2
+sed 's/^DIEAREA ( 0 0 ) ( 239760 159840 ) ;/DIEAREA ( 0 0 ) ( 240840 160560 ) ;/' "$placed" > "$scratch/die.def"
+
 status=0
+expect_failure die "is not the outline frozen" "$scratch/die.def" "$@" || status=1
 expect_failure orient "does not face the spine" "$scratch/orient.def" "$@" || status=1
 expect_failure pin "not the south" "$scratch/pin.def" "$@" || status=1
 exit $status
