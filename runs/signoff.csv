@@ -4,16 +4,16 @@ lysekil_awc,bench_play_end_ns,7037
 lysekil_awc,bench_play_start_ns,3458
 lysekil_awc,bench_samples_per_kcycle,16000
 lysekil_awc,bench_trigger_latency_cycles,14
-lysekil_awc,cell_area_um2,12695.1
+lysekil_awc,cell_area_um2,11778.8
 lysekil_awc,core_area_um2,37464.8
 lysekil_awc,die_area_um2,38323.2
-lysekil_awc,excepted_endpoints,3511
+lysekil_awc,excepted_endpoints,3507
 lysekil_awc,exceptions,16
-lysekil_awc,hold_slack_ns,0.007467
+lysekil_awc,hold_slack_ns,0.006744
 lysekil_awc,max_delays_ns,14.714
 lysekil_awc,period_ns,0.714
-lysekil_awc,power_mw,185.417
-lysekil_awc,setup_slack_ns,0.014919
-lysekil_awc,synth_cells,66654
-lysekil_awc,timed_endpoints,50027
-lysekil_awc,wire_length_um,609785
+lysekil_awc,power_mw,89.3263
+lysekil_awc,setup_slack_ns,0.021863
+lysekil_awc,synth_cells,56901
+lysekil_awc,timed_endpoints,50475
+lysekil_awc,wire_length_um,634715
