@@ -680,9 +680,12 @@ ends on a synchronizer's first stage. The macros are outside the chains.
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables every
 clock gate, those of the memories and of the gated register groups too.
 
-The testbench catches 27 of the 30 mutants that the sign-off mutant check
-plants, and all 20 of its control mutants. The three that survive change
-nothing that a port shows, for the reasons given below.
+The testbench catches 28 of the 30 mutants that the sign-off mutant check
+plants on the release 1.2 RTL, and all 20 of its control mutants (run 12).
+The two that survive change nothing that a port shows, for the reasons given
+below. The descriptor memory write clock inverted in one channel, a survivor
+of release 1.1, is now drawn on the gated clock behind the memory's write
+gate, and the ``reset_core`` run catches it.
 
 Each channel's gated clock must stop within 6 core edges of the channel
 becoming IDLE, out of reset and scan, because the last group in flight
@@ -703,11 +706,6 @@ memory clock edges pass the gates.
 =======================================  =================================================
 Mutant                                   Why no port shows it
 =======================================  =================================================
-Descriptor memory write clock inverted   The write address, data and enable are fabric
-(one channel)                            registers held for the whole cycle, so the word is
-                                         written half a cycle early with the same value.
-                                         Every core read of it follows a later crossing.
-                                         It is a timing fault only.
 Channel clock gate enable held at 1      The gated stages then also run while the channel
 (one channel)                            is IDLE. The valid bits keep the lane at 0, and
                                          the next arm clears the window and the FIFO
