@@ -99,9 +99,6 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40
 
-set moved [share_synchronizer_leaves $block]
-utl::info FLW 876 "$moved synchronizer first stages moved to their second stage's leaf"
-
 # Each port drives its root buffer against an outside load of 10 fF, so the
 # root buffer stands at the pin, where the wire between them is shortest.
 foreach port {clk_core clk_fabric} {
@@ -158,9 +155,8 @@ utl::info FLW 874 [format "fabric tree delayed by %d buffers, %.1f ps from the c
 
 # Each memory clock gate hangs on the input net of the nearest ungated leaf
 # buffer of its clock, through a chain of strong buffers from that leaf to
-# the gate, at most 20 um apart. A memory within 20 um of the leaf then sits
-# one gate below the net that feeds the registers' leaves, as they sit one
-# leaf buffer below it.
+# the gate, at most 20 um apart. The gate's 5.7 fF clock pin on a tree net
+# took its slew over 50 ps, so every gate has at least one buffer ahead of it.
 set leaves [leaf_buffers]
 set step_length [expr {20.0 * [$block getDbUnitsPerMicron]}]
 set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
@@ -179,7 +175,7 @@ foreach item $detached {
     }
   }
   lassign [$nearest getLocation] leaf_x leaf_y
-  set steps [expr {max(0, int(ceil($distance / $step_length)) - 1)}]
+  set steps [expr {max(1, int(ceil($distance / $step_length)))}]
   set net [[passed_input $nearest] getNet]
   for {set step 0} {$step < $steps} {incr step} {
     set name "clock_memory_$count"
@@ -201,6 +197,10 @@ utl::info FLW 872 "[llength $detached] memory clock gates hung on the tree with 
 
 # The memories' buffers leave some leaf inputs slower than the tree's own.
 repair_clock_tree -max_slew 36 -max_skew 45
+
+# Last, once no other step moves a clock pin
+set moved [share_synchronizer_leaves $block]
+utl::info FLW 876 "$moved synchronizer first stages moved to their second stage's leaf"
 
 # ---------------------------------------------------------------------------
 # Trunk layers
