@@ -10,9 +10,9 @@ Lysekil-AWC design review
 1 Scope
 =======
 
-The plan and the requirements were reviewed by engineers who had no part in
-the plan. Each finding below is a failing case that was worked through the
-plan by hand. The plan and the specification carry every fix, and each row
+The plan and the requirements were given to separate reviews that had no
+part in the plan. Each finding below is a failing case that was worked
+through the plan by hand. The plan and the specification carry every fix, and each row
 names the testbench run (``+test=NAME``) or layout run that covers it. Runs
 are described in the verification plan, and layout runs in the run records.
 
@@ -151,6 +151,53 @@ Resets behind the new gates               No gated register has a reset, and the
 Memory gate placement                     1.3 to 5.5 um from the macro clock pins and 32 to 34 ps at the pins,
                                           in a build with the memory and queue gates
 Descriptor memory crossing                Write gate enabled from a fabric register, read gate from the core, no
-                                          new path between the clocks. The crossings check was not run
+                                          new path between the clocks. The sign-off crossings check passed on
+                                          the release 1.2 layout (run 12)
 Function of the release 1.2 sources       Sign-off design and bench checks pass, with all 12 runs
+========================================  ======================================================================
+
+5 Release 1.3 review
+====================
+
+The plans for the spare cells (specification, section 11) and the lane mute
+(section 3.4) were given to a separate review with the requirements. Its
+cases were worked on the release 1.2 netlist, DEF and parasitics, with
+small timing models of the planned paths at SS with the end-of-life derate.
+
+===  ==============================================================  ========  ==============================================================  ======================================
+No.  Failing case                                                    Severity  Fix                                                             Covered by
+===  ==============================================================  ========  ==============================================================  ======================================
+M1   The plan drove each lane's clear net, a buffer tree to 32 NOR   high      A spare BUFx12f after the NAND2x1 drives the clear's loads.     ECO sign-off electrical and slack
+     gates, from the spare NAND2x1 alone. Modelled at SS: 587.5 ps             The first buffer on the flag's wire stands within 12 um of the  checks (run 13b). A first change on
+     of slew on channel 0 with 33 pins over 90 ps, and setup -81.8             flag register, and the base places a spare repeater within      a base without repeaters put the
+     ps. The flag register, an SDFHx1 that drives two loads, reaches           11 um of every register (section 11.2), because the clusters    channel 1 flag at 90.7 ps with 13.9
+     90 ps at about 13 um, and the plan buffered only beyond the               are up to 22 um away                                            um of new wire
+     NAND2x1's 28 um
+M2   No signed-off layout carried the spares. Placing them changes   high      Release 1.3 is two layouts: the base, release 1.2's RTL with    Base sign-off (run 13a), then the
+     placement, tree and routing, so release 1.2's sign-off does not           the spares, signed off on its own, and the mute as a change     change's sign-off with the base as
+     carry over                                                                on that base                                                    its frozen start (run 13b)
+M3   The spare register is dont_touch, which stops the tree builder  medium    Its clock pin is tied low, so no clock net reaches it. A        The base flow passed the tree stage
+     where a clock reaches it, and a change that uses it adds a                change that uses it must list the new sink in its frozen        with all spare registers in place
+     clock sink that the frozen clock tree comparison would refuse             comparison (section 11.1)                                       (run 13a)
+M4   The lattice alone left 13 registers beyond 24 um, the fill      low       The lane rows take no cluster, their clusters stand in the      ``make check-spare-reach``: farthest
+     clusters then took 14.5 of the 18 um of free lane row in                  rows north of them, and the area goal was set from the final    register 21.9 um; sign-off goals
+     channel 1, and the area goal assumed 64 clusters                          count of 75 clusters before the first sign-off build            (run 13a)
+===  ==============================================================  ========  ==============================================================  ======================================
+
+The items below were checked and need no change.
+
+========================================  ======================================================================
+Item                                      Result
+========================================  ======================================================================
+Edges of the mute                         Seven register stages from the window register to the lane register,
+                                          so E + 1 and E - 7 in section 3.4 hold. The stop, last group, arm and
+                                          reset cases hold. A stop and a new arm cannot fall within 7 cycles,
+                                          because of the crossing handshake
+Hold on the mute path at FF               At least 155 ps of path, no risk
+Tie cells                                 No fanout or capacitance limit on the tie outputs, no arcs, and tie
+                                          fanout repair runs before the spares exist
+Spare register and scan                   Only scan flops are stitched, so the spare registers stay out of the
+                                          chains
+``base_layers`` and rerouted nets         The item compares cells and places, fill included. The router may
+                                          move neighbouring wires, which only the clock layer report sees
 ========================================  ======================================================================

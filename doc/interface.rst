@@ -50,6 +50,18 @@ Port                       Dir    Edge    Clock       Budget              Functi
 In functional operation ``scan_en`` and ``test_mode`` are 0. The RTL ties
 ``scan_out`` low, and the chains are stitched after placement.
 
+1.1 Lanes after an underrun
+---------------------------
+
+From release 1.3 a lane holds 0 while its channel's underrun flag is set. The
+flag is set at the core edge E at which the window loads a group from a FIFO
+that holds fewer than 4 samples, and the lane is 0 from the output of edge
+E + 1 until the next arm of the channel, or a core reset, clears the flag.
+Groups still in the pipeline at E are not played, and a stop does not end the
+mute. STATUS, IRQ_STATUS and ``irq`` report the underrun as before. Release
+1.2 played the rest of the program with codes that were not specified
+(specification, section 3.4).
+
 2 AHB-Lite transfers
 ====================
 

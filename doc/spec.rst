@@ -198,9 +198,40 @@ Playback is gapless for every program whose slots are all at least 2 cycles
 long, and the specification requires at least 4 cycles, which leaves margin.
 A shorter slot can empty the FIFO. The window register then loads a group
 while the FIFO holds fewer than 4 samples, and the channel's sticky underrun
-flag is set. The samples of that program and the end of its RUNNING state
-are then no longer specified, but the channel still returns to IDLE with its
-lane at 0. The flag is cleared by the next arm of the channel.
+flag is set at that edge, E. The end of the program's RUNNING state is then
+no longer specified, but the channel still returns to IDLE.
+
+From release 1.3 the lane is muted while the flag is set, because a DAC must
+never be driven with codes that are not specified. The lane register loads 0
+at every edge at which the flag is 1, so the lane holds 0 from the output of
+edge E + 1 on. The last sample played is the one that the lane register
+loads at edge E, which comes from the group that the window loaded at
+E - 7. The groups loaded into the window from E - 6 to E, including the
+group that caused the underrun, are not played. The flag, and with it the
+mute, is cleared by the edge that takes the next arm of the channel, or by a
+core reset. STATUS, IRQ_STATUS and ``irq`` are unchanged by the mute.
+
+The table below works the rule through the cases in which it meets another
+event.
+
+==============================  ==============================================
+Case                            Lane
+==============================  ==============================================
+Underrun while RUNNING          0 from edge E + 1 to the next arm
+Stop after the underrun, while  0; the stop does not clear the flag, and the
+groups are still draining       drained groups are not played
+Underrun in the last group of   0 from edge E + 1; DRAINING and the return to
+a program                       IDLE follow as in section 4
+Arm after the underrun          0 up to and including the arm's edge; the
+                                program plays from its trigger as usual
+Core reset                      0; the reset clears the flag and the lane
+Stop, then a new arm, with no   The flag stays 0, so the mute never acts
+underrun
+==============================  ==============================================
+
+The base layers of release 1.3 carry the function of release 1.2, in which
+the lane was not muted. The mute is added by a metal-only change on spare
+cells (section 11).
 
 3.5 Bank occupancy
 ------------------
@@ -859,3 +890,132 @@ The starting utilization that the release 1.2 netlist gives on the
 unchanged outline is 61.0% by the rule of this section (8,424 um2 of cells,
 831 um2 more for the scan flops and 13,617 um2 of memories over 37,465 um2
 of rows), against 63% for release 1.1.
+
+11 Spare cells and metal-only changes
+=====================================
+
+The base layers carry spare cells, so that a logic change after the base
+masks are cut needs only new metal. The spares stand in clusters, and as
+single repeaters near registers, with inputs tied, outputs open and no scan
+connection. The clusters are placed after the well taps and before global
+placement, and the repeaters into free sites after detailed placement. All
+are fixed and marked ``dont_touch``, so that no repair, legalization or
+tree step moves, resizes or removes them (``flow/spares.tcl``).
+
+11.1 Cluster
+------------
+
+Each cluster holds the cells below, all in RVT for low leakage. The kit has
+no multiplexer cell, so a multiplexer is made from an AOI22 and an inverter.
+
+===========  =====  ===============================================================
+Cell         Count  Use
+===========  =====  ===============================================================
+INVx2        2      Inversion, polarity fixes, the select of a multiplexer
+INVx4        1      Inversion of a net with a larger load
+NAND2x1      2      AND and OR terms, with inverters any two-input function
+NOR2x1       2
+AOI21x1      1      Three-input terms in one stage
+OAI21x1      1
+AOI22x1      1      Multiplexer, with an inverter on the select
+OAI22x1      1
+BUFx4f       2      Repeaters for a new wire, up to 94 um a stage
+BUFx12f      1      Repeater for a long wire or the driver of a heavy net
+DFFHQNx1     1      A new register, clock pin tied low until used
+TIELOx1      1      Ties every spare input of the cluster
+TIEHIx1      1      A constant 1 for a changed input
+===========  =====  ===============================================================
+
+A cluster is 17 cells and 1.954 um2. Its leakage is 1.5 nW at TT and 20 nW
+at SS, 0.7 V, by the kit's Liberty. The spare register is not scanned, and
+a change that uses it adds a sink to the clock tree, which its frozen
+comparison must then list.
+
+11.2 Spacing
+------------
+
+The reach of a cell is the Manhattan wire length at which its output slew
+at SS, into a 0.6 fF pin on the flow's wire estimate (0.032 kohm and
+0.173 fF per um), reaches the 90 ps limit. The weakest logic spare sets the
+spacing.
+
+============  =========
+Cell          Reach
+============  =========
+OAI22x1       24 um
+AOI22x1       26 um
+NAND2x1       28 um
+NOR2x1        30 um
+INVx2         62 um
+BUFx4f        94 um
+BUFx12f       105 um
+============  =========
+
+No standard-cell site may be more than 24 um of wire from a cluster, and
+2 um of that is kept for the cluster's own width. The sites within 22 um of
+a point form a square turned by 45 degrees, and such squares tile the core
+when the points stand on every other crossing of a 22 um grid. The clusters
+therefore stand on that checkerboard from the core's corner. A point that
+falls on a memory moves to the nearest free rows within 11 um, and is
+dropped where there are none. Row sites that are still out of reach,
+sampled every 2 um, get further clusters, each at the open site with the
+most open sites around it, until none is left. The lane register rows at
+the south edge are full, so their clusters stand in the rows just north of
+them. The project's spare reach check holds every register of each layout
+to 24 um from a cluster.
+
+A register's own output reaches less than a spare's, because it already
+drives its loads. An SDFHx1 with two loads reached 90.7 ps at 13.9 um of
+new wire. Every register therefore also has a spare buffer within 12 um.
+After detailed placement, each register without one gets a spare repeater,
+a BUFx4f and its tie, in the nearest free sites within 10 um, and the
+repeater then serves every register within 11 um of it
+(``flow/spare_repeaters.tcl``). A change that taps a register takes its
+first spare buffer within 12 um of it.
+
+11.3 Count
+----------
+
+The base layout has the spares below (run 13a, ``runs/run13_release.rst``).
+
+=======================================  ===========
+Item                                     Base layout
+=======================================  ===========
+Clusters on the checkerboard             49
+Clusters for rows out of reach           26
+Repeaters                                158
+Spare cells                              1,591
+Share of the final cells                 1.9%
+Spare cell area                          171.9 um2
+Spare leakage at TT                      0.1 uW
+Farthest register from a cluster         22.1 um
+Farthest register from a spare buffer    11.1 um
+=======================================  ===========
+
+The area goal of the base is the 11,800 um2 of release 1.2 and the spares'
+171.9 um2, 11,972 um2.
+
+11.4 Metal-only changes
+-----------------------
+
+A change is made on the routed base database by a script. It finds its
+registers and nets by query, connects the nearest free spares of the kinds
+that it needs, and buffers any new wire longer than a cell's reach with
+spare buffers only. Only the touched nets are routed again. No cell is
+added, moved, removed or resized, which the change's own sign-off holds
+with the base database as its frozen start (``base_layers``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree``). The script stops when no
+free spare of a needed kind is within reach, and reports the spares used
+and left in each region.
+
+The first such change is the lane mute of release 1.3 (section 3.4). Each
+lane bit of the base is NOR(sample complement, clear), and the clear
+(``rst | ~sample_valid``) is one net that reaches all 32 gates through
+buffers and inverter pairs. For each channel the change drives the loads of
+that net from NAND(NOT clear, flag complement), which is the clear OR the
+underrun flag. The flag register has only QN. The cells come from the
+cluster nearest the clear's driver: an INVx2, a NAND2x1, and a BUFx12f
+after the NAND2x1, since the NAND2x1 alone cannot drive the clear's buffer
+tree. The flag's complement reaches the NAND2x1 through spare BUFx4f and
+BUFx12f buffers, the first within 12 um of the flag register and each
+within the reach of the one before.
