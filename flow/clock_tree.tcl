@@ -161,6 +161,7 @@ set leaves [leaf_buffers]
 set step_length [expr {20.0 * [$block getDbUnitsPerMicron]}]
 set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set count 0
+set memory_taps {}
 foreach item $detached {
   lassign $item iterm clock
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -177,6 +178,7 @@ foreach item $detached {
   lassign [$nearest getLocation] leaf_x leaf_y
   set steps [expr {max(1, int(ceil($distance / $step_length)))}]
   set net [[passed_input $nearest] getNet]
+  lappend memory_taps $net
   for {set step 0} {$step < $steps} {incr step} {
     set name "clock_memory_$count"
     set buffer [odb::dbInst_create $block $memory_buffer $name]
@@ -195,12 +197,51 @@ foreach item $detached {
 global_connect
 utl::info FLW 872 "[llength $detached] memory clock gates hung on the tree with $count buffers"
 
+# A tree buffer that takes memory buffers beside its leaves drove their
+# inputs at up to 51 ps, so it is made the strongest size.
+set strongest [$db findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach net [lsort -unique $memory_taps] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^BUFx(8|12f)_} [[$inst getMaster] getName]]} {
+      $inst swapMaster $strongest
+      incr upsized
+    }
+  }
+}
+utl::info FLW 886 "$upsized tree buffers ahead of memory buffers made BUFx16f"
+
 # The memories' buffers leave some leaf inputs slower than the tree's own.
 repair_clock_tree -max_slew 36 -max_skew 45
 
 # Last, once no other step moves a clock pin
 set moved [share_synchronizer_leaves $block]
 utl::info FLW 876 "$moved synchronizer first stages moved to their second stage's leaf"
+
+# A leaf whose only register moved away drives nothing, and goes.
+set emptied 0
+foreach item [clock_network] {
+  set net [lindex $item 0]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr emptied
+}
+utl::info FLW 889 "$emptied emptied leaf buffers removed"
+
+# ---------------------------------------------------------------------------
+# Leaf balance
+# ---------------------------------------------------------------------------
+
+source $flow_dir/clock_balance.tcl
 
 # ---------------------------------------------------------------------------
 # Trunk layers

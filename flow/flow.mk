@@ -82,7 +82,7 @@ $(eval $(call layout-stamp,floorplan,2_1_floorplan.odb,\
 $(eval $(call layout-stamp,macros,2_2_floorplan_macro.odb,\
   macros.tcl regions.tcl geometry.tcl query.tcl,))
 $(eval $(call layout-stamp,taps,2_3_floorplan_tapcell.odb,\
-  taps.tcl,MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y))
+  taps.tcl spares.tcl geometry.tcl,MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y))
 $(eval $(call layout-stamp,grid,2_4_floorplan_pdn.odb,\
   grid.tcl,))
 $(eval $(call layout-stamp,scan,3_1_place_gp_skip_io.odb,\
@@ -90,10 +90,10 @@ $(eval $(call layout-stamp,scan,3_1_place_gp_skip_io.odb,\
 $(eval $(call layout-stamp,global_place,3_3_place_gp.odb,\
   scan_enable.tcl synchronizers.tcl query.tcl,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW))
 $(eval $(call layout-stamp,detail_place,3_5_place_dp.odb,\
-  region_members.tcl place_timing.tcl placement_report.tcl stage_report.tcl,\
+  region_members.tcl place_timing.tcl spare_repeaters.tcl query.tcl placement_report.tcl stage_report.tcl,\
   SETUP_SLACK_MARGIN TNS_END_PERCENT))
 $(eval $(call layout-stamp,cts,4_1_cts.odb,\
-  clock_tree.tcl clock_query.tcl clock_layers.tcl clock_timing.tcl clock_report.tcl shift.sdc \
+  clock_tree.tcl clock_balance.tcl clock_query.tcl clock_layers.tcl clock_timing.tcl clock_report.tcl shift.sdc \
   scan_reorder.tcl synchronizers.tcl \
   stage_report.tcl query.tcl $(abspath $(LAYOUT_SDC)),\
   CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))

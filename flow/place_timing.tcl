@@ -19,6 +19,7 @@ repair_timing_helper -setup
 source $flow_dir/region_members.tcl
 detailed_placement
 check_placement
+source $flow_dir/spare_repeaters.tcl
 estimate_parasitics -placement
 
 source $flow_dir/placement_report.tcl

@@ -11,3 +11,5 @@ tapcell \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+source [file join [file dirname [file normalize [info script]]] spares.tcl]
