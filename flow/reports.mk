@@ -7,7 +7,7 @@ REPORTS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
 REPORTS_DIR     ?= $(or $(BUILD),build)/reports
 REPORTS_INPUT   ?= $(or $(BUILD),build)/layout/final
-REPORTS_SIGNOFF ?= $(or $(BUILD),build)/signoff/full
+REPORTS_SIGNOFF ?= $(or $(BUILD),build)/signoff/base
 REPORTS_DEF     ?= $(REPORTS_INPUT)/lysekil_awc.def
 REPORTS_NETLIST ?= $(REPORTS_INPUT)/lysekil_awc.v
 REPORTS_SPEF_SS ?= $(REPORTS_SIGNOFF)/parasitics/SS.spef

@@ -22,12 +22,13 @@ CHECKS_STA     ?= sta
 CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
 
 .PHONY: own-checks check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
-        check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins
+        check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins check-spare-reach
 
 # Every check runs on the final layout, then on its bad input, which it must
 # be seen to fail.
 own-checks: check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
-            check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins
+            check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins \
+            check-spare-reach
 
 # ---------------------------------------------------------------------------
 # Drop-in replacement
@@ -39,6 +40,18 @@ CHECKS_LEF ?= $(or $(BUILD),build)/handoff/lysekil_awc.lef
 check-lef-pins:
 	python3 tests/lef_pins.py $(CHECKS_LEF) signoff/release11_lef_pins.txt
 	bash tests/lef_pins_bad.sh $(CHECKS_LEF) signoff/release11_lef_pins.txt $(CHECKS_OUT)/lef_pins_bad
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+SPARE_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+check-spare-reach:
+	mkdir -p $(CHECKS_OUT)
+	python3 tests/spare_reach.py --def $(CHECKS_DEF) --lef $(SPARE_LEF) --clusters 75 \
+	  --report $(CHECKS_OUT)/spare_reach.rpt
+	bash tests/spare_reach_bad.sh $(CHECKS_DEF) $(CHECKS_OUT)/spare_reach_bad
 
 # ---------------------------------------------------------------------------
 # Parasitics

@@ -4,7 +4,7 @@
 # ===========================================================================
 
 IR_DEF        ?= $(or $(CHECKS_DEF),$(or $(BUILD),build)/layout/final/lysekil_awc.def)
-IR_POWER      ?= $(or $(BUILD),build)/signoff/full/power/instances.tsv
+IR_POWER      ?= $(or $(BUILD),build)/signoff/base/power/instances.tsv
 IR_LIMITS     ?= signoff/lysekil_awc.limits.toml
 IR_OUT        ?= $(or $(BUILD),build)/ir_bumps
 IR_THREADS    ?= 2
