@@ -50,6 +50,7 @@ include tools/equiv.mk
 -include flow/handoff.mk
 -include flow/tables.mk
 -include flow/enable_groups.mk
+-include eco/eco.mk
 
 # --------------------------------------------------------------------------
 # Checks
@@ -93,20 +94,40 @@ ci: check-function synth layout-final check-early check-floorplan check-layout-r
 
 -include tests/checks.mk
 
-# Full sign-off from a clean checkout: synthesis, the layout to GDS, the
-# sign-off parasitics, the small hand-off views that sign-off holds equal to
-# the committed ones, the sign-off command, then the project's own checks and
-# the synchronizer MTBF on the routed layout.
-# A release is make signoff SIGNOFF_FLAGS=--release, which compares the
-# figures with runs/signoff.csv; the record is written by a run of its own.
-SIGNOFF_FLAGS ?=
-SIGNOFF_PARASITICS = $(BUILD)/signoff/parasitics
+# Full sign-off from a clean checkout: synthesis, the base layout to GDS,
+# the lane mute change on it, then the sign-off command, the project's own
+# checks and the synchronizer MTBF on each layout. The hand-off views are
+# those of the changed layout, release 1.3, which sign-off holds equal to
+# the committed ones. A release is make signoff SIGNOFF_FLAGS=--release,
+# which compares the figures with runs/signoff.csv; the record is written
+# by a run of its own.
+SIGNOFF_FLAGS      ?=
+SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_PARASITICS  = $(BUILD)/signoff/parasitics
 
-signoff: synth layout-final
+ECO_CHECKS = CHECKS_FINAL=$(BUILD)/eco/final CHECKS_OUT=$(BUILD)/checks_eco \
+  CHECKS_DESIGN=$(BUILD)/eco/design.json IR_POWER=$(BUILD)/signoff/eco/power/instances.tsv \
+  IR_OUT=$(BUILD)/ir_bumps_eco MTBF_FINAL=$(BUILD)/eco/final MTBF_OUT=$(BUILD)/mtbf_eco
+
+# The base and the change are signed off side by side, each with its own
+# log in build/signoff/, and their own checks follow side by side too.
+SIGNOFF_LOGS = $(BUILD)/signoff
+
+signoff: synth layout-final eco
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PARASITICS) || status=1; \
-	$(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 \
-	  HANDOFF_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) own-checks mtbf || status=1; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base \
+	    > $(SIGNOFF_LOGS)/base.log 2>&1; } & base=$$!; \
+	{ signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PARASITICS) \
+	  && $(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 \
+	       HANDOFF_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics \
+	  && signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco; \
+	} > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 4 $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log; \
+	{ $(MAKE) own-checks mtbf > $(SIGNOFF_LOGS)/checks_base.log 2>&1; } & base=$$!; \
+	{ $(MAKE) own-checks mtbf $(ECO_CHECKS) > $(SIGNOFF_LOGS)/checks_eco.log 2>&1; } & eco=$$!; \
+	wait $$base || { status=1; echo "own checks of the base failed"; }; \
+	wait $$eco || { status=1; echo "own checks of the change failed"; }; \
+	grep -h -E "^(bad input caught|[a-z ]+: (PASS|FAIL|pass)|MTBF)" $(SIGNOFF_LOGS)/checks_base.log $(SIGNOFF_LOGS)/checks_eco.log; \
 	exit $$status

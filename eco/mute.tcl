@@ -1,0 +1,459 @@
+# ==========================================================================
+# mute.tcl
+# Lane mute after an underrun, on spare cells
+# ==========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_DB) $::env(ECO_SDC)
+source $::env(ECO_FLOW)/query.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set touched_nets [dict create]
+set used_spares  {}
+
+# Output reach at SS within the slew limit, in um (specification, section
+# 11.2). A register's output already drives its own loads: an SDFHx1 with
+# two loads reached 90.7 ps at 13.9 um of new wire.
+set reach {
+  BUFx12f 100.0  BUFx4f 90.0  BUFx6f 90.0  BUFx8 90.0  BUFx5 70.0
+  BUFx4 60.0  BUFx3 50.0  BUFx2 40.0  INVx2 55.0  INVx3 60.0
+  INVx4 60.0  INVx5 60.0  OR2x2 35.0  OR2x4 50.0  OR2x6 60.0  NAND2x1 26.0
+}
+set register_reach 12.0
+
+# --------------------------------------------------------------------------
+# Queries
+# --------------------------------------------------------------------------
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: net [$net getName] has no driver"
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc driver_reach {inst} {
+  set master [[$inst getMaster] getName]
+  if {[is_register $inst]} {
+    return $::register_reach
+  }
+  foreach {prefix length} $::reach {
+    if {[string match ${prefix}_* $master]} {
+      return $length
+    }
+  }
+  return 25.0
+}
+
+proc is_inverter {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+
+# The nets behind a pin through buffers and inverters, nearest first, as
+# {net pin inversions}, where pin is the load on that net that starts the
+# chain
+proc chain_back {iterm} {
+  set chain {}
+  set inversions 0
+  while {1} {
+    set net [$iterm getNet]
+    lappend chain [list $net $iterm $inversions]
+    set driver [[net_driver $net] getInst]
+    if {[is_inverter $driver]} {
+      incr inversions
+    } elseif {![is_buffer $driver]} {
+      return $chain
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+# The farthest net behind a pin with the pin's own polarity, as {net pin}
+proc through_buffers {iterm} {
+  set found {}
+  foreach link [chain_back $iterm] {
+    lassign $link net start inversions
+    if {$inversions % 2 == 0} {
+      set found [list $net $start]
+    }
+  }
+  return $found
+}
+
+# Pins that a pin reaches through buffers and inverters, with the number
+# of inversions on the way
+proc cone_ends {iterm {inversions 0}} {
+  set inst [$iterm getInst]
+  if {![is_buffer $inst] && ![is_inverter $inst]} {
+    return [list [list $iterm $inversions]]
+  }
+  if {[is_inverter $inst]} {
+    incr inversions
+  }
+  set ends {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend ends {*}[cone_ends $load $inversions]
+    }
+  }
+  return $ends
+}
+
+proc find_registers {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[is_register $inst] && [string match $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# --------------------------------------------------------------------------
+# Spares
+# --------------------------------------------------------------------------
+
+# A spare is free while its output drives nothing.
+set spares {}
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst spare_region]
+  if {$property eq "NULL"} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output ne "" && [$output getNet] eq "NULL"} {
+    lappend spares [list $inst [$property getValue]]
+  }
+}
+set spares_at_start $spares
+utl::info ECO 10 "[llength $spares] free spare cells"
+
+proc spare_kind {inst} {
+  return [lindex [split [[$inst getMaster] getName] _] 0]
+}
+
+# Nearest free spare of a kind within a distance of a point
+proc nearest_spare {kinds point limit} {
+  set best ""
+  set best_distance $limit
+  foreach item $::spares {
+    set inst [lindex $item 0]
+    if {[spare_kind $inst] ni $kinds} {
+      continue
+    }
+    set d [distance $point [location $inst]]
+    if {$d <= $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+proc touch {net} {
+  dict set ::touched_nets [$net getName] 1
+}
+
+proc connect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $old setDoNotTouch 0
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# Takes a spare: its inputs leave the tie net.
+proc take_spare {inst purpose} {
+  set index [lsearch -exact -index 0 $::spares $inst]
+  if {$index < 0} {
+    error "eco: [$inst getName] is not a free spare"
+  }
+  set region [lindex $::spares $index 1]
+  set ::spares [lreplace $::spares $index $index]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set tie [$iterm getNet]
+      touch $tie
+      $tie setDoNotTouch 0
+      $iterm disconnect
+      $tie setDoNotTouch 1
+    }
+  }
+  lappend ::used_spares [list [$inst getName] [[$inst getMaster] getName] $region $purpose]
+  utl::info ECO 11 "[$inst getName] ($region): $purpose"
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  touch $net
+  return $net
+}
+
+proc need {inst kind point} {
+  if {$inst eq ""} {
+    utl::error ECO 12 "no free $kind spare within reach of ([join $point {, }])"
+  }
+  return $inst
+}
+
+# --------------------------------------------------------------------------
+# Lane clear and underrun flag of each channel
+# --------------------------------------------------------------------------
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+for {set channel 0} {$channel < 4} {incr channel} {
+  set prefix "g_channel\\\[$channel\\\].u_channel"
+
+  set flags [find_registers "$prefix.u_sequencer.underrun_flag*"]
+  set lanes [find_registers "$prefix.dac_data\\\[*"]
+  if {[llength $flags] != 1 || [llength $lanes] != 32} {
+    utl::error ECO 13 "channel $channel: [llength $flags] flag and [llength $lanes] lane registers"
+  }
+  set flag [lindex $flags 0]
+
+  # Each lane bit is NOR(sample complement, clear). The clear is the
+  # farthest net of the clear's polarity that every lane's gate reaches
+  # through buffers and inverters.
+  set roots [dict create]
+  set gates {}
+  foreach lane $lanes {
+    lassign [through_buffers [$lane findITerm D]] net start
+    set gate [[net_driver $net] getInst]
+    if {![string match NOR2* [[$gate getMaster] getName]]} {
+      utl::error ECO 14 "[plain_name $lane] is not loaded by a NOR2 but [[$gate getMaster] getName]"
+    }
+    lappend gates $gate
+    foreach pin {A B} {
+      foreach link [chain_back [$gate findITerm $pin]] {
+        lassign $link root start inversions
+        if {$inversions % 2 == 0} {
+          dict lappend roots [$root getName] $start
+        }
+      }
+    }
+  }
+  set clear ""
+  foreach lane $lanes gate $gates {
+    foreach pin {A B} {
+      foreach link [chain_back [$gate findITerm $pin]] {
+        lassign $link root start inversions
+        if {$inversions % 2 == 0 && [llength [dict get $roots [$root getName]]] == 32} {
+          set clear $root
+        }
+      }
+    }
+    break
+  }
+  if {$clear eq ""} {
+    utl::error ECO 15 "channel $channel: no net common to the 32 lane gates"
+  }
+  set clear_loads [lsort -unique [dict get $roots [$clear getName]]]
+
+  # Everything behind the moved pins must be a lane gate's clear input.
+  set clear_pins {}
+  foreach gate $gates {
+    foreach pin {A B} {
+      foreach link [chain_back [$gate findITerm $pin]] {
+        if {[lindex $link 0] eq $clear} {
+          lappend clear_pins [$gate findITerm $pin]
+        }
+      }
+    }
+  }
+  foreach load $clear_loads {
+    foreach end [cone_ends $load] {
+      lassign $end pin inversions
+      if {[lsearch -exact $clear_pins $pin] < 0 || $inversions % 2 != 0} {
+        utl::error ECO 22 "channel $channel: the clear also reaches [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }
+    }
+  }
+  set clear_driver [[net_driver $clear] getInst]
+  utl::info ECO 16 "channel $channel: flag [plain_name $flag], clear [$clear getName] from\
+    [plain_name $clear_driver], [llength $clear_loads] loads to move"
+
+  # The new clear is NAND(NOT clear, flag complement), through a strong
+  # buffer to the clear's loads, from the cluster nearest the old driver.
+  set anchor [location $clear_driver]
+  set invert [need [nearest_spare INVx2 $anchor [driver_reach $clear_driver]] INVx2 $anchor]
+  set nand   [need [nearest_spare NAND2x1 [location $invert] [driver_reach $invert]] NAND2x1 [location $invert]]
+  set drive  [need [nearest_spare BUFx12f [location $nand] [driver_reach $nand]] BUFx12f [location $nand]]
+  foreach load $clear_loads {
+    if {[distance [location $drive] [location [$load getInst]]] > [driver_reach $drive]} {
+      utl::error ECO 17 "channel $channel: [[$load getInst] getName] beyond the reach of [$drive getName]"
+    }
+  }
+  take_spare $invert "channel $channel clear inverted"
+  take_spare $nand "channel $channel clear or flag"
+  take_spare $drive "channel $channel new clear"
+
+  set clear_n [new_net eco_mute${channel}_clear_n]
+  set muted_n [new_net eco_mute${channel}_clear_nand]
+  set muted   [new_net eco_mute${channel}_clear]
+  connect [$invert findITerm A] $clear
+  connect [$invert findITerm Y] $clear_n
+  connect [$nand findITerm A] $clear_n
+  connect [$nand findITerm Y] $muted_n
+  connect [$drive findITerm A] $muted_n
+  connect [$drive findITerm Y] $muted
+  foreach load $clear_loads {
+    connect $load $muted
+  }
+
+  # The flag's complement reaches the NAND through spare buffers, each
+  # within the reach of the one before. The chain starts at the flag
+  # register or at a buffer that already carries its output.
+  set sources [list [[$flag findITerm QN] getNet]]
+  for {set i 0} {$i < [llength $sources]} {incr i} {
+    foreach iterm [[lindex $sources $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst] && ![string match eco_* [[[$inst findITerm Y] getNet] getName]]} {
+        lappend sources [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set target [location $nand]
+  set best ""
+  foreach source $sources {
+    set driver [[net_driver $source] getInst]
+    set point [location $driver]
+    set limit [driver_reach $driver]
+    set hops {}
+    set failed 0
+    set held $::spares
+    while {[distance $point $target] > $limit && [llength $hops] < 8} {
+      set next ""
+      set next_left 1e9
+      foreach item $::spares {
+        set inst [lindex $item 0]
+        if {[spare_kind $inst] ni {BUFx4f BUFx12f}} {
+          continue
+        }
+        set place [location $inst]
+        set left [distance $place $target]
+        if {[distance $point $place] <= $limit && $left < $next_left} {
+          set next $inst
+          set next_left $left
+        }
+      }
+      # The first repeater may stand on the far side of a weak source.
+      if {$next eq "" || ([llength $hops] > 0 && $next_left >= [distance $point $target])} {
+        set failed 1
+        break
+      }
+      lappend hops $next
+      set ::spares [lsearch -all -inline -not -exact -index 0 $::spares $next]
+      set point [location $next]
+      set limit [driver_reach $next]
+    }
+    set ::spares $held
+    if {!$failed && [distance $point $target] <= $limit} {
+      if {$best eq "" || [llength $hops] < [llength [lindex $best 1]]} {
+        set best [list $source $hops]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error ECO 18 "channel $channel: no chain of free spare buffers from the flag to [$nand getName]"
+  }
+  lassign $best net hops
+  set step 0
+  foreach hop $hops {
+    take_spare $hop "channel $channel flag repeater $step"
+    connect [$hop findITerm A] $net
+    set net [new_net eco_mute${channel}_flag_$step]
+    connect [$hop findITerm Y] $net
+    incr step
+  }
+  connect [$nand findITerm B] $net
+
+  foreach inst [list $invert $nand $drive {*}$hops] {
+    $inst setDoNotTouch 1
+  }
+}
+
+# --------------------------------------------------------------------------
+# Routing of the touched nets
+# --------------------------------------------------------------------------
+
+set reroute {}
+foreach name [lsort [dict keys $touched_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend reroute $name
+}
+utl::info ECO 19 "[llength $reroute] nets to route: [join $reroute { }]"
+
+global_route -end_incremental
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+
+set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $drc]]
+close $drc
+if {$violations > 0} {
+  utl::error ECO 20 "$violations routing violations after the change"
+}
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+
+set report [open $::env(REPORTS_DIR)/eco_spares.rpt w]
+puts $report "Spare cells used by the lane mute"
+puts $report ""
+foreach item $used_spares {
+  puts $report [format "%-40s %-22s %-10s %s" {*}$item]
+}
+puts $report ""
+puts $report "Free spare cells left, by region"
+puts $report ""
+set left [dict create]
+foreach item $spares {
+  lassign $item inst region
+  dict incr left "$region [spare_kind $inst]"
+}
+foreach key [lsort [dict keys $left]] {
+  puts $report [format "%-12s %-10s %4d" {*}$key [dict get $left $key]]
+}
+puts $report ""
+puts $report "nets routed again: [llength $reroute]"
+close $report
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+utl::info ECO 21 "lane mute done: [llength $used_spares] spares used, [llength $spares] left"
