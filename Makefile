@@ -126,7 +126,7 @@ signoff: synth layout-final eco
 	wait $$base || status=1; wait $$eco || status=1; \
 	tail -n 4 $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log; \
 	{ $(MAKE) own-checks mtbf > $(SIGNOFF_LOGS)/checks_base.log 2>&1; } & base=$$!; \
-	{ $(MAKE) own-checks mtbf $(ECO_CHECKS) > $(SIGNOFF_LOGS)/checks_eco.log 2>&1; } & eco=$$!; \
+	{ $(MAKE) own-checks mtbf check-mute $(ECO_CHECKS) > $(SIGNOFF_LOGS)/checks_eco.log 2>&1; } & eco=$$!; \
 	wait $$base || { status=1; echo "own checks of the base failed"; }; \
 	wait $$eco || { status=1; echo "own checks of the change failed"; }; \
 	grep -h -E "^(bad input caught|[a-z ]+: (PASS|FAIL|pass)|MTBF)" $(SIGNOFF_LOGS)/checks_base.log $(SIGNOFF_LOGS)/checks_eco.log; \
