@@ -34,6 +34,49 @@ reports of the same layout, unless they say otherwise. Figures of release
 from the layout flow's reports of its layout. The views are those of
 release 1.2.
 
+What changes for the chip in release 1.3
+========================================
+
+Release 1.3 is the tape-out base of release 1.2 with spare cells, and on it
+the lane mute as a metal-only change (specification, sections 3.4 and 11).
+Its views are those of the changed layout. A parent built around release
+1.2 keeps its floorplan, pin connections, port budgets and supply feed. It
+must take the new views, because the whole base layout was built again
+with the spares, and it must expect the lanes to hold 0 after an underrun.
+
+========================  ============================  ============================  =======================
+Item                      Release 1.2                   Release 1.3                   Source
+========================  ============================  ============================  =======================
+Outline, pin shapes and   as release 1.1                unchanged                     frozen checks, runs
+order, LEF pins                                                                       13a and 13b
+Lanes after an underrun   codes not specified until     0 from the edge after the     specification,
+                          the channel is IDLE           flag is set until the next    section 3.4
+                                                        arm or a core reset
+STATUS, IRQ_STATUS,       underrun reported             unchanged                     interface, section 1.1
+``irq``
+Spare cells               none                          75 clusters and 158           ``make
+                                                        repeaters, 1,591 cells        check-spare-reach``
+Clock insertion delay,    365.7 ps ``clk_core``,        353.1 ps ``clk_core``,        final clock report
+mean at SS                369.9 ps ``clk_fabric``       343.9 ps ``clk_fabric``       of each layout
+``clk_core`` skew at SS   50.7 ps                       35.7 ps                       runs 12 and 13b
+Power at the workload     89.3 mW                       89.2 mW                       runs 12 and 13b
+Static drop, worse rail   7.3 mV (1.05%)                7.3 mV (1.05%)                own check
+Setup slack, ``func`` SS  +21.9 ps                      +33.0 ps                      runs 12 and 13b
+Hold slack, worst (FF)    +6.7 ps                       +6.7 ps                       runs 12 and 13b
+========================  ============================  ============================  =======================
+
+Every arc of the Liberty views moves with the new layout. The lane outputs
+keep their timing, because the mute acts on the lane register's clear and
+the lane register still drives the pins through the same cells.
+
+The spares for the chip's next change stand in the base layers as the
+specification lists them (section 11.3). Each is named ``spare_<cluster>_<kind>_<cell>_<n>``, has its
+inputs on the cluster's ``spare_<cluster>_tie_lo`` net and its output open,
+and carries the property ``spare_region`` with the placement region that
+holds it. The lane mute used 18 of them. ``build/eco/final/eco_spares.rpt``
+lists those used and those left in each region, and ``make eco`` rebuilds
+it.
+
 What changes for the chip in release 1.2
 ========================================
 

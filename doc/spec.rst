@@ -756,7 +756,13 @@ wrong channel                            a channel that is not IDLE, and the fab
                                          took before a fabric reset acts within 3 core
                                          cycles, long before the reset exchange
                                          (section 7.3) lets the next snapshot through.
-                                         The error is therefore always 0.
+                                         The error is therefore always 0 while the
+                                         master holds ``ahb_hready`` low during the
+                                         slave's wait states, as AHB-Lite requires. A
+                                         master that raises it in a wait state moves
+                                         the pending access to another channel, which
+                                         can then be armed twice; the bench models a
+                                         single-slave bus and does not drive that
 =======================================  =================================================
 
 10 Sizing
@@ -994,6 +1000,22 @@ Farthest register from a spare buffer    11.1 um
 
 The area goal of the base is the 11,800 um2 of release 1.2 and the spares'
 171.9 um2, 11,972 um2.
+
+The clusters fall into the placement regions as listed below. The lane
+register rows, the bank band and the loader region are narrow or full, and
+hold no cluster inside their bounds. Clusters beside them are within 22 um,
+and repeaters within 11 um, of every register there.
+
+==========================================  ========
+Region                                      Clusters
+==========================================  ========
+Channel 0 column and gap                    10
+Channel 1 column and gap                    11
+Channel 2 column and gap                    8
+Channel 3 column and gap                    10
+North strip, AHB slave and crossing         3
+Outside the regions (spines, edge strips)   33
+==========================================  ========
 
 11.4 Metal-only changes
 -----------------------
