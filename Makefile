@@ -110,7 +110,8 @@ ECO_CHECKS = CHECKS_FINAL=$(BUILD)/eco/final CHECKS_OUT=$(BUILD)/checks_eco \
   IR_OUT=$(BUILD)/ir_bumps_eco MTBF_FINAL=$(BUILD)/eco/final MTBF_OUT=$(BUILD)/mtbf_eco
 
 # The base and the change are signed off side by side, each with its own
-# log in build/signoff/, and their own checks follow side by side too.
+# log in build/signoff/, beside the mute check, and their own checks follow
+# side by side too.
 SIGNOFF_LOGS = $(BUILD)/signoff
 
 signoff: synth layout-final eco
@@ -123,10 +124,12 @@ signoff: synth layout-final eco
 	       HANDOFF_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics \
 	  && signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco; \
 	} > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	{ $(MAKE) check-mute > $(SIGNOFF_LOGS)/check_mute.log 2>&1; } & mute=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
-	tail -n 4 $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log; \
+	wait $$mute || { status=1; echo "mute check failed"; }; \
+	tail -n 4 $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log $(SIGNOFF_LOGS)/check_mute.log; \
 	{ $(MAKE) own-checks mtbf > $(SIGNOFF_LOGS)/checks_base.log 2>&1; } & base=$$!; \
-	{ $(MAKE) own-checks mtbf check-mute $(ECO_CHECKS) > $(SIGNOFF_LOGS)/checks_eco.log 2>&1; } & eco=$$!; \
+	{ $(MAKE) own-checks mtbf $(ECO_CHECKS) > $(SIGNOFF_LOGS)/checks_eco.log 2>&1; } & eco=$$!; \
 	wait $$base || { status=1; echo "own checks of the base failed"; }; \
 	wait $$eco || { status=1; echo "own checks of the change failed"; }; \
 	grep -h -E "^(bad input caught|[a-z ]+: (PASS|FAIL|pass)|MTBF)" $(SIGNOFF_LOGS)/checks_base.log $(SIGNOFF_LOGS)/checks_eco.log; \

@@ -95,16 +95,24 @@ eco-layout: eco-check-base
 # ---------------------------------------------------------------------------
 
 # The patched bench's underrun run fails on the base RTL and on the base's
-# routed netlist, whose lanes are not muted, and passes on the change.
+# routed netlist, whose lanes are not muted, and passes on the change. The
+# three builds run side by side, since each takes about 16 minutes.
 MUTE_WORK    = $(ECO_DIR)/mute_check
 MUTE_THREADS ?= 3
 
 .PHONY: check-mute
 
 check-mute: $(ECO_SRC)/.patched
+	status=0; \
 	python3 tests/mute_check.py --design $(ECO_DIR)/design.json --rtl $(RTL_FILES) \
-	  --expect fail --label "base RTL" --work $(MUTE_WORK)/base_rtl --threads $(MUTE_THREADS)
+	  --expect fail --label "base RTL" --work $(MUTE_WORK)/base_rtl --threads $(MUTE_THREADS) \
+	  > $(MUTE_WORK)_base_rtl.log 2>&1 & rtl=$$!; \
 	python3 tests/mute_check.py --design $(ECO_DIR)/design.json --netlist $(LAYOUT_FINAL)/lysekil_awc.v \
-	  --expect fail --label "base netlist" --work $(MUTE_WORK)/base_netlist --threads $(MUTE_THREADS)
+	  --expect fail --label "base netlist" --work $(MUTE_WORK)/base_netlist --threads $(MUTE_THREADS) \
+	  > $(MUTE_WORK)_base_netlist.log 2>&1 & base=$$!; \
 	python3 tests/mute_check.py --design $(ECO_DIR)/design.json --netlist $(ECO_FINAL)/lysekil_awc.v \
-	  --expect pass --label "changed netlist" --work $(MUTE_WORK)/changed_netlist --threads $(MUTE_THREADS)
+	  --expect pass --label "changed netlist" --work $(MUTE_WORK)/changed_netlist --threads $(MUTE_THREADS) \
+	  > $(MUTE_WORK)_changed_netlist.log 2>&1 & changed=$$!; \
+	wait $$rtl || status=1; wait $$base || status=1; wait $$changed || status=1; \
+	tail -q -n 1 $(MUTE_WORK)_base_rtl.log $(MUTE_WORK)_base_netlist.log $(MUTE_WORK)_changed_netlist.log; \
+	exit $$status

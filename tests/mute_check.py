@@ -57,7 +57,9 @@ def main():
     macros = [scan_shift.need_file(os.path.join(project, "tb", "macros", name + ".sv"))
               for name in ("fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64")]
     if arguments.netlist:
-        sources = scan_shift.write_models(work, project) + [os.path.abspath(scan_shift.need_file(arguments.netlist))]
+        # The bench imports the design's package, which a netlist lacks.
+        packages = [os.path.abspath(name) for name in design["files"] if name.endswith("_pkg.sv")]
+        sources = packages + scan_shift.write_models(work, project) + [os.path.abspath(scan_shift.need_file(arguments.netlist))]
     else:
         cells = os.path.join(project, "tb", "cells")
         sources = [os.path.join(cells, name) for name in sorted(os.listdir(cells)) if name.endswith(".sv")]
