@@ -184,6 +184,11 @@ M4   The lattice alone left 13 registers beyond 24 um, the fill      low       T
      channel 1, and the area goal assumed 64 clusters                          count of 75 clusters before the first sign-off build            (run 13a)
 ===  ==============================================================  ========  ==============================================================  ======================================
 
+Row G2 of the release 1.2 review is closed on the release 1.3 base: the
+tree stage delays early leaves into a 30 ps window, and the sign-off clock
+skew is 35.7 ps, the own check 39.2 ps late and 33.8 ps early at SS (run
+13c, ``runs/run13_release.rst``, section 2).
+
 The items below were checked and need no change.
 
 ========================================  ======================================================================

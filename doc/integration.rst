@@ -65,6 +65,11 @@ Setup slack, ``func`` SS  +21.9 ps                      +33.0 ps                
 Hold slack, worst (FF)    +6.7 ps                       +6.7 ps                       runs 12 and 13b
 ========================  ============================  ============================  =======================
 
+Sections 1 to 7 below still give the figures of release 1.2 (run 12) where
+they describe the layout in detail, such as port arrivals and reference
+registers. The table above gives the figures that release 1.3 moves, and
+the committed views are those of release 1.3.
+
 Every arc of the Liberty views moves with the new layout. The lane outputs
 keep their timing, because the mute acts on the lane register's clear and
 the lane register still drives the pins through the same cells.
@@ -545,13 +550,11 @@ the chip's DRC and LVS.
 8 Open items
 ============
 
-The release call of run 12 (``make signoff SIGNOFF_FLAGS=--release`` in a
-clean checkout of commit 505c3db, from an empty build folder) rebuilt the
-same layout (DEF SHA-256 418478f6...) and gave SIGNOFF PASS with the
-release bars, the hand-off views equal to the committed ones and the
-figures equal to the record. The cell area goal of 11,400 um2 is missed at
-11,779 um2 after three attempts (the specification, section 10.1), and the
-configuration's goal holds the figure reached. The items below remain, with their figures.
+The release call of run 13 (``make signoff SIGNOFF_FLAGS=--release`` in a
+clean checkout of commit 2cf3701, from an empty build folder) rebuilt the
+base (DEF SHA-256 aad57aaa...) and release 1.3 (DEF SHA-256 7622e2b1...)
+and gave SIGNOFF PASS with the release bars on both, the hand-off views
+equal to the committed ones and the figures equal to the record. The items below remain, with their figures.
 
 =========================  ==================================================  ======================
 Item                       Figure                                              Source
@@ -559,7 +562,7 @@ Item                       Figure                                              S
 Memory views               typical-only timing, placeholder power              section 7.2
 Clock pin slew             48.7 ps at SS at the root buffer inputs of both     own clock slew check
                            clocks, 50 ps limit, set by the assumed pin driver
-Surviving mutants          2 of 30 in run 12 (3 of 30 in release 1.1), none    the specification,
-                           visible at a port                                   section 9
+Surviving mutants          2 of 30 in run 13 (as in run 12), none visible at   the specification,
+                           a port under the AHB-Lite wait-state rule           section 9
 Scan capture               not constrained or timed, no ATPG                   section 5
 =========================  ==================================================  ======================

@@ -46,6 +46,17 @@ run11e-s  sign-off  +9.1      0         +6.7        --        --   11,706      r
 run11f    final     +6.0      0         +6.8        --        --   11,738      run11_recovery.rst
 run11g    final     +22.2     0         +6.8        --        0    11,779      run11_recovery.rst
 run12     sign-off  +21.9     0         +6.7        --        0    11,779      run12_release.rst
+run13-2   final     +23.9     0         +6.9        --        0    11,904      run13_release.rst
+run13-4   final     +18.0     0         +6.8        --        0    11,849      run13_release.rst
+run13-5   final     +2.0      0         +8.2        --        0    12,021      run13_release.rst
+run13-6   final     +4.8      0         +6.8        --        0    11,871      run13_release.rst
+run13-8   final     +21.3     0         +6.8        --        0    11,847      run13_release.rst
+run13-10  final     +10.1     0         +6.8        --        0    11,791      run13_release.rst
+run13-12  final     +26.1     0         +6.8        --        0    11,795      run13_release.rst
+run13-e   eco       +26.1     0         +6.8        --        0    11,795      run13_release.rst
+run13a    sign-off  +33.0     0         +6.7        --        0    11,809      run13_release.rst
+run13b    sign-off  +33.0     0         +6.7        --        0    11,809      run13_release.rst
+run13c    release   +33.0     0         +6.7        --        0    11,809      run13_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
