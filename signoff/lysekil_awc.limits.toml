@@ -99,8 +99,9 @@ max = 14
 figure = "bench_latency_spread_cycles"
 max = 0
 
-# outline declared at RTL freeze (FIR_TAPS = 2): 239.76 x 159.84 um, a 3:2 die
-# sized for 63% starting utilization, 38,323.2 um2
+# outline of release 2.0: a 3:2 die sized for 63% starting utilization of the
+# release 1.3 netlist with its spare cells (cells, scan flop growth, spares and
+# macros, about 23,050 um2, over the rows): at most 578 rows, about 37,550 um2
 [[goal]]
 figure = "die_area_um2"
-max = 38324
+max = 37560

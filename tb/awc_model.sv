@@ -32,7 +32,8 @@ package awc_model_pkg;
     CHECK_EXACT,
     CHECK_PREFIX,
     CHECK_ANY,
-    CHECK_FIRST
+    CHECK_FIRST,
+    CHECK_MUTED
   } check_t;
 
   typedef struct {
@@ -185,6 +186,8 @@ package awc_model_pkg;
     int          resolve_index;
     bit          underrun;
     longint      underrun_edge;
+    bit          underrun_open;
+    longint      words_muted;
     bit          optional;
     bit          decided;
     bit          cut;
@@ -565,8 +568,10 @@ package awc_model_pkg;
       if (p.cut || sent > p.idle_edge()) return;
       p.cut            = 1;
       p.stop_sent_edge = sent;
+      if (p.underrun && !p.optional && p.underrun_edge >= sent) p.underrun_open = 1;
       if (locate_stops) begin
         if (lag < LATENCY - FIRST_LOAD + 1) plan(c, "a located stop needs the resolution lag");
+        if (p.underrun) plan(c, "a located stop on an underrunning program");
         p.locate         = 1;
         p.uncertain_from = p.idle_edge() + 1;
         p.dropped_from   = p.idle_edge() + 1;
@@ -585,6 +590,20 @@ package awc_model_pkg;
       awc_playback p;
       if (history[c].size() == 0) return;
       p = history[c][$];
+
+      // A stop taken before the underrun edge means no group loads there,
+      // so the flag is never set. Between its address phase and its answer
+      // the outcome is open, and the bench must not stop there.
+      if (p.underrun_open && p.stop_sent_edge == sent) begin
+        p.underrun_open = 0;
+        if (p.underrun_edge >= answered) begin
+          p.underrun       = 0;
+          underrun_flag[c] = 0;
+        end else begin
+          plan(c, $sformatf("stop between edges %0d and %0d races the underrun at edge %0d", sent, answered, p.underrun_edge));
+        end
+      end
+
       if (p.locate && p.stop_sent_edge == sent) p.stop_answer_edge = answered;
       if (!p.cut || p.locate || p.uncertain_from != sent) return;
       p.dropped_from = answered + 1;
@@ -728,13 +747,17 @@ package awc_model_pkg;
       who  = null;
       for (int i = history[c].size() - 1; i >= 0; i--) begin
         p = history[c][i];
-        if (k >= p.e0 + 1 && k <= p.last_edge() + 8) begin
-          if (p.underrun && !p.optional) begin
-            mode = CHECK_ANY;
-            who  = p;
-            return 0;
-          end
+
+        // The underrun flag mutes the lane from the edge after it is set
+        // until the next arm, so groups still in the pipeline are not
+        // played. A stop leaves the flag set, and a core reset clears the
+        // pipeline as well, so the lane is 0 either way.
+        if (p.underrun && !p.optional && !p.underrun_open && k > p.underrun_edge) begin
+          mode = CHECK_MUTED;
+          who  = p;
+          return 0;
         end
+
         if (k >= p.e0 + LATENCY && k <= p.last_edge()) begin
           who = p;
           if (p.cut && k >= p.zero_from) begin
