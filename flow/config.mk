@@ -42,8 +42,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # scan flops, at 63%: 9,153 um2 of cells, 831 um2 more for the scan flops
 # and 13,617 um2 of memories fill 63.0% of the 37,465 um2 of rows. A 3:2
 # die needs an even number of rows.
-export DIE_AREA  = 0 0 239.76 159.84
-export CORE_AREA = 1.08 1.08 238.68 158.76
+export DIE_AREA  = 0 0 236.52 157.68
+export CORE_AREA = 1.08 1.08 235.44 156.60
 
 export POST_FLOORPLAN_TCL   = $(HOOK_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS       = $(HOOK_DIR)/pins.tcl

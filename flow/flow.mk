@@ -19,8 +19,10 @@ LAYOUT_STREAM_VIEWER ?= klayout
 
 # The kit's own list bars the scan flops, which the flow needs, and misses
 # DFFHQx4, which has no scan twin. It goes on the command line because the
-# platform's settings overwrite the design's.
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
+# platform's settings overwrite the design's. Repair once put a CKINVDCx16
+# on a scan link, which the chain scripts, tracing through BUF and INV
+# cells only, then lost.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* CKINVDC*
 
 # Fillers go in after routing, so they are the kinds without metal of their
 # own: decaps there could break spacing to the wires. Each threshold's rows

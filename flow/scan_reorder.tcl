@@ -82,7 +82,7 @@ set sources_before [functional_sources $block]
 proc scan_reach {net} {
   set found {}
   set queue [list [list $net 0]]
-  for {set depth 0} {$depth < 40 && [llength $queue] > 0} {incr depth} {
+  for {set depth 0} {$depth < 120 && [llength $queue] > 0} {incr depth} {
     set next {}
     foreach item $queue {
       lassign $item net inversions
@@ -277,7 +277,7 @@ proc load_count {net} {
 proc tail_pin {block tail_net port_name} {
   set pin [$block findBTerm $port_name]
   set net [$pin getNet]
-  for {set depth 0} {$depth < 40 && $net ne $tail_net && [load_count $net] == 1} {incr depth} {
+  for {set depth 0} {$depth < 120 && $net ne $tail_net && [load_count $net] == 1} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -102,23 +102,27 @@ proc lane_rows {x0 y0 x1 y1} {
 set site  [expr {round($site_w * $dbu)}]
 set pitch_y [expr {round($row_h * $dbu)}]
 
-# Places the cluster's cells from (x, y) along two rows, skipping taken
-# sites, and returns 0 when a row ends first.
-proc place_cluster {name x y {kinds ""}} {
+# Places the cluster's cells from (x, y) along two rows, or more in a
+# narrow gap, skipping taken sites, and returns 0 when a row ends first.
+proc place_cluster {name x y {kinds ""} {height 2}} {
   global block db spare_kinds taken site pitch_y
   if {$kinds eq ""} {
     set kinds $spare_kinds
   }
   set saved $taken
-  set rows [list $y [expr {$y + $pitch_y}]]
-  set cursor [dict create [lindex $rows 0] $x [lindex $rows 1] $x]
+  set rows {}
+  set cursor [dict create]
+  for {set k 0} {$k < $height} {incr k} {
+    lappend rows [expr {$y + $k * $pitch_y}]
+    dict set cursor [lindex $rows end] $x
+  }
   set plan {}
   set turn 0
   foreach {kind master count} $kinds {
     set lef [$db findMaster $master]
     set width [$lef getWidth]
     for {set n 0} {$n < $count} {incr n} {
-      set row [lindex $rows [expr {$turn % 2}]]
+      set row [lindex $rows [expr {$turn % $height}]]
       incr turn
       set cx [dict get $cursor $row]
       set placed 0
@@ -203,25 +207,37 @@ proc build_cluster {name plan} {
 # ---------------------------------------------------------------------------
 
 # A point on a memory takes the nearest rows within 11 um, searched
-# outward one row and then one site column at a time.
+# outward one row and then one site column at a time. The gaps beside the
+# descriptor memories are about 3.5 um wide between keep-outs, too narrow
+# for two rows of a cluster, so a point with no room for two rows tries
+# four.
 proc cluster_near {name px py {kinds ""}} {
-  global block core_x0 core_y0 row_h site_w dbu pitch_y core centers
+  global block core_x0 core_y0 row_h site_w dbu pitch_y core centers segments
   set core [$block getCoreArea]
-  foreach dy {0 1 -1 2 -2 4 -4 8 -8 16 -16 24 -24 32 -32 40 -40} {
-    foreach dx {0 -4 4 -8 8} {
+  foreach height {2 4} {
+    foreach dy {0 1 -1 2 -2 4 -4 8 -8 16 -16 24 -24 32 -32 40 -40} {
       set y [expr {round([snap [expr {$py - $core_y0}] $row_h floor] * $dbu) + [$core yMin] + $dy * $pitch_y}]
-      set x [expr {round([snap [expr {$px - $core_x0 + $dx}] $site_w floor] * $dbu) + [$core xMin]}]
-      if {$y < [$core yMin] || $y + 2 * $pitch_y > [$core yMax]} {
+      if {$y < [$core yMin] || $y + $height * $pitch_y > [$core yMax]} {
         continue
       }
-      set plan [place_cluster $name $x $y $kinds]
-      if {$plan ne 0} {
-        build_cluster $name $plan
-        set xs [lmap item $plan {lindex $item 3}]
-        set ys [lmap item $plan {lindex $item 4}]
-        lappend centers [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
-                              [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
-        return 1
+      set starts {}
+      foreach dx {0 -4 4 -8 8} {
+        lappend starts [expr {round([snap [expr {$px - $core_x0 + $dx}] $site_w floor] * $dbu) + [$core xMin]}]
+      }
+      set holder [segment_at $y [lindex $starts 0]]
+      if {$holder ne {}} {
+        lappend starts [lindex $holder 1]
+      }
+      foreach x $starts {
+        set plan [place_cluster $name $x $y $kinds $height]
+        if {$plan ne 0} {
+          build_cluster $name $plan
+          set xs [lmap item $plan {lindex $item 3}]
+          set ys [lmap item $plan {lindex $item 4}]
+          lappend centers [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+                                [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+          return 1
+        }
       }
     }
   }

@@ -17,13 +17,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 0.63
-UTILIZATION_TOLERANCE = 0.02
-
-# The outline was declared at the RTL freeze of release 1.1, sized for 63%
-# on that netlist's cells counted as scan flops (9,153 + 831 um2), and later
-# releases keep it, so the target is judged on that area.
-FROZEN_DIE_UM = (239.76, 159.84)
-FROZEN_CELL_AREA = 9984.0
+UTILIZATION_TOLERANCE = 0.005
 REGION_DENSITY_MAX = 0.90
 SLVT_SHARE_MAX = 0.28
 CHAINS = 8
@@ -31,6 +25,7 @@ CHAIN_SPREAD = 0.10
 SIGNAL_LAYERS = ("M2", "M7")
 SOUTH_PREFIXES = ("dac", "load_")
 SUPPLY_PINS = ("VDD", "VSS")
+SPARE = re.compile(r"^spare_(?:\d+_\d+|fill_\d+|r\d+)_")
 
 failures = []
 
@@ -130,16 +125,16 @@ def check_outline(design, floorplan, sizes):
     width = (x1 - x0) / dbu
     height = (y1 - y0) / dbu
     aspect = width / height
-    note(f"die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    rows = len(floorplan["rows"])
+    note(f"die {width:.2f} x {height:.2f} um ({width * height:.0f} um2), aspect {aspect:.3f}, {rows} rows")
     if abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         fail(f"die aspect {aspect:.3f}, not 3:2")
-    if abs(width - FROZEN_DIE_UM[0]) > 0.001 or abs(height - FROZEN_DIE_UM[1]) > 0.001:
-        fail(f"die {width:.2f} x {height:.2f} um is not the outline frozen at "
-             f"{FROZEN_DIE_UM[0]:.2f} x {FROZEN_DIE_UM[1]:.2f} um")
+    if rows % 2:
+        fail(f"{rows} rows, not an even number")
 
-    core = sum(count * step for _, _, count, step in floorplan["rows"]) / dbu
-    row_height = 0.27
-    core_area = core * row_height
+    # The synthesized cells, as scan flops, stand in the floorplan. The
+    # spare cells are added later, so they are counted in the placed layout.
+    core_area = sum(count * step for _, _, count, step in floorplan["rows"]) / dbu * 0.27
     cell_area = 0.0
     macro_area = 0.0
     for component in floorplan["components"]:
@@ -152,14 +147,24 @@ def check_outline(design, floorplan, sizes):
             macro_area += area
         elif not component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
             cell_area += area
-    utilization = (cell_area + macro_area) / core_area
-    note(f"starting utilization {100 * utilization:.1f}% of this netlist "
-         f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {core_area:.0f} um2 rows)")
-    frozen = (FROZEN_CELL_AREA + macro_area) / core_area
-    note(f"starting utilization {100 * frozen:.1f}% of the netlist at the outline's freeze "
-         f"({FROZEN_CELL_AREA:.0f} um2 cells)")
-    if abs(frozen - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"starting utilization {100 * frozen:.1f}% at the outline's freeze, target 63%")
+    spare_area = 0.0
+    spares = 0
+    for component in design["components"]:
+        if SPARE.match(component["name"]):
+            size = sizes.get(component["master"])
+            if size is None:
+                fail(f"no LEF size for {component['master']}")
+                continue
+            spare_area += size[0] * size[1]
+            spares += 1
+    if spares == 0:
+        fail("no spare cells in the placed layout")
+    utilization = (cell_area + spare_area + macro_area) / core_area
+    note(f"starting utilization {100 * utilization:.2f}%: {cell_area:.0f} um2 of cells as scan flops, "
+         f"{spare_area:.1f} um2 in {spares} spare cells and {macro_area:.0f} um2 of macros "
+         f"over {core_area:.0f} um2 of rows")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail(f"starting utilization {100 * utilization:.2f}%, target 63% within 0.5 points")
 
 
 def check_macros(design, sizes):

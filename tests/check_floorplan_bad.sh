@@ -36,11 +36,14 @@ sed 's/\(g_bank\\\[0\\\]\.u_bank_ram\.u_macro fakeram_256x64 + FIXED ( [0-9]* [0
 awk '/^    - dac0_data\[3\] /{hit=1} hit && /FIXED|PLACED/{sub(/\( [0-9]+ [0-9]+ \)/, "( 5000 166000 )"); hit=0} {print}' \
   "$placed" > "$scratch/pin.def"
 
-# the die widened by 1.08 um and heightened by 0.72 um, still 3:2
-sed 's/^DIEAREA ( 0 0 ) ( 239760 159840 ) ;/DIEAREA ( 0 0 ) ( 240840 160560 ) ;/' "$placed" > "$scratch/die.def"
+# the outline of release 1.3, 239.76 x 159.84 um with 584 rows of 4,400 sites
+awk 'BEGIN{done=0} /^ROW /{if(!done){for(i=0;i<584;i++)printf "ROW ROW_%d asap7sc7p5t 1080 %d %s DO 4400 BY 1 STEP 54 0 ;\n", i, 1080+270*i, (i%2?"FS":"N"); done=1} next}
+     /^DIEAREA/{print "DIEAREA ( 0 0 ) ( 239760 159840 ) ;"; next} {print}' \
+  "$floorplan" > "$scratch/outline13_floorplan.def"
+sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 239760 159840 ) ;/' "$placed" > "$scratch/outline13.def"
 
 status=0
-expect_failure die "is not the outline frozen" "$scratch/die.def" "$@" || status=1
+floorplan="$scratch/outline13_floorplan.def" expect_failure outline13 "starting utilization" "$scratch/outline13.def" "$@" || status=1
 expect_failure orient "does not face the spine" "$scratch/orient.def" "$@" || status=1
 expect_failure pin "not the south" "$scratch/pin.def" "$@" || status=1
 exit $status
