@@ -39,8 +39,10 @@ set balance_count 0
 # A BUFx8 that drove one leaf 75 um away gave 32 ps on the estimate and
 # 50.6 ps on the extracted route, which took a 34 um detour on M7. Drivers
 # of long nets, and of pins whose estimated edge is over 38 ps, go one size
-# up first.
-set sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# up first. A BUFx16f behind a channel 1 queue gate drove leaves 20 to 60 um
+# apart, two of them in the bank band, over 156 um of wire at 67 ps on the
+# route, so the largest buffer goes up to a BUFx24.
+set sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set long_net [expr {70.0 * [$block getDbUnitsPerMicron]}]
 estimate_parasitics -placement
 set upsized {}
@@ -77,6 +79,42 @@ foreach item [clock_network] {
   }
 }
 utl::info FLW 879 "[llength $upsized] clock buffers one size up for slow edges"
+
+# That net still gave 57 ps at its two far leaves, 50 and 60 um from the
+# driver. A leaf buffer over 40 um from a driver of the two largest sizes
+# moves halfway towards it, as a BUFx16f, so that the long wire lies behind
+# the leaf and the driver sees a shorter net.
+set far_limit [expr {40.0 * [$block getDbUnitsPerMicron]}]
+set moved_leaves 0
+foreach item [clock_network] {
+  set net [lindex $item 0]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ni {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  foreach iterm [$net getITerms] {
+    set leaf [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$leaf getMaster] getName]] ||
+        ![drives_sinks [[$leaf findITerm Y] getNet]]} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > $far_limit} {
+      $leaf setLocation [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}]
+      if {[[$leaf getMaster] getName] in {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} {
+        $leaf swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+      }
+      incr moved_leaves
+    }
+  }
+}
+utl::info FLW 893 "$moved_leaves far leaf buffers moved towards their drivers"
 
 foreach clock {clk_core} {
   estimate_parasitics -placement
@@ -115,4 +153,202 @@ foreach clock {clk_core} {
   }
   utl::info FLW 881 [format "%s leaves from %.1f to %.1f ps after %d balance buffers" \
     $clock $earliest $latest $balance_count]
+}
+
+# ---------------------------------------------------------------------------
+# Memory taps
+# ---------------------------------------------------------------------------
+
+# A memory clock passes its own buffers and gate on top of the leaf that it
+# hangs on. Bank clocks came up to 18 ps after the latest register, and the
+# descriptor write clocks, hung on fabric leaves in the north strip, up to
+# 167 ps after. A late memory's chain is built again from a net higher up
+# the tree, from that net's pin nearest the memory, so that no trunk gets a
+# long branch, and an early one from a net lower down.
+set memory_target 6.0
+set ::memory_step [expr {20.0 * [$block getDbUnitsPerMicron]}]
+set ::memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::memory_count 1000
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc pin_late {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc memory_clock_pins {clock} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [source_port $iterm] eq $clock} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Gate clock input and the chain buffers ahead of it, head first
+proc memory_chain {iterm} {
+  set input [[driver_of [$iterm getNet]] findITerm CLK]
+  set gate_input $input
+  set buffers {}
+  while {1} {
+    set driver [driver_of [$input getNet]]
+    if {$driver eq "" || ![string match clock_memory_* [$driver getName]]} {
+      return [list $gate_input $buffers]
+    }
+    set buffers [linsert $buffers 0 $driver]
+    set input [passed_input $driver]
+  }
+}
+
+# Earliest and latest register arrival of a clock, in ps
+proc register_window {clock} {
+  set lates {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend lates [get_property $pin arrival_max_rise]
+    }
+  }
+  set lates [lsort -real $lates]
+  return [list [lindex $lates 0] [lindex $lates end]]
+}
+
+# Pin of a net nearest a point
+proc nearest_pin {net x y} {
+  set best ""
+  set best_distance 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found px py
+    set d [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $d < $best_distance} {
+      set best $iterm
+      set best_distance $d
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc rebuild_chain {gate_input buffers net} {
+  global memory_buffer memory_step memory_count
+  set block [ord::get_db_block]
+  foreach buffer $buffers {
+    set out [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$out getITerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  lassign [$gate_input getAvgXY] found x y
+  lassign [nearest_pin $net $x $y] start distance
+  lassign [$start getAvgXY] found x0 y0
+  set steps [expr {max(1, int(ceil($distance / $memory_step)))}]
+  for {set step 0} {$step < $steps} {incr step} {
+    set name "clock_memory_$memory_count"
+    incr memory_count
+    set buffer [odb::dbInst_create $block $memory_buffer $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set share [expr {($step + 0.5) / $steps}]
+    $buffer setLocation [expr {round($x0 + ($x - $x0) * $share)}] [expr {round($y0 + ($y - $y0) * $share)}]
+    $buffer setPlacementStatus PLACED
+  }
+  $gate_input disconnect
+  $gate_input connect $net
+  return $steps
+}
+
+# Nets from a chain's tap up to the root, through buffers only
+proc tap_ancestors {net} {
+  set nets {}
+  while {$net ne ""} {
+    lappend nets $net
+    set parent [driver_of $net]
+    set net [expr {$parent ne "" && [string match BUF* [[$parent getMaster] getName]] ? [[passed_input $parent] getNet] : ""}]
+  }
+  return $nets
+}
+
+# Each late memory steps one net up per round, and each early one a net
+# down, never onto a net that it had before. Each ends on the net that came
+# nearest the target.
+foreach clock {clk_core clk_fabric} {
+  estimate_parasitics -placement
+  lassign [register_window $clock] low high
+  set goal [expr {$high - $memory_target}]
+  set pins [memory_clock_pins $clock]
+  set state [dict create]
+  foreach iterm $pins {
+    lassign [memory_chain $iterm] gate_input buffers
+    dict set state $iterm [list [tap_ancestors [[passed_input [lindex $buffers 0]] getNet]] 0 0 1e9 {0}]
+  }
+  set rebuilt 0
+  for {set round 0} {$round < 8} {incr round} {
+    set plans {}
+    foreach iterm $pins {
+      lassign [dict get $state $iterm] nets index best best_error tried
+      set late [pin_late $iterm]
+      set error [expr {abs($late - $goal)}]
+      if {$error < $best_error} {
+        set best $index
+        set best_error $error
+      }
+      set next $index
+      if {$late > $high - 2.0} {
+        incr next
+      } elseif {$late < $low + 2.0} {
+        incr next -1
+      }
+      if {$next != $index && $next >= 0 && $next < [llength $nets] && $next ni $tried} {
+        lappend tried $next
+        lappend plans [list $iterm [lindex $nets $next]]
+        set index $next
+      }
+      dict set state $iterm [list $nets $index $best $best_error $tried]
+    }
+    if {[llength $plans] == 0} {
+      break
+    }
+    foreach plan $plans {
+      lassign $plan iterm net
+      rebuild_chain {*}[memory_chain $iterm] $net
+    }
+    incr rebuilt [llength $plans]
+    estimate_parasitics -placement
+  }
+
+  set plans 0
+  foreach iterm $pins {
+    lassign [dict get $state $iterm] nets index best
+    if {$index != $best} {
+      rebuild_chain {*}[memory_chain $iterm] [lindex $nets $best]
+      incr plans
+    }
+  }
+  incr rebuilt $plans
+  estimate_parasitics -placement
+  lassign [register_window $clock] low high
+  foreach iterm $pins {
+    lassign [memory_chain $iterm] gate_input buffers
+    set tap [[passed_input [lindex $buffers 0]] getNet]
+    utl::info FLW 892 [format "%s %.1f ps, %d buffers from %s" \
+      [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] [pin_late $iterm] [llength $buffers] [$tap getName]]
+  }
+  set lates [lsort -real [lmap iterm $pins {pin_late $iterm}]]
+  utl::info FLW 890 [format "%s memory clocks from %.1f to %.1f ps after %d chains built again, registers from %.1f to %.1f ps" \
+    $clock [lindex $lates 0] [lindex $lates end] $rebuilt $low $high]
 }

@@ -13,10 +13,18 @@ timer=${TIMER:-openroad}
 mkdir -p "$work"
 
 # The first core leaf net gets 30 times its resistance and capacitance, as
-# if it had been routed far too long.
-awk -v scale=30 '
+# if it had been routed far too long. For the memory case, the first net of
+# a memory's own clock buffers gets 60 times, which delays one memory clock
+# pin and no register.
+pattern='^clknet_leaf_[0-9]+_clk_core$'
+scale=30
+if [ "$check" = skew-memory ]; then
+  pattern='^clock_memory_[0-9]+_out$'
+  scale=60
+fi
+awk -v scale=$scale -v pattern="$pattern" '
   /^\*NAME_MAP/ { in_map = 1 }
-  in_map && !net && $2 ~ /^clknet_leaf_[0-9]+_clk_core$/ { net = $1; print "leaf net " $2 > "/dev/stderr" }
+  in_map && !net && $2 ~ pattern { net = $1; print "damaged net " $2 > "/dev/stderr" }
   /^\*D_NET/ { in_net = ($2 == net); section = "" }
   in_net && /^\*(CAP|RES|CONN)/ { section = $1 }
   in_net && section == "*CAP" && NF == 3 { $3 = $3 * scale }
@@ -24,7 +32,7 @@ awk -v scale=30 '
   /^\*END/ { in_net = 0 }
   { print }
   END { if (!net) exit 1 }
-' "$spef" > "$work/leaf_$check.spef" || { echo "no core leaf net in $spef"; exit 1; }
+' "$spef" > "$work/leaf_$check.spef" || { echo "no net matching $pattern in $spef"; exit 1; }
 
 expect_failure() {
   local label=$1
@@ -46,5 +54,6 @@ expect_failure() {
 case $check in
   slew) expect_failure slew "clock slew: FAIL" tests/clock_slew.tcl ;;
   skew) expect_failure skew "clock skew: FAIL" tests/clock_skew.tcl ;;
+  skew-memory) expect_failure skew_memory "clock skew: FAIL" tests/clock_skew.tcl ;;
   *) echo "no check named $check"; exit 1 ;;
 esac
