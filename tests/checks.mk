@@ -25,21 +25,26 @@ CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
         check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins check-spare-reach
 
 # Every check runs on the final layout, then on its bad input, which it must
-# be seen to fail.
-own-checks: check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
-            check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins \
-            check-spare-reach
+# be seen to fail. All but the drop check run without the sign-off command's
+# results.
+LAYOUT_CHECKS = check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
+                check-clock-layers check-cell-mix check-derates check-lef-pins check-spare-reach
+
+.PHONY: layout-checks
+layout-checks: $(LAYOUT_CHECKS)
+own-checks: $(LAYOUT_CHECKS) check-ir-bumps
 
 # ---------------------------------------------------------------------------
 # Drop-in replacement
 # ---------------------------------------------------------------------------
 
-# The LEF abstract that make signoff builds keeps the pins of release 1.1
+# The LEF abstract that make signoff builds keeps the pin names, edges and
+# order of release 1.3
 CHECKS_LEF ?= $(or $(BUILD),build)/handoff/lysekil_awc.lef
 
 check-lef-pins:
-	python3 tests/lef_pins.py $(CHECKS_LEF) signoff/release11_lef_pins.txt
-	bash tests/lef_pins_bad.sh $(CHECKS_LEF) signoff/release11_lef_pins.txt $(CHECKS_OUT)/lef_pins_bad
+	python3 tests/lef_pins.py $(CHECKS_LEF) signoff/release13_lef_pins.txt
+	bash tests/lef_pins_bad.sh $(CHECKS_LEF) signoff/release13_lef_pins.txt $(CHECKS_OUT)/lef_pins_bad
 
 # ---------------------------------------------------------------------------
 # Spare cells
@@ -105,6 +110,8 @@ check-clock-skew: $(CHECKS_SPEF)
 	status=$$?; grep -E "^clk_|clock skew:|Error" $(CHECKS_OUT)/clock_skew.log; exit $$status
 	TIMER=$(CHECKS_TIMER) bash tests/clock_timing_bad.sh $(CHECKS_DEF) $(CHECKS_SPEF) \
 	  $(CHECKS_OUT)/clock_skew_bad skew
+	TIMER=$(CHECKS_TIMER) bash tests/clock_timing_bad.sh $(CHECKS_DEF) $(CHECKS_SPEF) \
+	  $(CHECKS_OUT)/clock_skew_bad skew-memory
 
 check-clock-layers:
 	mkdir -p $(CHECKS_OUT)
