@@ -94,43 +94,30 @@ ci: check-function synth layout-final check-early check-floorplan check-layout-r
 
 -include tests/checks.mk
 
-# Full sign-off from a clean checkout: synthesis, the base layout to GDS,
-# the lane mute change on it, then the sign-off command, the project's own
-# checks and the synchronizer MTBF on each layout. The hand-off views are
-# those of the changed layout, release 1.3, which sign-off holds equal to
-# the committed ones. A release is make signoff SIGNOFF_FLAGS=--release,
-# which compares the figures with runs/signoff.csv; the record is written
-# by a run of its own.
+# Full sign-off from a clean checkout: synthesis, the layout to GDS, the
+# hand-off views from the sign-off extraction, then the sign-off command,
+# the project's own checks and the synchronizer MTBF. A release is make
+# signoff SIGNOFF_FLAGS=--release, which compares the figures with
+# runs/signoff.csv; the record is written by a run of its own.
 SIGNOFF_FLAGS      ?=
-SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_PARASITICS  = $(BUILD)/signoff/parasitics
+SIGNOFF_LOGS        = $(BUILD)/signoff
 
-ECO_CHECKS = CHECKS_FINAL=$(BUILD)/eco/final CHECKS_OUT=$(BUILD)/checks_eco \
-  CHECKS_DESIGN=$(BUILD)/eco/design.json IR_POWER=$(BUILD)/signoff/eco/power/instances.tsv \
-  IR_OUT=$(BUILD)/ir_bumps_eco MTBF_FINAL=$(BUILD)/eco/final MTBF_OUT=$(BUILD)/mtbf_eco
-
-# The base and the change are signed off side by side, each with its own
-# log in build/signoff/, beside the mute check, and their own checks follow
-# side by side too.
-SIGNOFF_LOGS = $(BUILD)/signoff
-
-signoff: synth layout-final eco
+signoff: synth layout-final
 	mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PARASITICS) \
+	  > $(SIGNOFF_LOGS)/parasitics.log 2>&1 || { tail -n 20 $(SIGNOFF_LOGS)/parasitics.log; exit 1; }
+	$(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 \
+	  HANDOFF_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics > $(SIGNOFF_LOGS)/views.log 2>&1 \
+	  || { tail -n 20 $(SIGNOFF_LOGS)/views.log; exit 1; }
 	status=0; \
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base \
 	    > $(SIGNOFF_LOGS)/base.log 2>&1; } & base=$$!; \
-	{ signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_PARASITICS) \
-	  && $(MAKE) -j 3 handoff-layout handoff-sdc handoff-liberty HANDOFF_THREADS=2 \
-	       HANDOFF_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics \
-	  && signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco; \
-	} > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	{ $(MAKE) check-mute > $(SIGNOFF_LOGS)/check_mute.log 2>&1; } & mute=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	wait $$mute || { status=1; echo "mute check failed"; }; \
-	tail -n 4 $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log $(SIGNOFF_LOGS)/check_mute.log; \
-	{ $(MAKE) own-checks mtbf > $(SIGNOFF_LOGS)/checks_base.log 2>&1; } & base=$$!; \
-	{ $(MAKE) own-checks mtbf $(ECO_CHECKS) > $(SIGNOFF_LOGS)/checks_eco.log 2>&1; } & eco=$$!; \
-	wait $$base || { status=1; echo "own checks of the base failed"; }; \
-	wait $$eco || { status=1; echo "own checks of the change failed"; }; \
-	grep -h -E "^(bad input caught|[a-z ]+: (PASS|FAIL|pass)|MTBF)" $(SIGNOFF_LOGS)/checks_base.log $(SIGNOFF_LOGS)/checks_eco.log; \
+	{ $(MAKE) layout-checks mtbf > $(SIGNOFF_LOGS)/checks_layout.log 2>&1; } & checks=$$!; \
+	wait $$base || status=1; \
+	wait $$checks || { status=1; echo "own checks failed"; }; \
+	$(MAKE) check-ir-bumps > $(SIGNOFF_LOGS)/checks_drop.log 2>&1 || { status=1; echo "drop check failed"; }; \
+	tail -n 4 $(SIGNOFF_LOGS)/base.log; \
+	grep -h -E "^(bad input caught|[a-z ]+: (PASS|FAIL|pass)|MTBF)" \
+	  $(SIGNOFF_LOGS)/checks_layout.log $(SIGNOFF_LOGS)/checks_drop.log; \
 	exit $$status

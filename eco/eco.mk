@@ -1,15 +1,20 @@
 # ===========================================================================
 # eco.mk
-# Lane mute as a metal-only change on the base layout
+# Metal-only changes on the signed-off base layout
 # ===========================================================================
 
+# A change is named by ECO_CHANGE, with its script eco/$(ECO_CHANGE).tcl and
+# its patches eco/$(ECO_CHANGE)_*.patch against rtl/ and tb/.
+ECO_CHANGE  ?=
 ECO_DIR      = $(BUILD)/eco
 ECO_SRC      = $(ECO_DIR)/src
-ECO_SYNTH    = $(ECO_DIR)/synth
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL      = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
+ECO_PATCHES  = $(sort $(wildcard eco/$(ECO_CHANGE)_*.patch))
 
-.PHONY: eco eco-src eco-synth eco-layout eco-check-base
+.PHONY: eco eco-name eco-src eco-layout eco-check-base eco-spares check-change
+
+eco-name:
+	@[ -n "$(ECO_CHANGE)" ] && [ -f eco/$(ECO_CHANGE).tcl ] \
+	  || { echo "eco: name a change with ECO_CHANGE=NAME, whose script is eco/NAME.tcl"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Patched sources
@@ -18,7 +23,7 @@ ECO_RTL      = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
 # The RTL, model and bench are copied and patched, so that rtl/ and tb/
 # keep building the base layout. The copy's design description names the
 # patched files.
-eco-src: $(ECO_SRC)/.patched
+eco-src: eco-name $(ECO_SRC)/.patched
 
 $(ECO_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json $(ECO_PATCHES)
 	rm -rf $(ECO_SRC)
@@ -32,54 +37,41 @@ $(ECO_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
 	touch $@
 
 # ---------------------------------------------------------------------------
-# Reference netlist
+# Base guard
 # ---------------------------------------------------------------------------
 
-# The base's synthesized netlist with the mute added by the same query, the
-# netlist that the change's layout is proved equal to. A new synthesis of
-# the patched RTL restructured the FIR products, and one of their bits was
-# left undecided by that proof.
-ECO_REFERENCE_INPUTS = eco/mute_netlist.tcl eco/mute_query.tcl flow/query.tcl
-
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-
-$(ECO_SYNTH)/$(TOP).v: $(LAYOUT_RESULTS)/1_synth.odb $(ECO_REFERENCE_INPUTS)
-	mkdir -p $(ECO_SYNTH)
-	$(LAYOUT_FLOW) RUN_SCRIPT=$(abspath eco/mute_netlist.tcl) ECO_FLOW=$(LAYOUT_HOOKS) \
-	  ECO_NETLIST=$(abspath $@) RUN_LOG_NAME_STEM=eco_reference run > $(ECO_SYNTH)/reference.log 2>&1 \
-	  || { tail -n 20 $(ECO_SYNTH)/reference.log; rm -f $@; exit 1; }
-	grep -q "ECO-0031" $(ECO_SYNTH)/reference.log || { tail -n 20 $(ECO_SYNTH)/reference.log; rm -f $@; exit 1; }
-
-# ---------------------------------------------------------------------------
-# Layout
-# ---------------------------------------------------------------------------
-
-# The change starts from the signed-off base, which the unchanged flow
-# rebuilds; its final DEF must be that base's.
-ECO_BASE_SHA256 = aad57aaaff0d1ec620e674829f1aa4d541027644262e0ecf9342eb783e60454f
-
-ECO_RESULTS = $(LAYOUT_DIR)/results/asap7/lysekil_awc/eco
-ECO_LOGS    = $(LAYOUT_DIR)/logs/asap7/lysekil_awc/eco
-ECO_REPORTS = $(LAYOUT_DIR)/reports/asap7/lysekil_awc/eco
-ECO_FINAL   = $(ECO_DIR)/final
-ECO_INPUTS  = eco/mute.tcl eco/mute_query.tcl eco/eco.mk flow/query.tcl flow/config.mk
-
-eco: layout-final eco-src eco-synth
-	$(MAKE) --no-print-directory eco-layout
+# A change starts from the signed-off base, which the unchanged flow
+# rebuilds; its final DEF must be that base's (release 2.0, run 20c).
+ECO_BASE_SHA256 = 0000000000000000000000000000000000000000000000000000000000000000
 
 eco-check-base:
 	echo "$(ECO_BASE_SHA256)  $(LAYOUT_FINAL)/lysekil_awc.def" | sha256sum --check --status \
 	  || { echo "eco: $(LAYOUT_FINAL)/lysekil_awc.def is not the signed-off base"; exit 1; }
 
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+ECO_RESULTS = $(LAYOUT_DIR)/results/asap7/lysekil_awc/eco
+ECO_LOGS    = $(LAYOUT_DIR)/logs/asap7/lysekil_awc/eco
+ECO_REPORTS = $(LAYOUT_DIR)/reports/asap7/lysekil_awc/eco
+ECO_FINAL   = $(ECO_DIR)/final
+ECO_INPUTS  = eco/$(ECO_CHANGE).tcl eco/frame.tcl eco/query.tcl eco/eco.mk flow/query.tcl flow/config.mk
+ECO_RUN     = $(LAYOUT_FLOW) ECO_FLOW=$(LAYOUT_HOOKS) \
+  ECO_DB=../base/6_final.odb ECO_SDC=../base/6_1_fill.sdc
+
+eco: eco-name layout-final eco-src
+	$(MAKE) --no-print-directory eco-layout
+
 # The change runs again when the base or the script changes, by content.
-eco-layout: eco-check-base
+eco-layout: eco-name eco-check-base
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
 	{ echo $(ECO_BASE_SHA256); sha256sum $(ECO_INPUTS); } > $(ECO_RESULTS)/inputs.new
 	if cmp -s $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.sum && [ -f $(ECO_FINAL)/lysekil_awc.gds ]; then \
 	  rm $(ECO_RESULTS)/inputs.new; echo "eco: layout up to date"; exit 0; fi; \
 	rm -f $(ECO_RESULTS)/inputs.sum $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_FINAL)/*; \
-	$(LAYOUT_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath eco/mute.tcl) ECO_FLOW=$(LAYOUT_HOOKS) \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_DB=../base/6_final.odb ECO_SDC=../base/6_1_fill.sdc run > /dev/null; \
+	$(ECO_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath eco/$(ECO_CHANGE).tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco run > /dev/null; \
 	grep -q "ECO-0021" $(ECO_LOGS)/6_0_eco.log && [ -f $(ECO_RESULTS)/6_1_fill.odb ] \
 	  || { grep -E "ERROR|Error|error:" $(ECO_LOGS)/6_0_eco.log | tail -n 20; echo "eco: the change failed"; exit 1; }; \
 	cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
@@ -91,28 +83,46 @@ eco-layout: eco-check-base
 	mv $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.sum
 
 # ---------------------------------------------------------------------------
-# Mute check
+# Spare report
 # ---------------------------------------------------------------------------
 
-# The patched bench's underrun run fails on the base RTL and on the base's
-# routed netlist, whose lanes are not muted, and passes on the change. The
-# three builds run side by side, since each takes about 16 minutes.
-MUTE_WORK    = $(ECO_DIR)/mute_check
-MUTE_THREADS ?= 3
+# The frame run on the routed base with no change: every free spare, by
+# region and kind.
+ECO_SPARES = $(ECO_DIR)/spares
 
-.PHONY: check-mute
+eco-spares: layout-final
+	mkdir -p $(ECO_SPARES)
+	$(ECO_RUN) FLOW_VARIANT=spares RUN_SCRIPT=$(abspath eco/spare_report.tcl) \
+	  RUN_LOG_NAME_STEM=spare_report run > $(ECO_SPARES)/run.log 2>&1 \
+	  || { tail -n 20 $(ECO_SPARES)/run.log; exit 1; }
+	grep -q "ECO-0022" $(LAYOUT_DIR)/logs/asap7/lysekil_awc/spares/spare_report.log \
+	  || { echo "eco: the spare report did not finish"; exit 1; }
+	cp $(LAYOUT_DIR)/reports/asap7/lysekil_awc/spares/eco_spares.rpt $(ECO_SPARES)/
+	sed -n '/Free spare cells left/,$$p' $(ECO_SPARES)/eco_spares.rpt | tail -n 6
 
-check-mute: $(ECO_SRC)/.patched
+# ---------------------------------------------------------------------------
+# Change check
+# ---------------------------------------------------------------------------
+
+# The bench run that tests a change must fail on the base RTL and on the
+# base's routed netlist, and pass on the changed netlist. ECO_CHECK_RUN
+# gives its plusargs.
+ECO_CHECK_RUN ?=
+CHANGE_WORK    = $(ECO_DIR)/change_check
+CHANGE_THREADS ?= 3
+
+check-change: eco-name $(ECO_SRC)/.patched
+	@[ -n "$(ECO_CHECK_RUN)" ] || { echo "eco: give the bench run with ECO_CHECK_RUN"; exit 1; }
 	status=0; \
-	python3 tests/mute_check.py --design $(ECO_DIR)/design.json --rtl $(RTL_FILES) \
-	  --expect fail --label "base RTL" --work $(MUTE_WORK)/base_rtl --threads $(MUTE_THREADS) \
-	  > $(MUTE_WORK)_base_rtl.log 2>&1 & rtl=$$!; \
-	python3 tests/mute_check.py --design $(ECO_DIR)/design.json --netlist $(LAYOUT_FINAL)/lysekil_awc.v \
-	  --expect fail --label "base netlist" --work $(MUTE_WORK)/base_netlist --threads $(MUTE_THREADS) \
-	  > $(MUTE_WORK)_base_netlist.log 2>&1 & base=$$!; \
-	python3 tests/mute_check.py --design $(ECO_DIR)/design.json --netlist $(ECO_FINAL)/lysekil_awc.v \
-	  --expect pass --label "changed netlist" --work $(MUTE_WORK)/changed_netlist --threads $(MUTE_THREADS) \
-	  > $(MUTE_WORK)_changed_netlist.log 2>&1 & changed=$$!; \
+	python3 tests/change_check.py --design $(ECO_DIR)/design.json --rtl $(RTL_FILES) --run "$(ECO_CHECK_RUN)" \
+	  --expect fail --label "base RTL" --work $(CHANGE_WORK)/base_rtl --threads $(CHANGE_THREADS) \
+	  > $(CHANGE_WORK)_base_rtl.log 2>&1 & rtl=$$!; \
+	python3 tests/change_check.py --design $(ECO_DIR)/design.json --netlist $(LAYOUT_FINAL)/lysekil_awc.v \
+	  --run "$(ECO_CHECK_RUN)" --expect fail --label "base netlist" --work $(CHANGE_WORK)/base_netlist \
+	  --threads $(CHANGE_THREADS) > $(CHANGE_WORK)_base_netlist.log 2>&1 & base=$$!; \
+	python3 tests/change_check.py --design $(ECO_DIR)/design.json --netlist $(ECO_FINAL)/lysekil_awc.v \
+	  --run "$(ECO_CHECK_RUN)" --expect pass --label "changed netlist" --work $(CHANGE_WORK)/changed_netlist \
+	  --threads $(CHANGE_THREADS) > $(CHANGE_WORK)_changed_netlist.log 2>&1 & changed=$$!; \
 	wait $$rtl || status=1; wait $$base || status=1; wait $$changed || status=1; \
-	tail -q -n 1 $(MUTE_WORK)_base_rtl.log $(MUTE_WORK)_base_netlist.log $(MUTE_WORK)_changed_netlist.log; \
+	tail -q -n 1 $(CHANGE_WORK)_base_rtl.log $(CHANGE_WORK)_base_netlist.log $(CHANGE_WORK)_changed_netlist.log; \
 	exit $$status

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# mute_check.py
-# Mute bench run on the base and on the change
+# change_check.py
+# Bench run on the base and on a changed layout
 # ==========================================================================
 """Builds the patched bench around a design, RTL files or a routed netlist,
-runs one of its runs, and holds the result to what is expected: the
-underrun run must fail on the base, whose lane is not muted, with a lane
-mismatch, and pass on the change."""
+runs one of its runs, and holds the result to what is expected: the run
+that tests a change must fail on the base, with a message that matches the
+given pattern, and pass on the change."""
 
 import argparse
 import json
@@ -21,7 +21,7 @@ import scan_shift  # noqa: E402
 
 
 def stop(message):
-    print("mute check: FAIL " + message)
+    print("change check: FAIL " + message)
     sys.exit(1)
 
 
@@ -33,7 +33,9 @@ def main():
     parser.add_argument("--design", required=True, help="design description of the patched sources")
     parser.add_argument("--rtl", nargs="*", default=[], help="RTL files in place of a netlist")
     parser.add_argument("--netlist", help="routed netlist in place of RTL files")
-    parser.add_argument("--run", default="+test=underrun +seed=12")
+    parser.add_argument("--run", required=True, help="plusargs of the bench run")
+    parser.add_argument("--failure", default="FAIL|mismatch|expected",
+                        help="pattern of the message that the base must fail with")
     parser.add_argument("--expect", choices=("pass", "fail"), required=True)
     parser.add_argument("--label", required=True)
     parser.add_argument("--work", required=True)
@@ -85,19 +87,19 @@ def main():
     lines = result.stdout.splitlines()
     passed = (result.returncode == 0 and any(line.strip() == "BENCH PASS" for line in lines)
               and not any("BENCH FAIL" in line for line in lines))
-    lanes = [line.strip() for line in lines if not line.startswith("SUMMARY")
-             and re.search(r"lane", line, re.I) and re.search(r"FAIL|mismatch|expected", line)]
+    misses = [line.strip() for line in lines if not line.startswith("SUMMARY")
+              and re.search(arguments.failure, line)]
 
     if arguments.expect == "pass":
         if not passed:
             stop(f"{arguments.label}: {arguments.run} did not pass, see {log_path}")
-        print(f"mute check: {arguments.label}: {arguments.run} passes, as it must")
+        print(f"change check: {arguments.label}: {arguments.run} passes, as it must")
     else:
         if passed:
-            stop(f"{arguments.label}: {arguments.run} passed, but the lane is not muted there")
-        if not lanes:
-            stop(f"{arguments.label}: {arguments.run} failed without a lane mismatch, see {log_path}")
-        print(f"mute check: {arguments.label}: {arguments.run} fails, as it must ({lanes[0][:160]})")
+            stop(f"{arguments.label}: {arguments.run} passed, but the change is not there")
+        if not misses:
+            stop(f"{arguments.label}: {arguments.run} failed without a message matching {arguments.failure}, see {log_path}")
+        print(f"change check: {arguments.label}: {arguments.run} fails, as it must ({misses[0][:160]})")
 
 
 if __name__ == "__main__":

@@ -1,11 +1,12 @@
 # ==========================================================================
-# mute.tcl
-# Lane mute after an underrun, on spare cells
+# frame.tcl
+# Spare query, routing and report of a metal-only change
 # ==========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DB) $::env(ECO_SDC)
 source $::env(ECO_FLOW)/query.tcl
+source [file join [file dirname [file normalize [info script]]] query.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -20,10 +21,9 @@ set reach {
   BUFx12f 100.0  BUFx4f 90.0  BUFx6f 90.0  BUFx8 90.0  BUFx5 70.0
   BUFx4 60.0  BUFx3 50.0  BUFx2 40.0  INVx2 55.0  INVx3 60.0
   INVx4 60.0  INVx5 60.0  OR2x2 35.0  OR2x4 50.0  OR2x6 60.0  NAND2x1 26.0
+  NOR2x1 28.0  AOI22x1 24.0  OAI22x1 22.0
 }
 set register_reach 12.0
-
-source [file join [file dirname [file normalize [info script]]] mute_query.tcl]
 
 # --------------------------------------------------------------------------
 # Spares
@@ -121,51 +121,11 @@ proc need {inst kind point} {
   return $inst
 }
 
-# --------------------------------------------------------------------------
-# Lane clear and underrun flag of each channel
-# --------------------------------------------------------------------------
-
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-for {set channel 0} {$channel < 4} {incr channel} {
-  lassign [mute_targets $channel] flag clear clear_loads
-  set clear_driver [[net_driver $clear] getInst]
-  utl::info ECO 16 "channel $channel: flag [plain_name $flag], clear [$clear getName] from\
-    [plain_name $clear_driver], [llength $clear_loads] loads to move"
-
-  # The new clear is NAND(NOT clear, flag complement), through a strong
-  # buffer to the clear's loads, from the cluster nearest the old driver.
-  set anchor [location $clear_driver]
-  set invert [need [nearest_spare INVx2 $anchor [driver_reach $clear_driver]] INVx2 $anchor]
-  set nand   [need [nearest_spare NAND2x1 [location $invert] [driver_reach $invert]] NAND2x1 [location $invert]]
-  set drive  [need [nearest_spare BUFx12f [location $nand] [driver_reach $nand]] BUFx12f [location $nand]]
-  foreach load $clear_loads {
-    if {[distance [location $drive] [location [$load getInst]]] > [driver_reach $drive]} {
-      utl::error ECO 17 "channel $channel: [[$load getInst] getName] beyond the reach of [$drive getName]"
-    }
-  }
-  take_spare $invert "channel $channel clear inverted"
-  take_spare $nand "channel $channel clear or flag"
-  take_spare $drive "channel $channel new clear"
-
-  set clear_n [new_net eco_mute${channel}_clear_n]
-  set muted_n [new_net eco_mute${channel}_clear_nand]
-  set muted   [new_net eco_mute${channel}_clear]
-  connect [$invert findITerm A] $clear
-  connect [$invert findITerm Y] $clear_n
-  connect [$nand findITerm A] $clear_n
-  connect [$nand findITerm Y] $muted_n
-  connect [$drive findITerm A] $muted_n
-  connect [$drive findITerm Y] $muted
-  foreach load $clear_loads {
-    connect $load $muted
-  }
-
-  # The flag's complement reaches the NAND through spare buffers, each
-  # within the reach of the one before. The chain starts at the flag
-  # register or at a buffer that already carries its output.
-  set sources [list [[$flag findITerm QN] getNet]]
+# Free spare buffers from a net to a point, each within the reach of the
+# one before, as {source hops}. The chain starts at the net's driver or at
+# a buffer that already carries the net, whichever needs fewer hops.
+proc buffer_chain {net target} {
+  set sources [list $net]
   for {set i 0} {$i < [llength $sources]} {incr i} {
     foreach iterm [[lindex $sources $i] getITerms] {
       set inst [$iterm getInst]
@@ -174,7 +134,6 @@ for {set channel 0} {$channel < 4} {incr channel} {
       }
     }
   }
-  set target [location $nand]
   set best ""
   foreach source $sources {
     set driver [[net_driver $source] getInst]
@@ -215,79 +174,89 @@ for {set channel 0} {$channel < 4} {incr channel} {
       }
     }
   }
-  if {$best eq ""} {
-    utl::error ECO 18 "channel $channel: no chain of free spare buffers from the flag to [$nand getName]"
-  }
-  lassign $best net hops
+  return $best
+}
+
+# Takes the buffers of a chain and wires them, and returns the net at its
+# end.
+proc take_chain {chain prefix purpose} {
+  lassign $chain net hops
   set step 0
   foreach hop $hops {
-    take_spare $hop "channel $channel flag repeater $step"
+    take_spare $hop "$purpose, repeater $step"
     connect [$hop findITerm A] $net
-    set net [new_net eco_mute${channel}_flag_$step]
+    set net [new_net ${prefix}_$step]
     connect [$hop findITerm Y] $net
+    $hop setDoNotTouch 1
     incr step
   }
-  connect [$nand findITerm B] $net
+  return $net
+}
 
-  foreach inst [list $invert $nand $drive {*}$hops] {
-    $inst setDoNotTouch 1
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# End of a change
+# --------------------------------------------------------------------------
+
+# Routes the touched nets again, holds the router to no violation, writes
+# the spare report and the database.
+proc finish_change {title} {
+  global block touched_nets used_spares spares
+  set reroute {}
+  foreach name [lsort [dict keys $touched_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend reroute $name
   }
-}
+  utl::info ECO 19 "[llength $reroute] nets to route: [join $reroute { }]"
 
-# --------------------------------------------------------------------------
-# Routing of the touched nets
-# --------------------------------------------------------------------------
+  global_route -end_incremental
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 
-set reroute {}
-foreach name [lsort [dict keys $touched_nets]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
+  set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+  if {$violations > 0} {
+    utl::error ECO 20 "$violations routing violations after the change"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+  write_spare_report $title [llength $reroute]
+
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  utl::info ECO 21 "$title done: [llength $used_spares] spares used, [llength $spares] left"
+}
+
+# Spares used by the change and free spares left in each region
+proc write_spare_report {title rerouted} {
+  global used_spares spares
+  set report [open $::env(REPORTS_DIR)/eco_spares.rpt w]
+  puts $report "Spare cells used by $title"
+  puts $report ""
+  foreach item $used_spares {
+    puts $report [format "%-40s %-22s %-10s %s" {*}$item]
   }
-  lappend reroute $name
+  puts $report ""
+  puts $report "Free spare cells left, by region"
+  puts $report ""
+  set left [dict create]
+  foreach item $spares {
+    lassign $item inst region
+    dict incr left "$region [spare_kind $inst]"
+  }
+  foreach key [lsort [dict keys $left]] {
+    puts $report [format "%-12s %-10s %4d" {*}$key [dict get $left $key]]
+  }
+  puts $report ""
+  puts $report "nets routed again: $rerouted"
+  close $report
 }
-utl::info ECO 19 "[llength $reroute] nets to route: [join $reroute { }]"
-
-global_route -end_incremental
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
-
-set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc]]
-close $drc
-if {$violations > 0} {
-  utl::error ECO 20 "$violations routing violations after the change"
-}
-
-# --------------------------------------------------------------------------
-# Report
-# --------------------------------------------------------------------------
-
-set report [open $::env(REPORTS_DIR)/eco_spares.rpt w]
-puts $report "Spare cells used by the lane mute"
-puts $report ""
-foreach item $used_spares {
-  puts $report [format "%-40s %-22s %-10s %s" {*}$item]
-}
-puts $report ""
-puts $report "Free spare cells left, by region"
-puts $report ""
-set left [dict create]
-foreach item $spares {
-  lassign $item inst region
-  dict incr left "$region [spare_kind $inst]"
-}
-foreach key [lsort [dict keys $left]] {
-  puts $report [format "%-12s %-10s %4d" {*}$key [dict get $left $key]]
-}
-puts $report ""
-puts $report "nets routed again: [llength $reroute]"
-close $report
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-utl::info ECO 21 "lane mute done: [llength $used_spares] spares used, [llength $spares] left"

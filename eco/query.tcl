@@ -1,6 +1,6 @@
 # ==========================================================================
-# mute_query.tcl
-# Lane clear and underrun flag of a channel, by query
+# query.tcl
+# Cells, drivers and buffer chains of the routed base, by query
 # ==========================================================================
 
 proc location {inst} {
@@ -100,76 +100,4 @@ proc find_registers {pattern} {
     }
   }
   return $found
-}
-
-# Flag register, clear net and the clear's loads to move, of one channel
-proc mute_targets {channel} {
-  set block [ord::get_db_block]
-  set prefix "g_channel\\\[$channel\\\].u_channel"
-
-  set flags [find_registers "$prefix.u_sequencer.underrun_flag*"]
-  set lanes [find_registers "$prefix.dac_data\\\[*"]
-  if {[llength $flags] != 1 || [llength $lanes] != 32} {
-    utl::error ECO 13 "channel $channel: [llength $flags] flag and [llength $lanes] lane registers"
-  }
-  set flag [lindex $flags 0]
-
-  # Each lane bit is NOR(sample complement, clear). The clear is the
-  # farthest net of the clear's polarity that every lane's gate reaches
-  # through buffers and inverters.
-  set roots [dict create]
-  set gates {}
-  foreach lane $lanes {
-    lassign [through_buffers [$lane findITerm D]] net start
-    set gate [[net_driver $net] getInst]
-    if {![string match NOR2* [[$gate getMaster] getName]]} {
-      utl::error ECO 14 "[plain_name $lane] is not loaded by a NOR2 but [[$gate getMaster] getName]"
-    }
-    lappend gates $gate
-    foreach pin {A B} {
-      foreach link [chain_back [$gate findITerm $pin]] {
-        lassign $link root start inversions
-        if {$inversions % 2 == 0} {
-          dict lappend roots [$root getName] $start
-        }
-      }
-    }
-  }
-  set clear ""
-  foreach lane $lanes gate $gates {
-    foreach pin {A B} {
-      foreach link [chain_back [$gate findITerm $pin]] {
-        lassign $link root start inversions
-        if {$inversions % 2 == 0 && [llength [dict get $roots [$root getName]]] == 32} {
-          set clear $root
-        }
-      }
-    }
-    break
-  }
-  if {$clear eq ""} {
-    utl::error ECO 15 "channel $channel: no net common to the 32 lane gates"
-  }
-  set clear_loads [lsort -unique [dict get $roots [$clear getName]]]
-
-  # Everything behind the moved pins must be a lane gate's clear input.
-  set clear_pins {}
-  foreach gate $gates {
-    foreach pin {A B} {
-      foreach link [chain_back [$gate findITerm $pin]] {
-        if {[lindex $link 0] eq $clear} {
-          lappend clear_pins [$gate findITerm $pin]
-        }
-      }
-    }
-  }
-  foreach load $clear_loads {
-    foreach end [cone_ends $load] {
-      lassign $end pin inversions
-      if {[lsearch -exact $clear_pins $pin] < 0 || $inversions % 2 != 0} {
-        utl::error ECO 22 "channel $channel: the clear also reaches [[$pin getInst] getName]/[[$pin getMTerm] getName]"
-      }
-    }
-  }
-  return [list $flag $clear $clear_loads]
 }
