@@ -36,6 +36,15 @@ proc arrival_spread {arrivals} {
 set block [ord::get_db_block]
 set balance_count 0
 
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # A BUFx8 that drove one leaf 75 um away gave 32 ps on the estimate and
 # 50.6 ps on the extracted route, which took a 34 um detour on M7. Drivers
 # of long nets, and of pins whose estimated edge is over 38 ps, go one size
@@ -80,41 +89,85 @@ foreach item [clock_network] {
 }
 utl::info FLW 879 "[llength $upsized] clock buffers one size up for slow edges"
 
-# That net still gave 57 ps at its two far leaves, 50 and 60 um from the
-# driver. A leaf buffer over 40 um from a driver of the two largest sizes
-# moves halfway towards it, as a BUFx16f, so that the long wire lies behind
-# the leaf and the driver sees a shorter net.
-set far_limit [expr {40.0 * [$block getDbUnitsPerMicron]}]
-set moved_leaves 0
+# That net still gave 57 to 61 ps at its two far leaves, 50 and 60 um from
+# the driver. Where the first buffer behind a clock gate drives loads more
+# than 70 um apart, the loads part at the widest gap between them, and the
+# part farther from the gate gets a twin of that buffer on the gate's
+# output, so every leaf keeps its depth. The twin stands halfway between the
+# gate and its loads, and the gate takes the memories' ICGx8DC to drive
+# both. A twin among the far loads, behind an ICGx4, took its input to
+# 73 ps.
+set split 0
 foreach item [clock_network] {
-  set net [lindex $item 0]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [[$driver getMaster] getName] ni {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}} {
+  lassign $item net clock gated
+  set driver [driver_of_net $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  lassign [$driver getLocation] dx dy
+  set input_net [[passed_input $driver] getNet]
+  set gate [driver_of_net $input_net]
+  if {$gate eq "" || ![is_gate $gate] || [llength [$input_net getITerms]] != 2} {
+    continue
+  }
+  set loads {}
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
-    set leaf [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match BUF* [[$leaf getMaster] getName]] ||
-        ![drives_sinks [[$leaf findITerm Y] getNet]]} {
+    if {[$iterm isOutputSignal]} {
       continue
     }
-    lassign [$leaf getLocation] lx ly
-    if {abs($lx - $dx) + abs($ly - $dy) > $far_limit} {
-      $leaf setLocation [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}]
-      if {[[$leaf getMaster] getName] in {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} {
-        $leaf swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-      }
-      incr moved_leaves
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $loads] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $long_net} {
+    continue
+  }
+  # The loads part at the widest gap along the longer side of their box.
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set cut 1
+  set widest 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
     }
   }
+  set parts [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+  lassign [$gate getLocation] gx gy
+  set distances {}
+  foreach part $parts {
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / double([llength $part])}]
+    lappend distances [expr {abs($cx - $gx) + abs($cy - $gy)}]
+  }
+  set far [lindex $parts [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]]
+  set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_far"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_far"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input_net
+  [$twin findITerm Y] connect $twin_net
+  set x 0
+  set y 0
+  foreach load $far {
+    lassign $load iterm lx ly
+    $iterm disconnect
+    $iterm connect $twin_net
+    set x [expr {$x + $lx}]
+    set y [expr {$y + $ly}]
+  }
+  $twin setLocation [expr {round(($gx + $x / [llength $far]) / 2)}] [expr {round(($gy + $y / [llength $far]) / 2)}]
+  $twin setPlacementStatus PLACED
+  $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+  incr split
 }
-utl::info FLW 893 "$moved_leaves far leaf buffers moved towards their drivers"
+global_connect
+utl::info FLW 893 "$split gated fan-out nets split into a near and a far half"
 
 foreach clock {clk_core} {
   estimate_parasitics -placement
@@ -164,8 +217,10 @@ foreach clock {clk_core} {
 # descriptor write clocks, hung on fabric leaves in the north strip, up to
 # 167 ps after. A late memory's chain is built again from a net higher up
 # the tree, from that net's pin nearest the memory, so that no trunk gets a
-# long branch, and an early one from a net lower down.
-set memory_target 6.0
+# long branch, and an early one from a net lower down. The target lies
+# 12 ps inside the window, because extraction put the memories 8 to 12 ps
+# later against the registers than the placement estimate did.
+set memory_target 12.0
 set ::memory_step [expr {20.0 * [$block getDbUnitsPerMicron]}]
 set ::memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::memory_count 1000
@@ -284,31 +339,34 @@ proc tap_ancestors {net} {
 }
 
 # Each late memory steps one net up per round, and each early one a net
-# down, never onto a net that it had before. Each ends on the net that came
-# nearest the target.
+# down, never onto a net that it had before. The registers' window is
+# measured again every round, since the chains load the nets above the
+# registers too. Each memory ends on the net that left it least outside
+# the window, and of those the one nearest the target.
 foreach clock {clk_core clk_fabric} {
-  estimate_parasitics -placement
-  lassign [register_window $clock] low high
-  set goal [expr {$high - $memory_target}]
   set pins [memory_clock_pins $clock]
   set state [dict create]
   foreach iterm $pins {
     lassign [memory_chain $iterm] gate_input buffers
-    dict set state $iterm [list [tap_ancestors [[passed_input [lindex $buffers 0]] getNet]] 0 0 1e9 {0}]
+    dict set state $iterm [list [tap_ancestors [[passed_input [lindex $buffers 0]] getNet]] 0 0 {1e9 1e9} {0}]
   }
   set rebuilt 0
   for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    lassign [register_window $clock] low high
+    set goal [expr {$high - $memory_target}]
     set plans {}
     foreach iterm $pins {
-      lassign [dict get $state $iterm] nets index best best_error tried
+      lassign [dict get $state $iterm] nets index best best_score tried
       set late [pin_late $iterm]
-      set error [expr {abs($late - $goal)}]
-      if {$error < $best_error} {
+      set score [list [expr {max(0.0, $late - $high, $low - $late)}] [expr {abs($late - $goal)}]]
+      if {[lindex $score 0] < [lindex $best_score 0] ||
+          ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
         set best $index
-        set best_error $error
+        set best_score $score
       }
       set next $index
-      if {$late > $high - 2.0} {
+      if {$late > $high - $memory_target / 2} {
         incr next
       } elseif {$late < $low + 2.0} {
         incr next -1
@@ -318,7 +376,7 @@ foreach clock {clk_core clk_fabric} {
         lappend plans [list $iterm [lindex $nets $next]]
         set index $next
       }
-      dict set state $iterm [list $nets $index $best $best_error $tried]
+      dict set state $iterm [list $nets $index $best $best_score $tried]
     }
     if {[llength $plans] == 0} {
       break
@@ -328,7 +386,6 @@ foreach clock {clk_core clk_fabric} {
       rebuild_chain {*}[memory_chain $iterm] $net
     }
     incr rebuilt [llength $plans]
-    estimate_parasitics -placement
   }
 
   set plans 0

@@ -50,13 +50,13 @@ check-lef-pins:
 # Spare cells
 # ---------------------------------------------------------------------------
 
-SPARE_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+SPARE_LEF = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
 check-spare-reach:
 	mkdir -p $(CHECKS_OUT)
 	python3 tests/spare_reach.py --def $(CHECKS_DEF) --lef $(SPARE_LEF) --clusters 75 \
 	  --report $(CHECKS_OUT)/spare_reach.rpt
-	bash tests/spare_reach_bad.sh $(CHECKS_DEF) $(CHECKS_OUT)/spare_reach_bad
+	bash tests/spare_reach_bad.sh $(CHECKS_DEF) $(CHECKS_OUT)/spare_reach_bad $(SPARE_LEF)
 
 # ---------------------------------------------------------------------------
 # Parasitics

@@ -5,8 +5,9 @@
 # ==========================================================================
 """Reads a placed DEF and holds every register to the spare reach of the
 specification (section 11.2): a cluster within 24 um of Manhattan wire, and
-a spare buffer within 12 um, the reach of a register's own output. Prints
-the clusters, repeaters, cells and area by kind, and the farthest registers."""
+a spare buffer within 12 um, the reach of a register's own output. Distances
+run between cell centres. Prints the clusters, repeaters, cells and area by
+kind, and the farthest registers."""
 
 import argparse
 import re
@@ -18,7 +19,7 @@ SPARE = re.compile(r"^(spare_(?:\d+_\d+|fill_\d+|r\d+))_")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs, for the spare area")
+parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for sizes and the spare area")
 parser.add_argument("--reach", type=float, default=24.0)
 parser.add_argument("--buffer-reach", type=float, default=12.0, help="a spare buffer within this of every register")
 parser.add_argument("--clusters", type=int, default=0, help="least number of clusters")
@@ -35,7 +36,7 @@ dbu = float(units.group(1))
 sizes = {}
 for lef in args.lef:
     for name, width, height in re.findall(r"\nMACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S):
-        sizes[name] = float(width) * float(height)
+        sizes[name] = (float(width), float(height))
 
 registers = []
 buffers = []
@@ -53,8 +54,11 @@ for entry in section.group(2).split(";"):
     if not place:
         unplaced.append(name)
         continue
-    x, y = int(place.group(2)) / dbu, int(place.group(3)) / dbu
     spare = SPARE.match(name.replace("\\", ""))
+    if (spare or REGISTER.match(master)) and master not in sizes:
+        sys.exit(f"spare reach: no LEF size for {master}")
+    width, height = sizes.get(master, (0.0, 0.0))
+    x, y = int(place.group(2)) / dbu + width / 2, int(place.group(3)) / dbu + height / 2
     if spare:
         if spare.group(1).startswith("spare_r"):
             repeaters.add(spare.group(1))
@@ -63,9 +67,7 @@ for entry in section.group(2).split(";"):
         if master.startswith(("BUFx4f_", "BUFx12f_")):
             buffers.append((x, y))
         kinds[master] += 1
-        if args.lef and master not in sizes:
-            sys.exit(f"spare reach: no LEF size for {master}")
-        area += sizes.get(master, 0.0)
+        area += width * height
     elif REGISTER.match(master):
         registers.append((name, x, y))
 

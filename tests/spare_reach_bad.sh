@@ -7,6 +7,7 @@ set -uo pipefail
 
 def=$1
 work=$2
+shift 2
 mkdir -p "$work"
 
 # Spare cells below 60 um in x and y leave the registers there beyond reach
@@ -29,7 +30,7 @@ open(sys.argv[2], "w").write(text[:start] + ";".join(kept) + ";" + text[end:])
 PYTHON
 [ $? -eq 0 ] || exit 1
 
-if python3 tests/spare_reach.py --def "$work/thinned.def" > "$work/thinned.log" 2>&1; then
+if python3 tests/spare_reach.py --def "$work/thinned.def" --lef "$@" > "$work/thinned.log" 2>&1; then
   echo "bad input not caught: south-west spare clusters taken out"
   exit 1
 fi
