@@ -90,10 +90,11 @@ def main():
 
     moved = [name for name in points
              if max(abs(a - b) for a, b in zip(points[name], reference_points[name])) > 0.001]
-    shift = max((abs(points[name][0] - reference_points[name][0]) for name in moved), default=0.0)
+    along = max((abs(points[name][0] - reference_points[name][0]) for name in moved), default=0.0)
+    across = max((abs(points[name][1] - reference_points[name][1]) for name in moved), default=0.0)
     print(f"lef pins: PASS, {len(pins)} pins with the reference's names, "
           f"{len(sides['north'])} north and {len(sides['south'])} south in its order; "
-          f"{len(moved)} pins moved, by up to {shift:.3f} um along their edge")
+          f"{len(moved)} pins moved, by up to {along:.3f} um along their edge and {across:.3f} um across it")
 
 
 if __name__ == "__main__":
