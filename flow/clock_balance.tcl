@@ -299,12 +299,9 @@ proc nearest_pin {net x y} {
 proc rebuild_chain {gate_input buffers net} {
   global memory_buffer memory_step memory_count
   set block [ord::get_db_block]
+  set old_nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
   foreach buffer $buffers {
-    set out [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
-    if {[llength [$out getITerms]] == 0} {
-      odb::dbNet_destroy $out
-    }
   }
   lassign [$gate_input getAvgXY] found x y
   lassign [nearest_pin $net $x $y] start distance
@@ -324,6 +321,11 @@ proc rebuild_chain {gate_input buffers net} {
   }
   $gate_input disconnect
   $gate_input connect $net
+  foreach old $old_nets {
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
   return $steps
 }
 
