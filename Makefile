@@ -51,6 +51,7 @@ include tools/equiv.mk
 -include flow/tables.mk
 -include flow/enable_groups.mk
 -include eco/eco.mk
+include tests/formal/formal.mk
 
 # --------------------------------------------------------------------------
 # Checks

@@ -28,7 +28,8 @@ CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
 # be seen to fail. All but the drop check run without the sign-off command's
 # results.
 LAYOUT_CHECKS = check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
-                check-clock-layers check-cell-mix check-derates check-lef-pins check-spare-reach
+                check-clock-layers check-cell-mix check-derates check-lef-pins check-spare-reach \
+                check-formal-survivor
 
 .PHONY: layout-checks
 layout-checks: $(LAYOUT_CHECKS)
