@@ -11,8 +11,11 @@ Lysekil-AWC design review
 =======
 
 The plan and the requirements were given to separate reviews that had no
-part in the plan. Each finding below is a failing case that was worked
-through the plan by hand. The plan and the specification carry every fix, and each row
+part in the plan. Each finding below is a failing case, and each case was
+traced step by step through the plan's text: the specification's rules,
+tables and budgets, and for the physical findings the flow scripts that
+carry them out. Where a finding says so, a probe of a layout gave its
+figures. The plan and the specification carry every fix, and each row
 names the testbench run (``+test=NAME``) or layout run that covers it. Runs
 are described in the verification plan, and layout runs in the run records.
 
@@ -206,3 +209,60 @@ Spare register and scan                   Only scan flops are stitched, so the s
 ``base_layers`` and rerouted nets         The item compares cells and places, fill included. The router may
                                           move neighbouring wires, which only the clock layer report sees
 ========================================  ======================================================================
+
+6 Release 2.0 review
+====================
+
+The plan of release 2.0 (specification, sections 8.3, 10.2 and 11) was
+given to a separate review with the requirements, which hunted in the five
+places that the tighter outline presses: the densest regions, the south
+pin pitch, the grid and bump array, the skew of the shorter trunks and the
+spare reach. Each case was traced through the plan and the flow scripts
+that carry it out, and probed on copies of the first layouts of the new
+outline with the project's own extraction and checks. Three of the five
+places gave a failing case.
+
+===  ==============================================================  ========  ==============================================================  ======================================
+No.  Failing case                                                    Severity  Fix                                                             Covered by
+===  ==============================================================  ========  ==============================================================  ======================================
+N1   The first memory balance moved each late memory's chain one     high      Each chain is built again from the chosen net's pin nearest     make check-clock-slew and check-clock-
+     net up the tree as it stood, with no check of slew or length.             the memory, so no trunk gets a long branch, the registers'      skew on the release layout (run 20b):
+     On layout 20-3 the own slew check read 17 clock pins over 50              window is measured again every round, and each memory keeps     no clock pin over 50 ps, worst 48.7 ps
+     ps at SS, worst 68.2 ps at a memory chain's first buffer, and             the net that left it least outside the window (section 8.3). A  at the root as in release 1.3; skew
+     the four descriptor write chains on the fabric root's delay               gate whose first buffer drives leaves more than 70 um apart     over all sinks 42.4 ps late on
+     chain made every fabric register 55.5 ps later, for 51.1 ps of            gets a twin for the far leaves. Chains may stay on the fabric   clk_core and 12.3 ps on clk_fabric
+     fabric skew over all sinks after routing                                  delay chain, where the window check holds them
+N2   The channel columns lose 6.2 to 6.7% of their rows and end 69   medium    The outline stays, since the target sets it. The cost is        Sign-off goals on the release layout:
+     to 76% full, placement repair rebuilds about 3,900 cones, and             stated in section 10.2, and the area goal of 11,972 um2 is      11,913.5 um2 (run 20b)
+     layouts 20-3 and 20-7 read 11,983 and 12,012 um2 in the flow's            judged at sign-off on the release layout. The tree-stage
+     summary, about 11,996 and 12,025 um2 at sign-off with the                 changes of N1 ended between 11,900 and 11,929 um2 on the
+     ties, over the goal of 11,972 um2                                         flow's summary in layouts 20-8 to 20-13
+N3   No free site for a spare repeater within 10 um of four          low       The reach check measures between cell centres, as the repeater  make check-spare-reach on the release
+     registers in the 3.5 um gap beside descriptor memory 0                    step places them. The repeater step's warning stays, since the  layout (run 20b): every register
+     (warning FLW-0894 on layout 20-1), one of them 12.39 um from a            check holds every register to 12 um                             within 21.9 um of a cluster and 10.9
+     spare buffer between centres, which the reach check passed at                                                                             um of a spare buffer
+     11.99 um because it measured cell origins
+===  ==============================================================  ========  ==============================================================  ======================================
+
+The places below gave no failing case.
+
+========================================  ======================================================================
+Item                                      Result
+========================================  ======================================================================
+South pin pitch and lane order            206 pins on M5 tracks, lanes at 24 tracks (1.152 um), channel 0 west
+                                          and LSB first. Lane 3 ends 4.56 um short of the load port, as in
+                                          release 1.3, and lane 2 ends 8.26 um short of lane 3 (9.50 um)
+Grid and bump array                       156 VDD and 152 VSS feed points under 12 bumps of each rail, as in
+                                          release 1.3. The top VDD straps on M6 and M8 end 10.42 and 5.02 um
+                                          below the core edge (release 1.3: 1.78 um), and a drop estimate on
+                                          layout 20-3 read 1.06% on VDD, the north strip 3.5 mV
+Lane rows, gaps and bank band             Lane boxes 75 to 82% full with up to 26 hold buffers, the
+                                          descriptor gaps 82 to 84% full, no data pin over 90 ps; repair
+                                          buffers between the bank rows 711 um2 (release 1.3: 713 um2)
+Spare clusters                            77 clusters, the farthest register 22.0 um and the farthest row
+                                          site 22.33 um from a cluster
+Scan links through a clock inverter       The tree stage stopped on layout 20-1 where repair had sized a scan
+                                          link's inverter up to a CKINVDCx16, which the chain scripts do not
+                                          trace. Clock inverters are kept out of repair
+========================================  ======================================================================
+

@@ -34,6 +34,64 @@ reports of the same layout, unless they say otherwise. Figures of release
 from the layout flow's reports of its layout. The views are those of
 release 1.2.
 
+What changes for the chip in release 2.0
+========================================
+
+Release 2.0 is a derivative with new base masks. Its outline is smaller,
+so the chip's floorplan must make room for the new outline and take the
+new pin positions, LEF and timing views. The function is that of release
+1.3: the lanes are muted after an underrun, now by the RTL in the base
+layers, with every spare cell free for the next change. The pin order, the
+edge of every pin, the grouping, the port budgets and the supply bump
+array stay.
+
+========================  ============================  ============================  =======================
+Item                      Release 1.3                   Release 2.0                   Source
+========================  ============================  ============================  =======================
+Outline                   239.76 by 159.84 um,          236.52 by 157.68 um,          layout settings,
+                          38,323 um2, 584 rows          37,294 um2, 576 rows          floorplan check
+Starting utilization      61.5% with the spares         62.96% with the spares        floorplan check
+Pin edges, order, groups  section 1.2                   unchanged                     sign-off frozen
+                                                                                      ``pin_order``, LEF pin
+                                                                                      check
+Pin positions             section 1.2 of release 1.3    section 1.2; 318 pins move    LEF pin check
+                                                        by up to 3.360 um along the
+                                                        edge, the north edge 2.160
+                                                        um south
+LEF abstract              release 1.3 pins              new shapes, same names,       hand-off LEF
+                                                        edges and order
+Lane mute                 metal-only change on spares   in the RTL (base layers)      specification,
+                                                                                      section 3.4
+Spare cells               75 clusters, 158 repeaters,   77 clusters, 142 repeaters,   ``make eco-spares``,
+                          18 used by the mute           1,593 cells, all free         ``make
+                                                                                      check-spare-reach``
+Port budgets              section 2.1                   unchanged                     hand-off SDC
+Supply bumps              40 um array                   40 um array on the new        ``make check-ir-bumps``
+                                                        outline, 156 VDD and 152 VSS
+                                                        feed points
+Clock insertion delay,    353.1 ps ``clk_core``,        339.3 ps ``clk_core``,        final clock report
+mean at SS                343.9 ps ``clk_fabric``       362.7 ps ``clk_fabric``       of each layout
+Skew over all sinks, SS   56.8 ps ``clk_core``,         42.4 ps ``clk_core``,         own skew check
+late                      181.2 ps ``clk_fabric``       12.3 ps ``clk_fabric``
+Power at the workload     89.2 mW                       89.3 mW                       runs 13c and 20b
+Static drop, worse rail   7.3 mV (1.05%)                8.5 mV (1.21%)                own check
+Setup slack, ``func`` SS  +33.0 ps                      +20.8 ps                      runs 13c and 20b
+Hold slack, worst         +6.7 ps                       +6.8 ps                       runs 13c and 20b
+========================  ============================  ============================  =======================
+
+Sections 1.1 and 1.2 below give the outline and pins of release 2.0.
+Sections 2 to 7 still give the figures of release 1.2 (run 12) where they
+describe the layout in detail, such as port arrivals and reference
+registers. The tables of this section and of release 1.3 give the figures
+that later releases move, and the committed views are those of release
+2.0. Every arc of the Liberty views moves with the new layout.
+
+The spares stand in the base layers as the specification lists them
+(section 11.3). Each is named ``spare_<cluster>_<kind>_<cell>_<n>``, or
+``spare_r<n>_buf_BUFx4f_0`` for a repeater, has its inputs on its tie net
+and its output open, and carries the property ``spare_region`` with the
+placement region that holds it. ``make eco-spares`` lists them by region.
+
 What changes for the chip in release 1.3
 ========================================
 
@@ -135,13 +193,13 @@ enable at the same edge.
 1.1 Outline
 -----------
 
-The die is 239.76 by 159.84 um (38,323 um2) with its origin at the
+The die is 236.52 by 157.68 um (37,294 um2) with its origin at the
 south-west corner, a rectangle 3:2 wider than tall sized for 63% starting
-utilization (the specification, section 10). The core is 1.08 um inside
-each edge, 237.60 by 157.68 um, and holds 584 rows of 4,400 sites. The
-netlist of release 1.2 fills it to 61.0% by the same rule (the
-specification, section 10.1). The outline is fixed by the layout settings,
-not by the routed result.
+utilization of the release 2.0 netlist with its spare cells (the
+specification, section 10.2). The core is 1.08 um inside each edge, 234.36
+by 155.52 um, and holds 576 rows of 4,340 sites, which the netlist fills to
+62.96% by that rule. Releases 1.1 to 1.3 had a die of 239.76 by 159.84 um.
+The outline is fixed by the layout settings, not by the routed result.
 
 The abstract blocks M1 to M7 over the core and gives the M8 and M9 supply
 straps as pins. The block was analysed with no wire above M7 but its
@@ -152,31 +210,31 @@ its sign-off.
 --------
 
 Every signal pin is a 0.024 by 0.240 um shape on M5 at the die edge, from
-y = 0 to 0.240 um on the south edge and from y = 159.60 to 159.84 um on the
+y = 0 to 0.240 um on the south edge and from y = 157.44 to 157.68 um on the
 north edge. The east and west edges have no pins. The groups are listed
 below west to east, with the centers of their first and last pins in the
-routed DEF of release 1.2, which are those of release 1.1. The pin script
-places them from the outline and the pin order files, so they move only if
-the outline does.
+routed DEF of release 2.0. The pin script places them from the outline and
+the pin order files, so they move only if the outline does; the last
+column gives the first pin's x in releases 1.1 to 1.3.
 
-=====  =======  =====================================================  =======  =======  =====
-Edge   Group    Ports, west to east                                    First x  Last x   Pitch
-=====  =======  =====================================================  =======  =======  =====
-south  lane 0   ``dac0_data[0]`` to ``dac0_data[31]``                  12.924   48.636   1.152
-south  lane 1   ``dac1_data[0]`` to ``dac1_data[31]``                  72.300   108.012  1.152
-south  lane 2   ``dac2_data[0]`` to ``dac2_data[31]``                  131.724  167.436  1.152
-south  lane 3   ``dac3_data[0]`` to ``dac3_data[31]``                  176.940  212.652  1.152
-south  load     ``load_valid``, ``load_addr[0]`` to ``[11]``,          217.212  235.692  0.240
+=====  =======  =====================================================  =======  =======  =====  ========
+Edge   Group    Ports, west to east                                    First x  Last x   Pitch  1.3 first
+=====  =======  =====================================================  =======  =======  =====  ========
+south  lane 0   ``dac0_data[0]`` to ``dac0_data[31]``                  12.540   48.252   1.152  12.924
+south  lane 1   ``dac1_data[0]`` to ``dac1_data[31]``                  71.100   106.812  1.152  72.300
+south  lane 2   ``dac2_data[0]`` to ``dac2_data[31]``                  129.708  165.420  1.152  131.724
+south  lane 3   ``dac3_data[0]`` to ``dac3_data[31]``                  173.676  209.388  1.152  176.940
+south  load     ``load_valid``, ``load_addr[0]`` to ``[11]``,          213.948  232.428  0.240  217.212
                 ``load_data[0]`` to ``[63]``, ``load_ready``
-north  host     ``trigger``, the AHB-Lite ports in port-list order,    3.420    114.492  1.248
+north  host     ``trigger``, the AHB-Lite ports in port-list order,    4.764    111.564  1.200  3.420
                 buses LSB first, ``irq``
-north  clocks   ``clk_core``, ``clk_fabric``                           118.908  120.876  1.968
-north  control  the resets, ``scan_en``, ``test_mode``,                126.972  234.588  5.664
+north  clocks   ``clk_core``, ``clk_fabric``                           117.276  119.244  1.968  118.908
+north  control  the resets, ``scan_en``, ``test_mode``,                125.436  231.228  5.568  126.972
                 ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
-=====  =======  =====================================================  =======  =======  =====
+=====  =======  =====================================================  =======  =======  =====  ========
 
 The south edge follows the serializer's lane order. Lane c is centered under
-the core column of channel c (59.4 um wide) with bit 0 at its west end, so
+the core column of channel c (58.59 um wide) with bit 0 at its west end, so
 sample 0 of a cycle (bits 7:0) is the westmost byte. Lane 3 is moved west to
 clear the load port. Each DAC output register stands beside its pins (the
 specification, section 3.1), and the serializer of lane c should abut the

@@ -60,7 +60,8 @@ E + 1 until the next arm of the channel, or a core reset, clears the flag.
 Groups still in the pipeline at E are not played, and a stop does not end the
 mute. STATUS, IRQ_STATUS and ``irq`` report the underrun as before. Release
 1.2 played the rest of the program with codes that were not specified
-(specification, section 3.4).
+(specification, section 3.4). Release 1.3 added the mute by a metal-only
+change, and from release 2.0 the RTL carries it, with the same behaviour.
 
 2 AHB-Lite transfers
 ====================

@@ -229,9 +229,9 @@ Stop, then a new arm, with no   The flag stays 0, so the mute never acts
 underrun
 ==============================  ==============================================
 
-The base layers of release 1.3 carry the function of release 1.2, in which
-the lane was not muted. The mute is added by a metal-only change on spare
-cells (section 11).
+Release 1.3 added the mute to the base layers of release 1.2 by a
+metal-only change on spare cells. From release 2.0 the lane register of
+``awc_channel`` loads 0 while the flag is set, with the same behaviour.
 
 3.5 Bank occupancy
 ------------------
@@ -593,7 +593,7 @@ resolution times of 430 ps and more.
 =====================
 
 The die is a rectangle 3:2 wider than tall, sized for 63% starting
-utilization by the first synthesis (section 10). From north to south it has
+utilization of the current netlist with its spare cells (section 10.2). From north to south it has
 a strip for the AHB slave, the fabric side of the crossing and the trigger
 register, a band of 16 banks in four groups of four, and a band of four
 channel columns. Bank group g sits above channel column g. Each descriptor
@@ -699,6 +699,33 @@ keep their multiplexers: the loader's beat register (enable from the
 ``load_valid`` pin, rate 0.41), the window register (0.36), the lane gains
 (0.36) and the next fetch (0.19).
 
+8.3 Clock trees
+---------------
+
+Each clock has one tree from its pin on the north edge. The tree builder
+balances the registers to 45 ps on the placement estimate, and the leaves
+behind clock gates are then evened out by buffers ahead of the early ones
+into a window of 30 ps. The fabric tree is delayed at its root so that its
+mean insertion delay meets the core tree's, which the scan inputs need.
+
+Each memory clock pin has a gate of its own (ICGx8DC) beside the pin and a
+chain of BUFx12f buffers at most 20 um apart from the tree to the gate. The
+chain starts from the tree net whose arrival puts the memory pin inside the
+registers' window of its clock, aimed 12 ps inside the latest register on
+the placement estimate, because extraction puts the memories 8 to 12 ps
+later against the registers. Release 1.3 hung every chain on the nearest
+leaf's input, which put the bank clocks up to 17.6 ps after the latest
+register and the fabric descriptor write clocks, whose nearest fabric
+leaves are in the north strip, 81 to 167 ps after.
+
+Skew is stated over all sinks of each tree, registers and memory clock pins
+alike, at SS with the end-of-life derate, for the late and the early
+arrivals. The goal is 45 ps and the limit 60 ps (``make check-clock-skew``).
+On the release 1.3 layout this reads 56.8 ps on ``clk_core`` and 181.2 ps
+on ``clk_fabric``, late. On release 2.0 it reads 44.0 ps late and 34.4 ps
+early on ``clk_core``, and 11.9 and 13.4 ps on ``clk_fabric``, with every
+memory clock pin inside its registers' window (run 20b).
+
 9 Test
 ======
 
@@ -712,7 +739,8 @@ ends on a synchronizer's first stage. The macros are outside the chains.
 clock gate, those of the memories and of the gated register groups too.
 
 The testbench catches 28 of the 30 mutants that the sign-off mutant check
-plants on the release 1.2 RTL, and all 20 of its control mutants (run 12).
+plants on the release 2.0 RTL, and all 20 of its control mutants (run 20b),
+as it did on release 1.2 (run 12).
 The two that survive change nothing that a port shows, for the reasons given
 below. The descriptor memory write clock inverted in one channel, a survivor
 of release 1.1, is now drawn on the gated clock behind the memory's write
@@ -762,7 +790,12 @@ wrong channel                            a channel that is not IDLE, and the fab
                                          master that raises it in a wait state moves
                                          the pending access to another channel, which
                                          can then be armed twice; the bench models a
-                                         single-slave bus and does not drive that
+                                         single-slave bus and does not drive that.
+                                         An own formal proof holds the first part
+                                         without a bound for the design's control
+                                         unit, and with the rule dropped finds a
+                                         47-step trace of the second
+                                         (``make check-formal-survivor``)
 =======================================  =================================================
 
 10 Sizing
@@ -897,6 +930,86 @@ unchanged outline is 61.0% by the rule of this section (8,424 um2 of cells,
 831 um2 more for the scan flops and 13,617 um2 of memories over 37,465 um2
 of rows), against 63% for release 1.1.
 
+10.2 Release 2.0 outline
+------------------------
+
+Release 2.0 takes the outline that the utilization target gives for its own
+netlist. The starting utilization U is
+
+    U = (A_cells + A_spare + A_macro) / A_rows
+
+where A_cells is the area of the synthesized cells once the flops are scan
+flops and the synthesis buffers are removed (the netlist of the floorplan),
+A_spare that of the spare clusters and repeaters (section 11), A_macro that
+of the 24 macro outlines, and A_rows that of the rows of the core, which
+stands 1.08 um inside the die on every side. A 3:2 die of N rows has a
+height of 0.27 N + 2.16 um, a width of 0.405 N + 3.24 um and rows of
+7.5 N + 20 sites of 0.054 um, so N must be even. U must be 63% within
+0.5 points.
+
+The release 2.0 netlist gives the areas below, measured on the floorplan
+and the placed release layout (layout 20-13 of run 20). The spare count
+follows the outline, but a cluster more or less moves U by 0.005 points.
+
+======================================================  ============
+Item                                                    Area (um2)
+======================================================  ============
+Synthesized cells, 56,119 (synthesis report)            8,356
+Floorplan netlist, 55,793 cells with scan flops         9,158
+Spare cells, 77 clusters and 142 repeaters             173
+Macros, 16 banks, 4 tap and 4 descriptor memories       13,617
+Sum                                                     22,948
+======================================================  ============
+
+The sum over 0.63 asks for 36,426 um2 of rows. The table gives the
+outlines around it.
+
+======  ============  ================  ===========  ==========
+Rows    Sites a row   Die (um)          Die (um2)    U
+======  ============  ================  ===========  ==========
+574     4,325         235.71 x 157.14   37,040       63.40%
+576     4,340         236.52 x 157.68   37,294       62.96%
+578     4,355         237.33 x 158.22   37,550       62.53%
+======  ============  ================  ===========  ==========
+
+576 rows come nearest to 63%, so the die is 236.52 by 157.68 um
+(37,294 um2), the core 234.36 by 155.52 um with 36,448 um2 of rows. The
+layout configuration holds the die area to this figure as a goal. Against
+release 1.3 the die loses 3.24 um of width and 2.16 um of height, 2.7% of
+its area.
+
+The macro arrangement keeps its data flow. Its bands and columns are
+derived from the core (``flow/geometry.tcl``), and the macros are placed by
+query on the new outline. The bank band keeps its height, so the whole loss
+of height falls on the channel band to the south, whose height drops from
+61.56 to 59.40 um, and each channel column narrows from 59.40 to 58.59 um.
+The pins keep their edges, order and grouping. The DAC lanes keep their
+pitch of 24 tracks and stay centred under their columns; lane 3 moves
+3.24 um further west to clear the load port, whose pitch is also unchanged.
+The tighter rows cost most in the channel columns. Each channel region has
+6.2 to 6.7% fewer rows (channel 0 from 3,893 to 3,651 um2), and after the
+placement repairs they are 69 to 76% full, against 61 to 66% in release
+1.3. Setup repair after placement starts from -373 ps (release 1.3:
+-328 ps) and rebuilds about 3,900 logic cones of the gain and FIR
+arithmetic, so the repair logic of the routed layout is about 9,000 cells
+against 1,400, most of it in the columns. The lane register rows are 72
+to 79% full (release 1.3: 67 to 76%) with up to 26 hold buffers in a lane.
+The bank band keeps its height and its width shrinks by only 3.24 um, so
+the nets that fan out to all 16 banks need the same repair buffers as in
+release 1.3 (711 against 713 um2 between the bank rows). The window
+fan-out lies inside the columns and is part of their density.
+
+The flow keeps its settings: placement density, repair margins and the
+regions are unchanged, and every figure is held by the same checks. Four
+things change where the layout of the new outline showed a cause. Spare
+clusters take four rows where two do not fit, as in the 3.5 um of free
+rows beside each descriptor memory. Each memory clock's own buffer chain
+starts from the tree net that puts the memory inside the registers'
+window (section 8.3). A gate whose first buffer drives leaves more than
+70 um apart gets a twin of that buffer for the far leaves, and the
+largest clock buffer is a BUFx24. Clock inverters are kept out of repair,
+which had put one on a scan link.
+
 11 Spare cells and metal-only changes
 =====================================
 
@@ -982,40 +1095,47 @@ first spare buffer within 12 um of it.
 11.3 Count
 ----------
 
-The base layout has the spares below (run 13a, ``runs/run13_release.rst``).
+The release 2.0 layout has the spares below (run 20b, ``runs/run20_release.rst``).
+Release 1.3 is given for comparison (run 13a).
 
-=======================================  ===========
-Item                                     Base layout
-=======================================  ===========
-Clusters on the checkerboard             49
-Clusters for rows out of reach           26
-Repeaters                                158
-Spare cells                              1,591
-Share of the final cells                 1.9%
-Spare cell area                          171.9 um2
-Spare leakage at TT                      0.1 uW
-Farthest register from a cluster         22.1 um
-Farthest register from a spare buffer    11.1 um
-=======================================  ===========
+=======================================  ===========  ===========
+Item                                     Release 1.3  Release 2.0
+=======================================  ===========  ===========
+Clusters on the checkerboard             49           49
+Clusters for rows out of reach           26           28
+Clusters of four rows                    0            1
+Repeaters                                158          142
+Spare cells                              1,591        1,593
+Share of the final cells                 1.9%         1.9%
+Spare cell area                          171.9 um2    173.2 um2
+Farthest register from a cluster         22.1 um      21.9 um
+Farthest register from a spare buffer    11.1 um      10.9 um
+=======================================  ===========  ===========
 
-The area goal of the base is the 11,800 um2 of release 1.2 and the spares'
-171.9 um2, 11,972 um2.
+The area goal keeps the 11,972 um2 of release 1.3, which counted 171.9 um2
+of spares. Distances run between cell centres from release 2.0 on.
 
-The clusters fall into the placement regions as listed below. The lane
-register rows, the bank band and the loader region are narrow or full, and
-hold no cluster inside their bounds. Clusters beside them are within 22 um,
-and repeaters within 11 um, of every register there.
+The clusters fall into the placement regions as listed below
+(``make eco-spares``). Three kinds of region hold no cluster inside their
+bounds. The lane register rows are two rows high and full, so their
+clusters stand in the rows just north of them. The bank band region is a
+strip 8.64 um wide in the middle of the band that holds the read data
+registers, and the loader region lies under the load port pins. The
+checkerboard points near them fall beside them, within 22 um of every
+register inside. Every register
+there also has a repeater within 11 um.
 
-==========================================  ========
-Region                                      Clusters
-==========================================  ========
-Channel 0 column and gap                    10
-Channel 1 column and gap                    11
-Channel 2 column and gap                    8
-Channel 3 column and gap                    10
-North strip, AHB slave and crossing         3
-Outside the regions (spines, edge strips)   33
-==========================================  ========
+==========================================  ===========  ===========
+Region                                      Release 1.3  Release 2.0
+==========================================  ===========  ===========
+Channel 0 column and gap                    10           10
+Channel 1 column and gap                    11           10
+Channel 2 column and gap                    8            9
+Channel 3 column and gap                    10           10
+North strip, AHB slave and crossing         3            1
+Outside the regions (spines, edge strips)   33           37
+Lane register rows, bank band, loader       0            0
+==========================================  ===========  ===========
 
 11.4 Metal-only changes
 -----------------------
@@ -1030,14 +1150,18 @@ with the base database as its frozen start (``base_layers``, ``pins``,
 free spare of a needed kind is within reach, and reports the spares used
 and left in each region.
 
-The first such change is the lane mute of release 1.3 (section 3.4). Each
-lane bit of the base is NOR(sample complement, clear), and the clear
-(``rst | ~sample_valid``) is one net that reaches all 32 gates through
-buffers and inverter pairs. For each channel the change drives the loads of
-that net from NAND(NOT clear, flag complement), which is the clear OR the
-underrun flag. The flag register has only QN. The cells come from the
-cluster nearest the clear's driver: an INVx2, a NAND2x1, and a BUFx12f
-after the NAND2x1, since the NAND2x1 alone cannot drive the clear's buffer
-tree. The flag's complement reaches the NAND2x1 through spare BUFx4f and
-BUFx12f buffers, the first within 12 um of the flag register and each
-within the reach of the one before.
+The parts that every change shares are kept with the flow
+(``eco/frame.tcl``): the query of free spares, the reach of each kind,
+connections, chains of spare buffers from a net to a point, the routing of
+the touched nets with no router violation allowed, and the report. A change
+named NAME adds its script ``eco/NAME.tcl`` and its patches against the RTL
+and the testbench, ``eco/NAME_*.patch``. ``make eco ECO_CHANGE=NAME`` then
+rebuilds the base, refuses it unless its final DEF is the signed-off one,
+and runs the change on a copy. ``make check-change`` runs the patched
+bench's test of the change, which must fail on the base RTL and on the
+base's routed netlist and pass on the changed netlist. ``make eco-spares``
+runs the frame on the base with no change and lists the free spares.
+
+The first such change was the lane mute of release 1.3 (section 3.4), made
+with 18 spares and 40 nets routed again on the release 1.3 base. Release
+2.0 has the mute in the RTL, and its base carries every spare free.

@@ -42,7 +42,7 @@ $(ECO_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
 
 # A change starts from the signed-off base, which the unchanged flow
 # rebuilds; its final DEF must be that base's (release 2.0, run 20c).
-ECO_BASE_SHA256 = 0000000000000000000000000000000000000000000000000000000000000000
+ECO_BASE_SHA256 = 26294bfbb7bb0320bd3ef482b141cb1e27fde7793ca9f72cb0486414733b2d73
 
 eco-check-base:
 	echo "$(ECO_BASE_SHA256)  $(LAYOUT_FINAL)/lysekil_awc.def" | sha256sum --check --status \

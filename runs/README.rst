@@ -57,6 +57,17 @@ run13-e   eco       +26.1     0         +6.8        --        0    11,795      r
 run13a    sign-off  +33.0     0         +6.7        --        0    11,809      run13_release.rst
 run13b    sign-off  +33.0     0         +6.7        --        0    11,809      run13_release.rst
 run13c    release   +33.0     0         +6.7        --        0    11,809      run13_release.rst
+run20-3   final     +21.4     0         +7.0        --        0    11,983      run20_release.rst
+run20-5   final     +16.9     0         +6.9        --        0    11,918      run20_release.rst
+run20-7   final     +9.1      0         +6.8        --        0    12,012      run20_release.rst
+run20-8   final     +14.6     0         +7.1        --        0    11,903      run20_release.rst
+run20-9   final     +13.5     0         +7.0        --        0    11,903      run20_release.rst
+run20-10  final     +16.8     0         +7.0        --        0    11,901      run20_release.rst
+run20-11  final     +19.7     0         +6.9        --        0    11,929      run20_release.rst
+run20-12  final     +22.0     0         +6.9        --        0    11,925      run20_release.rst
+run20-13  final     +20.6     0         +6.9        --        0    11,900      run20_release.rst
+run20b    sign-off  +20.8     0         +6.8        --        0    11,914      run20_release.rst
+run20c    release   +20.8     0         +6.8        --        0    11,914      run20_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
