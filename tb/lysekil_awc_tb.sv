@@ -134,14 +134,18 @@ module lysekil_awc_tb;
   event    core_pre;
   event    fabric_pre;
   event    ahb_address_taken;
+  realtime core_pre_next   = -1.0;
+  realtime fabric_pre_next = -1.0;
 
   // Each clock announces itself 1 ps before its rising edge, where the
-  // bench samples what that edge will see.
+  // bench samples what that edge will see. The time of the next announcement
+  // is published ahead, so that resets can be kept out of that step.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.714;
     clk_core  = 1'b0;
     core_edge = 0;
     forever begin
+      core_pre_next = $realtime + core_period / 2.0 - 0.001;
       #(core_period / 2.0 - 0.001);
       -> core_pre;
       #0.001;
@@ -161,6 +165,7 @@ module lysekil_awc_tb;
     fabric_edge  = 0;
     #(fabric_phase);
     forever begin
+      fabric_pre_next = $realtime + FABRIC_LOW - 0.001;
       #(FABRIC_LOW - 0.001);
       -> fabric_pre;
       #0.001;
@@ -382,6 +387,10 @@ module lysekil_awc_tb;
   end
 
   always @(negedge rst_fabric_n) fabric_reset_count++;
+
+  always @(rst_core_n or rst_fabric_n) begin
+    if (in_sampling_step()) fail("bench drove a reset in a sampling step");
+  end
 
   // ==========================================================================
   // Fabric-edge checks: idle bus, reset behaviour
@@ -1924,21 +1933,48 @@ module lysekil_awc_tb;
   // Reset helpers
   // ==========================================================================
 
+  // Sampling steps: the step of either clock's announcement and the step of
+  // its rising edge. A reset driven in the announcement step races the
+  // checks, which may run before the design has settled in that step, and
+  // one driven at the edge races the edge count that the model reads.
+  function automatic bit in_sampling_step();
+    realtime now;
+    now = $realtime;
+    return (core_pre_next >= 0.0 && now > core_pre_next - 0.0006 && now < core_pre_next + 0.0016)
+        || (fabric_pre_next >= 0.0 && now > fabric_pre_next - 0.0006 && now < fabric_pre_next + 0.0016);
+  endfunction
+
+  // Every reset edge after power-up is driven here, at most a few
+  // picoseconds after it was asked for.
+  task automatic step_off_sampling();
+    while (in_sampling_step()) #0.001;
+  endtask
+
+  task automatic drive_core_reset(logic level);
+    step_off_sampling();
+    rst_core_n = level;
+  endtask
+
+  task automatic drive_fabric_reset(logic level);
+    step_off_sampling();
+    rst_fabric_n = level;
+  endtask
+
   // The model cuts every program at the next core edge
   task automatic assert_core_reset();
-    rst_core_n = 1'b0;
+    drive_core_reset(1'b0);
     model.core_reset(core_edge + 1);
   endtask
 
   task automatic assert_fabric_reset();
-    rst_fabric_n = 1'b0;
+    drive_fabric_reset(1'b0);
     model.fabric_reset();
   endtask
 
   // A transfer started next is taken at the first fabric edge at which the
   // slave's synchronized reset has ended
   task automatic release_fabric_reset();
-    rst_fabric_n = 1'b1;
+    drive_fabric_reset(1'b1);
     @(posedge clk_fabric);
     @(posedge clk_fabric);
     ahb_free_time = -1.0;
@@ -1949,7 +1985,7 @@ module lysekil_awc_tb;
   task automatic release_core_reset();
     @(posedge clk_fabric);
     #(real'(rng.range(100, 1200)) / 1000.0);
-    rst_core_n    = 1'b1;
+    drive_core_reset(1'b1);
     ahb_free_time = -1.0;
   endtask
 
@@ -2280,7 +2316,7 @@ module lysekil_awc_tb;
               assert_core_reset();
               assert_fabric_reset();
               #(RESET_MIN);
-              rst_core_n = 1'b1;
+              drive_core_reset(1'b1);
               release_fabric_reset();
             end
             1: begin
@@ -2337,7 +2373,7 @@ module lysekil_awc_tb;
     else assert_fabric_reset();
     #(RESET_MIN);
     if (core) begin
-      rst_core_n    = 1'b1;
+      drive_core_reset(1'b1);
       ahb_free_time = -1.0;
     end else begin
       release_fabric_reset();
@@ -2886,6 +2922,7 @@ module lysekil_awc_tb;
       end
     join_none
     #(fabric_phase + RESET_MIN + 0.1);
+    step_off_sampling();
     rst_core_n   = 1'b1;
     rst_fabric_n = 1'b1;
     wait_fabric(2);
