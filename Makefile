@@ -91,7 +91,7 @@ check-layout-run: layout-final
 	  --drc $(FINAL_REPORTS)/5_route_drc.rpt --pending signoff/pending
 	bash tests/check_layout_run_bad.sh $(FINAL_REPORTS)/6_final_summary.rpt
 
-ci: check-function synth layout-final check-early check-floorplan check-layout-run check-equiv
+ci: check-function check-reset-sweep-short synth layout-final check-early check-floorplan check-layout-run check-equiv
 
 -include tests/checks.mk
 

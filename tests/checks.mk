@@ -29,7 +29,7 @@ CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
 # results.
 LAYOUT_CHECKS = check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
                 check-clock-layers check-cell-mix check-derates check-lef-pins check-spare-reach \
-                check-formal-survivor
+                check-formal-survivor check-reset-sweep
 
 .PHONY: layout-checks
 layout-checks: $(LAYOUT_CHECKS)
@@ -84,6 +84,26 @@ check-reset-x:
 	python3 tests/reset_x.py --root . --design $(CHECKS_DESIGN) --simulator "$(CHECKS_SIMULATOR)" \
 	  --work $(CHECKS_OUT)/reset_x
 	bash tests/reset_x_bad.sh $(CHECKS_OUT)/reset_x_bad "$(CHECKS_SIMULATOR)"
+
+# The bench's reset tests over many seeds in both simulators, then the same
+# sweep on the bench of release 2.0, on the bench without its step-off and on
+# a design whose load_ready stays high for a cycle into the reset
+RESET_SWEEP_SEEDS ?= 1-200
+RESET_SWEEP_JOBS  ?= 6
+
+.PHONY: check-reset-sweep check-reset-sweep-short
+check-reset-sweep:
+	mkdir -p $(CHECKS_OUT)
+	python3 tests/reset_sweep/sweep.py --seeds $(RESET_SWEEP_SEEDS) --simulator "$(CHECKS_SIMULATOR)" \
+	  --compiled "$(CHECKS_COMPILED)" --jobs $(RESET_SWEEP_JOBS) --work $(CHECKS_OUT)/reset_sweep \
+	  --report $(CHECKS_OUT)/reset_sweep.rpt > $(CHECKS_OUT)/reset_sweep.log 2>&1; \
+	status=$$?; tail -n 6 $(CHECKS_OUT)/reset_sweep.log; exit $$status
+	bash tests/reset_sweep/sweep_bad.sh $(CHECKS_OUT)/reset_sweep_bad $(RESET_SWEEP_SEEDS) \
+	  "$(CHECKS_SIMULATOR)" "$(CHECKS_COMPILED)" $(RESET_SWEEP_JOBS)
+
+# Seeds 1 to 20 hold the three that failed on the bench of release 2.0
+check-reset-sweep-short:
+	$(MAKE) check-reset-sweep RESET_SWEEP_SEEDS=1-20
 
 # The bench's runs with the check that an idle channel's gated clock stays
 # still, which sign-off's bench cannot hold because it may not reach inside
