@@ -561,8 +561,19 @@ proc limit_checks {kind args} {
 set design [get_name [sta::top_instance]]
 set lines [list "$design timing at $corner in $mode mode" ""]
 lappend lines [format "%-12s %-64s %s" input file sha256]
+# Paths are shown from the checkout, or by file name alone, so that a
+# committed report holds no path of the machine that made it.
 foreach {role path} [list layout $layout parasitics $spef constraints $sdc] {
-  lappend lines [format "%-12s %-64s %s" $role $path [lindex [exec sha256sum $path] 0]]
+  set shown $path
+  if {[file pathtype $path] ne "relative"} {
+    set root "[file normalize [pwd]]/"
+    if {[string first $root [file normalize $path]] == 0} {
+      set shown [string range [file normalize $path] [string length $root] end]
+    } else {
+      set shown [file tail $path]
+    }
+  }
+  lappend lines [format "%-12s %-64s %s" $role $shown [lindex [exec sha256sum $path] 0]]
 }
 lappend lines "" "Liberty $corner, [join [lmap suffix $suffixes { dict get $flavours $suffix }] {, }], [join $memories {, }]"
 if {[llength $mended]} {

@@ -72,3 +72,19 @@ run20c    release   +20.8     0         +6.8        --        0    11,914      r
 
 Slack of the layout stages is the flow's own figure, and that of the
 sign-off runs the sign-off command's.
+
+Reports of each release's layout lie in a folder of their own, named by
+the release, as listed below.
+
+==================  ========================================================
+Folder              Release and run
+==================  ========================================================
+``release10/``      Release 1.0, run 8, with the end-of-life timing reports
+``eco/``            Release 1.1, the layout after the change of run 9, with its
+                    end-of-life timing reports
+``release12/``      Release 1.2, run 12, with the unit tables
+``release13/``      Release 1.3, run 13c
+``release20/``      Release 2.0, run 20c, with the end-of-life timing reports
+``baseline/``       Tables of the layout before the area recovery of run 11
+``excerpts/``       Short excerpts of sign-off logs, one file a run
+==================  ========================================================

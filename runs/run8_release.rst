@@ -67,10 +67,10 @@ views; the committed small views equal the rebuilt ones, and
 ``views/MANIFEST.txt`` lists the sums of all of them.
 
 The worst setup path of each group at SS with the end-of-life derate, from
-``runs/release/SS_func.rpt`` (``make reports`` on the same layout and the
+``runs/release10/SS_func.rpt`` (``make reports`` on the same layout and the
 sign-off parasitics), is listed below with the stage that limits it and
 what would be tried next. Hold at FF is worst on scan links inside the
-FIR (+11.7 ps) and is met in every group (``runs/release/FF_func.rpt``).
+FIR (+11.7 ps) and is met in every group (``runs/release10/FF_func.rpt``).
 
 =========  ========  ======  ===============================  ========================================
 Group      Slack ps  Stages  Limit                            Next step

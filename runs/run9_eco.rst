@@ -110,7 +110,7 @@ Design                                                   9.8e4             5.4e6
 4 Timing
 ========
 
-The worst slack of each path group before the ECO (``runs/release/``, run
+The worst slack of each path group before the ECO (``runs/release10/``, run
 8) and after it (``runs/eco/``, ``make reports`` on the final ECO'd layout
 with the sign-off parasitics of run 9) is listed below, in ps. Setup at SS
 carries the end-of-life derate.
