@@ -100,7 +100,7 @@ $(eval $(call layout-stamp,cts,4_1_cts.odb,\
   stage_report.tcl query.tcl $(abspath $(LAYOUT_SDC)),\
   CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
 $(eval $(call layout-stamp,global_route,5_1_grt.odb,\
-  clock_layers.tcl clock_query.tcl global_route_report.tcl clock_report.tcl stage_report.tcl,\
+  clock_layers.tcl clock_query.tcl global_route_report.tcl clock_slew_repair.tcl clock_report.tcl stage_report.tcl,\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
 $(eval $(call layout-stamp,detail_route,5_2_route.odb,\
