@@ -53,6 +53,12 @@ include tools/equiv.mk
 -include eco/eco.mk
 include tests/formal/formal.mk
 
+# The scan enable report reads the parasitics that make signoff extracts
+# first, since the sign-off run empties its own folder
+SCAN_ENABLE_SPEF_SS = $(BUILD)/signoff/parasitics/parasitics/SS.spef
+SCAN_ENABLE_SPEF_FF = $(BUILD)/signoff/parasitics/parasitics/FF.spef
+include tests/scan_enable.mk
+
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
