@@ -58,6 +58,7 @@ include tests/formal/formal.mk
 SCAN_ENABLE_SPEF_SS = $(BUILD)/signoff/parasitics/parasitics/SS.spef
 SCAN_ENABLE_SPEF_FF = $(BUILD)/signoff/parasitics/parasitics/FF.spef
 include tests/scan_enable.mk
+include tests/reset_sweep/probe.mk
 
 # --------------------------------------------------------------------------
 # Checks

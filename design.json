@@ -67,7 +67,8 @@
       "+test=reset_sweep +seed=9",
       "+test=random +seed=10",
       "+test=stop +seed=11",
-      "+test=underrun +seed=12"
+      "+test=underrun +seed=12",
+      "+test=reset_test_mode +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -218,6 +218,7 @@ module lysekil_awc_tb;
   longint    words_other;
   longint    words_muted;
   int        crossing_waits_max;
+  int        core_samples_released;
 
   function automatic void fail(string message);
     errors++;
@@ -334,12 +335,20 @@ module lysekil_awc_tb;
       end
     end
 
+    // The core leaves reset through a two-edge synchronizer, so load_ready
+    // must still be 0 at the first two samples after the pin rises. With
+    // test_mode at 1 the synchronizers follow the pin.
     if (core_checks) begin
       if (load_ready && !rst_core_n) fail("load_ready is 1 while rst_core_n is low");
+      if (load_ready && rst_core_n && !test_mode && core_samples_released < 2)
+        fail($sformatf("load_ready is 1 at core sample %0d after rst_core_n rose", core_samples_released + 1));
       for (int c = 0; c < CHANNELS; c++) begin
         if (load_ready && model.active_at(c, k)) fail($sformatf("load_ready is 1 while channel %0d is active", c));
       end
     end
+
+    if (!rst_core_n) core_samples_released = 0;
+    else if (core_samples_released < 2) core_samples_released++;
 
     if (load_valid && load_ready) begin
       if (!load_showing || load_queue.size() == 0) begin
@@ -2489,6 +2498,70 @@ module lysekil_awc_tb;
   endtask
 
   // ==========================================================================
+  // Run: resets with test_mode at 1
+  // ==========================================================================
+
+  // Every reset synchronizer follows its pin in test mode, so a reset acts
+  // and ends with the pin. Core resets alone and both resets together cut
+  // programs on three channels and a burst on the load port, and a fabric
+  // reset alone cuts a bus transfer, and the block must come out of each as
+  // it does in functional mode. The port checks run throughout.
+  task automatic test_reset_test_mode();
+    ahb_result_t r;
+
+    watchdog_ns = 60000.0;
+    fork
+      load_all_banks(0);
+      setup_taps(3);
+    join
+    step_off_sampling();
+    test_mode = 1'b1;
+
+    for (int round = 0; round < 6; round++) begin
+      if (round % 3 != 2) begin
+        reset_traffic(600);
+        for (int w = 0; w < 64; w++) queue_beat(12, 64 * (round % 4) + w, rng.word64());
+        wait_core(rng.range(100, 300));
+        if (round % 3 == 0) begin
+          assert_core_reset();
+          #(RESET_MIN + real'(rng.range(0, 3000)) / 1000.0);
+          release_core_reset();
+        end else begin
+          assert_core_reset();
+          assert_fabric_reset();
+          #(RESET_MIN + real'(rng.range(0, 3000)) / 1000.0);
+          drive_core_reset(1'b1);
+          release_fabric_reset();
+        end
+        wait_ready(300);
+        for (int c = 0; c < CHANNELS; c++) check_flags(c, "after a reset in test mode");
+        check_counter("after a reset in test mode");
+        load_drain();
+      end else begin
+        expect_write(A_IRQ_ENABLE, 32'h3F0, RESP_OKAY, "IRQ_ENABLE");
+        fork
+          ahb_read(a_tap(3, phases[3][0], 0), r);
+          begin
+            @(ahb_address_taken);
+            #(real'(rng.range(0, 3000)) / 1000.0);
+            assert_fabric_reset();
+            #(RESET_MIN);
+            release_fabric_reset();
+          end
+        join
+        expect_read(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a fabric reset in test mode");
+        expect_read(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after a fabric reset in test mode");
+        wait_ready(300);
+      end
+    end
+
+    step_off_sampling();
+    test_mode = 1'b0;
+    for (int c = 0; c < 3; c++) random_program(c, 3, 8192 * c, 8192 * c + 8192, 4, 40, 20);
+    play(4'h7, seg_last, "after resets in test mode");
+  endtask
+
+  // ==========================================================================
   // Run: random programs
   // ==========================================================================
 
@@ -2862,6 +2935,7 @@ module lysekil_awc_tb;
     words_other         = 0;
     words_muted         = 0;
     crossing_waits_max  = 0;
+    core_samples_released = 0;
     watchdog_ns         = 0.0;
     core_checks         = 0;
     lane_checks         = 0;
@@ -2938,6 +3012,7 @@ module lysekil_awc_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();
       "reset_sweep":  test_reset_sweep();
+      "reset_test_mode": test_reset_test_mode();
       "random":       test_random();
       "stop":         test_stop();
       "underrun":     test_underrun();

@@ -105,7 +105,7 @@ def main():
     parser.add_argument("--bench", help="bench file in place of the checkout's")
     parser.add_argument("--replace", action="append", default=[], metavar="DESIGN_FILE=COPY",
                         help="a design file replaced by a copy")
-    parser.add_argument("--tests", default="reset_core,reset_sweep")
+    parser.add_argument("--tests", default="reset_core,reset_sweep,reset_test_mode")
     parser.add_argument("--seeds", required=True, help="for example 1-200")
     parser.add_argument("--require", default="9,17,18", help="seeds that the list must hold")
     parser.add_argument("--simulator", required=True, help="event simulator, compiles and runs at once")
@@ -191,7 +191,7 @@ def main():
     for original, copy in replacements.items():
         lines.append(f"design file {original} replaced by {os.path.basename(copy)}")
     lines.append("")
-    lines.append(f"{'simulator':10s} {'test':12s} {'runs':>5s} {'passed':>7s} {'failed':>7s} {'broken':>7s}  failing seeds")
+    lines.append(f"{'simulator':10s} {'test':16s} {'runs':>5s} {'passed':>7s} {'failed':>7s} {'broken':>7s}  failing seeds")
     failing = []
     for kind in simulators:
         for test in tests:
@@ -199,7 +199,7 @@ def main():
             passed = sum(1 for _, (outcome, _) in runs if outcome == "pass")
             failed = [seed for seed, (outcome, _) in runs if outcome == "fail"]
             broken = [seed for seed, (outcome, _) in runs if outcome == "broken"]
-            lines.append(f"{kind:10s} {test:12s} {len(runs):5d} {passed:7d} {len(failed):7d} {len(broken):7d}  "
+            lines.append(f"{kind:10s} {test:16s} {len(runs):5d} {passed:7d} {len(failed):7d} {len(broken):7d}  "
                          + (" ".join(str(seed) for seed in failed + broken) or "none"))
             for seed, (outcome, detail) in runs:
                 if outcome != "pass":

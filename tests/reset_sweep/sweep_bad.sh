@@ -61,7 +61,8 @@ patch -s "$work/release20_tb.sv" tests/reset_sweep/release20_bench.patch || {
   exit 1
 }
 expect_fail release20_bench "load_ready is 1 while rst_core_n is low" \
-  "reset_core:9 reset_sweep:17 reset_sweep:18" "load_ready is 1 while rst_core_n is low" --bench "$work/release20_tb.sv"
+  "reset_core:9 reset_sweep:17 reset_sweep:18" "load_ready is 1 while rst_core_n is low" \
+  --tests reset_core,reset_sweep --bench "$work/release20_tb.sv"
 
 # The fixed bench with its step-off removed: the guard must report it
 sed 's/^    while (in_sampling_step()) #0.001;$/    ;/' tb/lysekil_awc_tb.sv > "$work/no_step_off_tb.sv"
