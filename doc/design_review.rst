@@ -173,11 +173,11 @@ No.  Failing case                                                    Severity  F
 M1   The plan drove each lane's clear net, a buffer tree to 32 NOR   high      A spare BUFx12f after the NAND2x1 drives the clear's loads.     ECO sign-off electrical and slack
      gates, from the spare NAND2x1 alone. Modelled at SS: 587.5 ps             The first buffer on the flag's wire stands within 12 um of the  checks (run 13b). A first change on
      of slew on channel 0 with 33 pins over 90 ps, and setup -81.8             flag register, and the base places a spare repeater within      a base without repeaters put the
-     ps. The flag register, an SDFHx1 that drives two loads, reaches           11 um of every register (section 11.2), because the clusters    channel 1 flag at 90.7 ps with 13.9
+     ps. The flag register, an SDFHx1 driving two loads, reaches               11 um of every register (section 11.2), because the clusters    channel 1 flag at 90.7 ps with 13.9
      90 ps at about 13 um, and the plan buffered only beyond the               are up to 22 um away                                            um of new wire
      NAND2x1's 28 um
 M2   No signed-off layout carried the spares. Placing them changes   high      Release 1.3 is two layouts: the base, release 1.2's RTL with    Base sign-off (run 13a), then the
-     placement, tree and routing, so release 1.2's sign-off does not           the spares, signed off on its own, and the mute as a change     change's sign-off with the base as
+     placement, tree and routing, so the sign-off of 1.2 does not              the spares, signed off on its own, and the mute as a change     change's sign-off with the base as
      carry over                                                                on that base                                                    its frozen start (run 13b)
 M3   The spare register is dont_touch, which stops the tree builder  medium    Its clock pin is tied low, so no clock net reaches it. A        The base flow passed the tree stage
      where a clock reaches it, and a change that uses it adds a                change that uses it must list the new sink in its frozen        with all spare registers in place
@@ -266,3 +266,38 @@ Scan links through a clock inverter       The tree stage stopped on layout 20-1 
                                           trace. Clock inverters are kept out of repair
 ========================================  ======================================================================
 
+
+7 Release 2.1 review
+====================
+
+The hand-off of release 2.0 was read as an integrator and a verification
+owner would take it over. The bench's failing seeds were traced in the
+event simulator, each report that the hand-off names was read against the
+layout, and the reset checks of the fixed bench were probed with faulty
+design copies (testbench description, section 3, and the reset sweep's
+description, section 6). The cases that failed are listed below.
+
+===  ==============================================================  ========  ==============================================================  ======================================
+No.  Failing case                                                    Severity  Fix                                                             Covered by
+===  ==============================================================  ========  ==============================================================  ======================================
+V1   ``reset_core`` seed 9 and ``reset_sweep`` seeds 17 and 18       medium    Every reset edge after power-up is moved out of the             make check-reset-sweep: 1,200 runs
+     failed with "load_ready is 1 while rst_core_n is low". The                announcement and edge steps of both clocks, by 2 ps at most,    pass, and the bench of release 2.0
+     bench drove the reset in the step 1 ps before an edge, and the            and a guard fails any reset edge in those steps. The design     fails at seeds 9, 17 and 18 (12 of
+     check of that step ran before the synchronizer's nonblocking              was not at fault: ``load_ready`` fell in the same step          200 per test and simulator)
+     update took ``load_ready`` to 0
+V2   On the sign-off parasitics the release 2.0 tree read 50.05 ps   high      The own extraction takes the via resistance of the platform's   make check-clock-slew on the release
+     at ``clock_memory_1071/A`` at SS, over the 50 ps limit. Own               RC settings and reads 50.0 ps there. After global routing, a    2.1 layout (run 21a): 48.7 ps at the
+     slew check passed at 45.1 ps on an extraction without via                 clock net whose loads read over 50 ps on the route estimate     root pins, 44.5 ps at most elsewhere
+     resistance. Two memory chain heads had been hung on the net               gets its driver one size up. The net's BUFx12f became a BUFx24
+     24 um from its BUFx12f after the tree was sized
+V3   The delay of the ``scan_en`` tree was not measured, and the     low       An own report lists arrival and slew at every SE pin at SS      make check-scan-enable (run 21a), and
+     notes asked the test program only to let it settle                        and FF from the sign-off parasitics, and the integration        the integration notes, section 5.3
+                                                                               notes state the settle time
+V4   A top level that resets the loader from the pin, past both      medium    ``load_ready`` must be 0 at the first two core samples after    make probe-reset: the fixed bench
+     synchronizers, and a test bypass that takes the reset pin                 the pin rises, outside test mode, and the run                   fails the first copy in every run
+     uninverted both passed the bench of release 2.0 and the first             ``reset_test_mode`` (seed 13) asserts each reset with           and the second in every run of
+     fixed bench                                                               ``test_mode`` at 1                                              ``reset_test_mode``
+V5   A loader that writes a beat refused during a core reset passes  low       None in this release. The bench holds a refused beat on the     make probe-reset records the miss
+     every bench, because the bench offers the same beat again                 port, and the specification does not require a sender to do
+     after the reset                                                           so. A test must change the offered beat during a reset
+===  ==============================================================  ========  ==============================================================  ======================================
