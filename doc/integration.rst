@@ -18,174 +18,28 @@ the end-of-life derate, TT and FF, the routed netlists with and without
 physical cells, SPEF at the same corners, the SDC of the modes ``func`` and
 ``shift``, and the scan order files of the flow.
 
-Each figure below names the run that gave it. Release 1.2 is a full
-rebuild from the RTL (``FIR_TAPS`` = 2) that keeps the outline, pins, pin
-order, LEF pins and port budgets of release 1.1. Sign-off held its ports,
-pins, pin order and outline to those of release 1.1, and all 4 checks
-passed. Inside, every memory clock is gated by the memory's own enable, 196
-further clock gates replace the hold multiplexers of wide register groups,
-and the reset synchronizer fix of the release 1.1 ECO is in the RTL, where
-the crossing's synchronizers also lost the cells between their stages. Scan
-enable has a buffer tree of its own, and the layout flow repairs setup to
-15 ps. Figures come from the full sign-off of the release 1.2 layout (DEF
-SHA-256 418478f6...), called run 12, and from the layout flow's final
-reports of the same layout, unless they say otherwise. Figures of release
-1.1 are given for comparison and come from run 10, its release sign-off, or
-from the layout flow's reports of its layout. The views are those of
-release 1.2.
+Release 2.0 is the current release. It is a derivative with new base masks
+on a smaller outline, 236.52 by 157.68 um, with the function of release 1.3
+and the lane mute in the RTL. Its layout (DEF SHA-256 26294bfb...) was
+signed off in run 20c, the release call, which ran ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit ce7ea96 from an
+empty build folder and gave SIGNOFF PASS with 31 checks passed, every own
+check passed and the figures equal to the record. The committed views are
+those that ``make handoff`` built in the same checkout.
 
-What changes for the chip in release 2.0
-========================================
+Each figure below names its source, and every source describes that one
+layout. The sources are listed below.
 
-Release 2.0 is a derivative with new base masks. Its outline is smaller,
-so the chip's floorplan must make room for the new outline and take the
-new pin positions, LEF and timing views. The function is that of release
-1.3: the lanes are muted after an underrun, now by the RTL in the base
-layers, with every spare cell free for the next change. The pin order, the
-edge of every pin, the grouping, the port budgets and the supply bump
-array stay.
+- The sign-off of run 20c, with its timing, clock, power and drop checks.
+- The own checks of run 20c, whose reports are kept in ``runs/release20/``.
+- The end-of-life timing reports of ``make reports`` on the release layout
+  and the sign-off parasitics of run 20c (``runs/release20/SS_func.rpt``,
+  ``SS_shift.rpt``, ``TT_func.rpt``, ``FF_func.rpt`` and ``FF_shift.rpt``).
+- The hand-off views of release 2.0 in ``views/``.
+- The logs and scan files of the layout flow in run 20c.
 
-========================  ============================  ============================  =======================
-Item                      Release 1.3                   Release 2.0                   Source
-========================  ============================  ============================  =======================
-Outline                   239.76 by 159.84 um,          236.52 by 157.68 um,          layout settings,
-                          38,323 um2, 584 rows          37,294 um2, 576 rows          floorplan check
-Starting utilization      61.5% with the spares         62.96% with the spares        floorplan check
-Pin edges, order, groups  section 1.2                   unchanged                     sign-off frozen
-                                                                                      ``pin_order``, LEF pin
-                                                                                      check
-Pin positions             section 1.2 of release 1.3    section 1.2; 318 pins move    LEF pin check
-                                                        by up to 3.360 um along the
-                                                        edge, the north edge 2.160
-                                                        um south
-LEF abstract              release 1.3 pins              new shapes, same names,       hand-off LEF
-                                                        edges and order
-Lane mute                 metal-only change on spares   in the RTL (base layers)      specification,
-                                                                                      section 3.4
-Spare cells               75 clusters, 158 repeaters,   77 clusters, 142 repeaters,   ``make eco-spares``,
-                          18 used by the mute           1,593 cells, all free         ``make
-                                                                                      check-spare-reach``
-Port budgets              section 2.1                   unchanged                     hand-off SDC
-Supply bumps              40 um array                   40 um array on the new        ``make check-ir-bumps``
-                                                        outline, 156 VDD and 152 VSS
-                                                        feed points
-Clock insertion delay,    353.1 ps ``clk_core``,        339.3 ps ``clk_core``,        final clock report
-mean at SS                343.9 ps ``clk_fabric``       362.7 ps ``clk_fabric``       of each layout
-Skew over all sinks, SS   56.8 ps ``clk_core``,         42.4 ps ``clk_core``,         own skew check
-late                      181.2 ps ``clk_fabric``       12.3 ps ``clk_fabric``
-Power at the workload     89.2 mW                       89.3 mW                       runs 13c and 20b
-Static drop, worse rail   7.3 mV (1.05%)                8.5 mV (1.21%)                own check
-Setup slack, ``func`` SS  +33.0 ps                      +20.8 ps                      runs 13c and 20b
-Hold slack, worst         +6.7 ps                       +6.8 ps                       runs 13c and 20b
-========================  ============================  ============================  =======================
-
-Sections 1.1 and 1.2 below give the outline and pins of release 2.0.
-Sections 2 to 7 still give the figures of release 1.2 (run 12) where they
-describe the layout in detail, such as port arrivals and reference
-registers. The tables of this section and of release 1.3 give the figures
-that later releases move, and the committed views are those of release
-2.0. Every arc of the Liberty views moves with the new layout.
-
-The spares stand in the base layers as the specification lists them
-(section 11.3). Each is named ``spare_<cluster>_<kind>_<cell>_<n>``, or
-``spare_r<n>_buf_BUFx4f_0`` for a repeater, has its inputs on its tie net
-and its output open, and carries the property ``spare_region`` with the
-placement region that holds it. ``make eco-spares`` lists them by region.
-
-What changes for the chip in release 1.3
-========================================
-
-Release 1.3 is the tape-out base of release 1.2 with spare cells, and on it
-the lane mute as a metal-only change (specification, sections 3.4 and 11).
-Its views are those of the changed layout. A parent built around release
-1.2 keeps its floorplan, pin connections, port budgets and supply feed. It
-must take the new views, because the whole base layout was built again
-with the spares, and it must expect the lanes to hold 0 after an underrun.
-
-========================  ============================  ============================  =======================
-Item                      Release 1.2                   Release 1.3                   Source
-========================  ============================  ============================  =======================
-Outline, pin shapes and   as release 1.1                unchanged                     frozen checks, runs
-order, LEF pins                                                                       13a and 13b
-Lanes after an underrun   codes not specified until     0 from the edge after the     specification,
-                          the channel is IDLE           flag is set until the next    section 3.4
-                                                        arm or a core reset
-STATUS, IRQ_STATUS,       underrun reported             unchanged                     interface, section 1.1
-``irq``
-Spare cells               none                          75 clusters and 158           ``make
-                                                        repeaters, 1,591 cells        check-spare-reach``
-Clock insertion delay,    365.7 ps ``clk_core``,        353.1 ps ``clk_core``,        final clock report
-mean at SS                369.9 ps ``clk_fabric``       343.9 ps ``clk_fabric``       of each layout
-``clk_core`` skew at SS   50.7 ps                       35.7 ps                       runs 12 and 13b
-Power at the workload     89.3 mW                       89.2 mW                       runs 12 and 13b
-Static drop, worse rail   7.3 mV (1.05%)                7.3 mV (1.05%)                own check
-Setup slack, ``func`` SS  +21.9 ps                      +33.0 ps                      runs 12 and 13b
-Hold slack, worst (FF)    +6.7 ps                       +6.7 ps                       runs 12 and 13b
-========================  ============================  ============================  =======================
-
-Sections 1 to 7 below still give the figures of release 1.2 (run 12) where
-they describe the layout in detail, such as port arrivals and reference
-registers. The table above gives the figures that release 1.3 moves, and
-the committed views are those of release 1.3.
-
-Every arc of the Liberty views moves with the new layout. The lane outputs
-keep their timing, because the mute acts on the lane register's clear and
-the lane register still drives the pins through the same cells.
-
-The spares for the chip's next change stand in the base layers as the
-specification lists them (section 11.3). Each is named ``spare_<cluster>_<kind>_<cell>_<n>``, has its
-inputs on the cluster's ``spare_<cluster>_tie_lo`` net and its output open,
-and carries the property ``spare_region`` with the placement region that
-holds it. The lane mute used 18 of them. ``build/eco/final/eco_spares.rpt``
-lists those used and those left in each region, and ``make eco`` rebuilds
-it.
-
-What changes for the chip in release 1.2
-========================================
-
-A parent built around release 1.1 keeps its floorplan, pin connections and
-supply feed, and must time its side again with the release 1.2 views. The
-table below lists what stays and what changes, with the figure of each
-release and where it was read.
-
-========================  ============================  ============================  =======================
-Item                      Release 1.1                   Release 1.2                   Source
-========================  ============================  ============================  =======================
-Outline                   239.76 by 159.84 um           unchanged                     frozen check, run 12
-Pin shapes and order      318 signal pins on M5         unchanged                     frozen check, run 12
-LEF abstract pins         signal pins, M9 supply        unchanged, the M1 to M7       hand-off LEF of each
-                          straps                        obstruction starts at         release
-                                                        x = 1.069 um, not 1.080 um
-Port budgets              section 2.1, counted from     unchanged, other reference    hand-off SDC of each
-                          a reference register          registers (section 2.2)       release
-Supply bumps              40 um array, 156 VDD and      unchanged                     runs 10 and 12
-                          152 VSS feed points
-Liberty views             DAC lane clock to output      575.0 ps, trigger hold        hand-off Liberty of
-                          at SS (5.76 fF) up to         254.1 ps, load port hold      each release
-                          567.1 ps, trigger hold        251.9 ps
-                          205.0 ps, load port hold
-                          225.1 ps
-Clock insertion delay,    338.1 ps ``clk_core``,        365.7 ps ``clk_core``,        final clock report
-mean at SS                332.0 ps ``clk_fabric``       369.9 ps ``clk_fabric``       of each layout
-``clk_core`` skew at SS   30.3 ps                       52.2 ps                       final clock report
-                                                                                      of each layout
-Memory clock pins         free running, 4.2 ps before   gated by the memory's own     final clock report
-                          to 30.2 ps after the          enable, 11.4 ps to 47.5 ps    of each layout
-                          register mean at SS           after it
-Clock gates               4                             228                           routed netlist
-Power at the workload     185.4 mW                      89.3 mW                       runs 10 and 12
-Static drop, worse rail   15.9 mV (2.27%)               7.3 mV (1.05%)                runs 10 and 12
-Setup slack, ``func`` SS  +14.9 ps                      +21.9 ps                      runs 10 and 12
-Hold slack, worst (FF)    +7.5 ps                       +6.7 ps                       runs 10 and 12
-Shift setup slack, SS     +2,206 ps                     +2,128 ps                     runs 10 and 12
-========================  ============================  ============================  =======================
-
-Every arc of the Liberty views moves with the new layout and its longer
-insertion delay. At SS the worst hold requirement of each input group grows
-by 21 ps to 83 ps (the most on ``ahb_hsel``), so a parent path that met hold
-against release 1.1 with little margin can fail against release 1.2. The
-memory clock gates change no function, because each macro samples the same
-enable at the same edge.
+What each release changed for the chip, with the figures of the earlier
+releases, is kept in section 9.
 
 1 Outline and pin sides
 =======================
@@ -279,14 +133,26 @@ budget (section 4).
 
 The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. Once the clock tree is built, the constraints take the
-rising-edge register nearest the mean arrival of its clock at all corners
-and count each port delay from the clock's arrival there. The hand-off
-constraints name that register. In release 1.2 it is
-``g_channel[0].u_channel.u_window.g_fifo[13].place_q[0]$_DFF_P_`` on
-``clk_core`` and ``u_cdc.payload_wdata_q[8]$_DFFE_PP_`` on ``clk_fabric``
-(in release 1.1 ``g_channel[1].u_channel.u_window.transport_q[31]$_DFF_P_``
-and ``u_ahb_slave.irq_status_q[0]$_SDFF_PP0_``). The parent must meet the
-conditions below.
+rising-edge register whose arrival is nearest the mean of its clock at
+every corner that the timer has loaded, and count each port delay from the
+clock's arrival there. A timer that loads one corner therefore chooses for
+that corner. The hand-off constraints were resolved at SS and name the
+registers below. The sign-off of run 20c timed each corner alone and chose
+the registers of the last three rows, whose arrivals equal the sign-off
+means of section 3.2 to within 0.1 ps.
+
+====================  ======================================================================  ============================================
+Constraints           ``clk_core``                                                            ``clk_fabric``
+====================  ======================================================================  ============================================
+Hand-off ``func``     ``g_channel[2].u_channel.u_fir.product_q[130]$_DFF_P_``                 ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
+Hand-off ``shift``    ``g_channel[3].u_channel.u_sequencer.play_index_q[5]$_SDFFE_PP0P_``     ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
+Sign-off, SS          ``g_channel[2].u_channel.u_fir.product_q[130]$_DFF_P_``                 ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
+Sign-off, TT          ``g_channel[3].u_channel.u_sequencer.play_gain_q[1]$_DFFE_PP_``         ``u_cdc.payload_wdata_q[1]$_DFFE_PP_``
+Sign-off, FF          ``g_channel[1].u_channel.u_sequencer.g_queue[11].gain_q[1]$_DFF_P_``    ``u_ahb_slave.irq_enable_q[3]$_SDFFE_PP0P_``
+====================  ======================================================================  ============================================
+
+The sign-off chose the same registers in both modes. The parent must meet
+the conditions below.
 
 - Its registers that exchange data with the block see the clock edge when
   the block's registers do. The block's clock pin is a sink with the mean
@@ -310,6 +176,56 @@ drive each input, clocks and resets included, from a
 The parent must drive each input at least as strongly and load each output
 no more, or buffer at the pin.
 
+2.4 Timing at the pins
+----------------------
+
+The worst slack at the ports of release 2.0, in ``func`` against the
+budgets of section 2.1, is listed below.
+
+==============  ========  ============  ========================================================  ================================
+Check           Corner    Slack (ps)    Worst path                                                Source
+==============  ========  ============  ========================================================  ================================
+Input setup     SS        +20.8         ``load_addr[2]`` to ``u_loader.beat_addr_q[2]``           sign-off, run 20c
+Output setup    SS        +138.5        ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 20c
+Input hold      SS        +44.2         ``ahb_hwdata[10]`` to ``u_ahb_slave.irq_enable_q[10]``    ``runs/release20/SS_func.rpt``
+Input hold      FF        +11.5         ``ahb_hwdata[17]`` to ``u_ahb_slave.desc_wdata_q[17]``    ``runs/release20/FF_func.rpt``
+Output hold     SS        +110.4        channel 1 ``dac_data[20]`` to ``dac1_data[20]``           sign-off, run 20c
+Output hold     FF        +46.1         channel 1 ``dac_data[20]`` to ``dac1_data[20]``           sign-off, run 20c
+==============  ========  ============  ========================================================  ================================
+
+The Liberty views model each port against its clock pin, with the
+insertion delay inside the arcs. The worst figures of each input group are
+listed below, read from the views of release 2.0
+(``views/lysekil_awc_SS.lib`` and ``views/lysekil_awc_FF.lib``). Setup and
+hold count from the clock's edge at its pin, and a negative setup lets the
+data arrive after that edge.
+
+==================  ========================================  ===============  ==============  ==============
+Group               Ports                                     Setup, SS (ps)   Hold, SS (ps)   Hold, FF (ps)
+==================  ========================================  ===============  ==============  ==============
+Load port           ``load_valid``, ``load_addr``,            -5.4             231.9           151.8
+                    ``load_data``
+Trigger             ``trigger``                               -98.1            206.9           144.7
+AHB-Lite            inputs ``ahb_h*``                         380.3            270.7           167.3
+==================  ========================================  ===============  ==============  ==============
+
+The clock-to-output delays of the output groups are listed below from the
+same views, the latest at SS and the earliest at FF, at the table point
+nearest each edge's load (5.76 fF on the south edge, 11.52 fF on the north
+edge).
+
+==================  ========================================  =================  =================
+Group               Ports                                     Latest, SS (ps)    Earliest, FF (ps)
+==================  ========================================  =================  =================
+DAC lanes           ``dac0_data`` to ``dac3_data``            554.7              222.7
+Load port           ``load_ready``                            572.4              264.3
+AHB-Lite            ``ahb_hreadyout``, ``ahb_hresp``,         923.7              240.4
+                    ``ahb_hrdata``, ``irq``
+==================  ========================================  =================  =================
+
+The latest DAC lane is ``dac1_data[3]`` and the latest AHB-Lite output is
+``ahb_hrdata[2]``. The earliest are ``dac1_data[20]`` and ``irq``.
+
 3 Clocks
 ========
 
@@ -320,20 +236,21 @@ The two clocks are unrelated in ``func`` and must be declared asynchronous
 at the parent. Each clock pin drives one root buffer (``BUFx4_ASAP7_75t_L``)
 placed at the pin, just inside the north edge, and one balanced tree
 (the specification, section 7.1), whose nets above the leaf buffers run on
-M6 and M7. ``clk_core`` (pin at x = 118.908 um, 714 ps) reaches 11,128
-registers and 24 memory clock pins. ``clk_fabric`` (x = 120.876 um,
+M6 and M7. ``clk_core`` (pin at x = 117.276 um, 714 ps) reaches 11,128
+registers and 24 memory clock pins. ``clk_fabric`` (x = 119.244 um,
 2,857 ps) reaches 268 registers and the 4 write clocks of the descriptor
-memories through its root buffer and 8 delay buffers.
+memories through its root buffer and 6 delay buffers. The counts of sinks
+come from the end-of-life reports and the pin positions from the routed DEF.
 
 Every memory clock pin is driven by a clock gate of its own
 (``ICGx8DC_ASAP7_75t_L``) placed beside the pin and enabled by the memory's
 own enable, so the pin sees an edge only in a cycle in which the memory is
-enabled or ``scan_en`` is high. The 28 gates hang on the tree through 53
-``BUFx12f_ASAP7_75t_L``, at least one ahead of each gate. A further 196 gates
-clock the segment queue entries, the FIR tap sets and the window FIFO
+enabled or ``scan_en`` is high. The 28 gates hang on the tree through 60
+``BUFx12f_ASAP7_75t_L``, at least one ahead of each gate. A further 196
+gates clock the segment queue entries, the FIR tap sets and the window FIFO
 places, and 4 clock the channels' window, FIR and gain stages, so the block
 holds 228 clock gates. All but the 4 of the descriptor write clocks are on
-``clk_core``.
+``clk_core``. These counts are those of the routed netlist of run 20c.
 
 The delay buffers (``BUFx4_ASAP7_75t_L``, fixed against change) stand next
 to the fabric root buffer. In ``shift`` the scan inputs are budgeted from
@@ -341,54 +258,93 @@ the mean arrival of both clocks and hold is checked against each. In
 release 1.0 the bare fabric tree was 165 ps shorter than the core tree, and
 the scan inputs into core chains missed hold by 78 ps, so the layout flow
 adds buffers until the fabric mean arrival meets the core mean at SS. The
-release 1.2 layout took 8, which put the fabric mean 9.2 ps past the core
-mean in the estimate of the tree stage and 4.2 ps past it in the final clock
-report (release 1.1 took 6 and ended 5.2 ps short). In ``func`` they only
-add insertion delay.
+release 2.0 layout took 6, which left the fabric mean 12.2 ps short of the
+core mean in the estimate of the tree stage (the layout flow's log of run
+20c). The memory clock chains were built again after that estimate, and at
+sign-off the fabric mean at SS is 22.1 ps past the core mean (section 3.2).
+In ``func`` the delay buffers only add insertion delay.
 
 3.2 Insertion delay
 -------------------
 
-The insertion delay from each clock pin to its registers is listed below,
-midway between early and late arrival as the budgets count it. SS and FF
-come from the final clock report of the layout flow on the release 1.2
-layout. That report has no TT corner, so the TT mean comes from the clock
-arrival figures of run 12. The last column is the port register farthest
-from the mean.
+The insertion delay from each clock pin to its registers is listed below.
+The mean is the sign-off figure of run 20c, midway between early and late
+arrival as the budgets count it. The late and early arrivals at the
+registers come from the end-of-life reports (``runs/release20/SS_func.rpt``,
+``TT_func.rpt`` and ``FF_func.rpt``). The last column is the port register
+farthest from the mean in the sign-off clock check of run 20c.
 
-==============  ======  =========  ========  ========  =========  ==============
-Clock           Corner  Mean (ps)  Min (ps)  Max (ps)  Skew (ps)  Port regs (ps)
-==============  ======  =========  ========  ========  =========  ==============
-``clk_core``    SS      365.7      348.9     401.1     52.2       -16.1
-``clk_core``    TT      271.1      --        --        --
-``clk_core``    FF      215.0      205.4     237.2     31.8       -9.6
-``clk_fabric``  SS      369.9      366.5     375.6     9.1        +5.7
-``clk_fabric``  TT      270.2      --        --        --
-``clk_fabric``  FF      212.7      210.5     217.3     6.8        +4.6
-==============  ======  =========  ========  ========  =========  ==============
+==============  ======  =========  ===============  ===============  ================  ===============
+Clock           Corner  Mean (ps)  Late, min (ps)   Late, max (ps)   Late skew (ps)    Port regs (ps)
+==============  ======  =========  ===============  ===============  ================  ===============
+``clk_core``    SS      339.6      350.0            395.8            45.9              -12.0
+``clk_core``    TT      250.7      257.4            293.2            35.7              -9.8
+``clk_core``    FF      201.2      203.4            237.5            34.1              -8.7
+``clk_fabric``  SS      361.7      391.6            403.1            11.4              +6.5
+``clk_fabric``  TT      262.6      283.9            292.6            8.7               +5.2
+``clk_fabric``  FF      206.1      222.2            229.4            7.2               +4.3
+==============  ======  =========  ===============  ===============  ================  ===============
 
-The skew limit is 60 ps. The project's skew check of the same layout
-measured 53.3 ps on late and 44.6 ps on early arrivals of ``clk_core`` at
-SS. The memory clock pins of ``clk_core`` arrive through their gates, from
-11.4 ps to 47.5 ps after the register mean at SS and from 5.6 ps to 27.6 ps
-after it at FF (final clock report). Banks 8, 9 and 12 to 15 arrive latest,
-43.1 ps to 47.5 ps after the mean at SS.
+The memory clock pins arrive through their gates. Their late arrivals in
+the same reports are listed below, with their spread about the mean late
+arrival of the registers of the same clock (section 3.2, first table).
+
+==============  ======  ====  ========  =========  ========  ============================
+Clock           Corner  Pins  Min (ps)  Mean (ps)  Max (ps)  From register late mean (ps)
+==============  ======  ====  ========  =========  ========  ============================
+``clk_core``    SS      24    355.5     374.0      392.4     -16.6 to +20.3
+``clk_core``    TT      24    259.4     274.7      291.9     -14.9 to +17.6
+``clk_core``    FF      24    205.8     219.4      235.9     -13.9 to +16.2
+``clk_fabric``  SS      4     392.0     399.3      406.0     -4.2 to +9.8
+``clk_fabric``  TT      4     282.6     289.8      296.3     -4.5 to +9.2
+``clk_fabric``  FF      4     220.1     226.9      233.1     -4.7 to +8.3
+==============  ======  ====  ========  =========  ========  ============================
+
+At SS every memory clock pin of ``clk_core`` lies inside the registers'
+window, and the latest descriptor write clock arrives 2.9 ps after the
+latest fabric register. The own skew check reads banks 8 and 9 and the tap
+memory of channel 2 as the latest memory pins, 379.0 to 380.8 ps late at SS
+(``runs/release20/clock_skew.rpt``).
+
+The skew limit is 60 ps, and the sign-off figure of run 20c is 40.7 ps.
+The project measures the skew at SS in two further ways, which differ in
+the sinks they count and in the parasitics they read. Their figures are
+listed below.
+
+==========================  ==============  ==================  ==================  =================================
+Sinks                       Parasitics      ``clk_core``        ``clk_fabric``      Report
+                                            late / early (ps)   late / early (ps)
+==========================  ==============  ==================  ==================  =================================
+Registers                   sign-off        45.9 / 37.7         11.4 / 9.8          ``runs/release20/SS_func.rpt``
+Registers and memory pins   own extraction  42.4 / 35.8         12.3 / 14.0         ``runs/release20/clock_skew.rpt``
+==========================  ==============  ==================  ==================  =================================
 
 In ``func`` the parent balances each clock against its own registers only.
 In ``shift`` both pins are driven from one 100 MHz source and must see the
-same edge, because the shift constraints time the two clocks as one and the
-block has matched their mean arrivals. Skew between the two pins is taken
-from the shift hold margin of the scan inputs and of the lockup latch.
+same edge, because the shift constraints time the two clocks as one. Skew
+between the two pins is taken from the shift hold margin of the scan inputs
+and of the lockup latch. At sign-off the worst hold slack in ``shift`` is
++18.1 ps at SS and +6.8 ps at FF (run 20c).
 
 3.3 Input slew
 --------------
 
 The clock pins are signed off with a ``BUFx4_ASAP7_75t_R`` driving 10 fF and
-the root buffer's input. The kit's Liberty tables of that cell give a
-transition at the pin of about 47 ps rising and 40 ps falling at SS, 30 ps
-at TT and 21 ps at FF. The 50 ps clock slew limit also holds at the root
-buffer's input, so the parent must deliver each clock with an edge at least
-as fast.
+the root buffer's input. At the input of each root buffer the own clock
+slew check of run 20c reads 48.7 ps at SS and 31.0 ps at TT on both
+clocks. At FF the root buffers are not among the ten worst pins that the
+check lists, the tenth of which reads 25.9 ps. The 50 ps clock slew limit
+also holds at the root buffer's input, so the parent must deliver each
+clock with an edge at least as fast as that driver gives.
+
+Inside the tree, the end-of-life report at SS on the sign-off parasitics
+reads 50.0 ps at the input of ``clock_memory_1071``, a buffer of a memory
+clock chain, with a slack that rounds to -0.0 ps, and counts that one pin
+as a violation of the 50 ps limit (``runs/release20/SS_func.rpt``). On its
+own extraction the own check reads 45.1 ps at the same pin. The sign-off's
+clock check reads the slew at the register clock pins at TT only, where the
+worst is 24.1 ps, and its electrical check holds every pin to the 90 ps
+data limit.
 
 4 Resets
 ========
@@ -417,7 +373,16 @@ Both together act as each alone, and an access that needs the crossing ends
 with ERROR until both have ended (*Lysekil-AWC: ports and registers*,
 section 4). The constraints bound each reset pin to its synchronizers by one
 core period and check no hold from the pins, so the parent only delivers a
-clean level no shorter than the minimum length.
+clean level no shorter than the minimum length. At sign-off the worst
+recovery slack from a reset pin is +473.9 ps at SS, into the asynchronous
+pair of ``load_ready``.
+
+In run 20c the testbench applied resets of the minimum length alone,
+together, in mid-traffic and in each cycle of a crossing transaction (its
+``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_sweep`` runs)
+to the RTL, the synthesized netlist and the routed netlist, and every run
+passed. The own four-state reset check of the same call found no control
+output unknown after reset.
 
 5 Scan
 ======
@@ -425,13 +390,13 @@ clean level no shorter than the minimum length.
 5.1 Chains
 ----------
 
-All flops but two are mux-D scan flops of the kit on 8 chains, stitched by
-location within each clock and reordered by leaf buffer after the clock
-tree (the specification, section 9). The flow writes the order as
+All functional flops but two are mux-D scan flops of the kit on 8 chains,
+stitched by location within each clock and reordered by leaf buffer after
+the clock tree (the specification, section 9). The flow writes the order as
 ``scan_order.txt`` (chain, position from ``scan_in``, instance, cell,
 clock) and the summary as ``scan_chains.txt``, both part of the hand-off.
-The chains of release 1.2 are listed below, with the same lengths as in
-release 1.1.
+The chains of release 2.0 are listed below from those files of run 20c,
+with the same lengths as in releases 1.1 and 1.2.
 
 =====  ======  ===================================================  ===============
 Chain  Flops   Clocks from ``scan_in[n]`` to ``scan_out[n]``        Output inverted
@@ -449,17 +414,18 @@ Each scan flop passes its QN output to the next scan input, so the chains
 invert. A bit shifted in reaches ``scan_out`` after as many shift clocks as
 the chain has flops, inverted when that number is odd, and the bit held by
 a flop leaves inverted when the flops from it to ``scan_out``, itself
-included, are odd in number. The project's scan shift check passed through
-all 8 chains of the release 1.2 layout with these lengths and polarities.
+included, are odd in number. The project's scan shift check of run 20c
+passed through all 8 chains of the release 2.0 layout with these lengths
+and polarities.
 
 Chain 7 changes clock once. A latch on ``clk_core``, transparent while
 ``clk_core`` is low, stands between its last core flop and its first fabric
 flop, so skew between the two trees cannot lose a bit. The two flops that
 release the asynchronous reset copy of ``load_ready``, the first with an
 asynchronous clear and the second with an asynchronous set, have no scan
-twin and stay outside the chains with the 24 memories.
-The memories have no test access, and their outputs are unknown to a
-pattern.
+twin and stay outside the chains with the 24 memories and the 77 spare
+flops. The memories have no test access, and their outputs are unknown
+to a pattern.
 
 5.2 Shift and capture
 ---------------------
@@ -471,12 +437,39 @@ gates), and ``test_mode`` passes the reset pins past their synchronizers.
 Functional operation needs both at 0.
 
 Case analysis holds both controls in each mode, so a change of ``scan_en``
-between shift and capture is not timed. As the layout flow built it, its
-buffer tree drives 11,622 pins (11,394 scan flops and 228 clock gates)
-through 554 buffers in 3 levels. Its delay has not been measured, and the
-test program must let it settle before the next clock edge. Capture is not
-a mode of the constraints. Paths between the two clocks are not
-hold-checked in any mode, so a capture must not pulse both clocks together.
+between shift and capture is not timed by the constraints. Capture is not a
+mode of the constraints. Paths between the two clocks are not hold-checked
+in any mode, so a capture must not pulse both clocks together. The worst
+setup slack in ``shift`` is +2,146.6 ps at SS
+(``runs/release20/SS_shift.rpt``).
+
+5.3 Scan enable
+---------------
+
+``scan_en`` has a buffer tree of its own. On the release layout it drives
+11,622 pins, the SE pins of 11,394 scan flops and 228 clock gates, through
+1,217 buffers and 309 inverters, up to 35 cells deep. 546 of the buffers are
+those that the scan insertion placed, and the rest come from repair. Its
+delay is measured apart from the constraints, from a change at the pin
+through the driving cell of section 2.3 to every SE pin, on the sign-off
+parasitics (``make check-scan-enable``, ``runs/release20/scan_enable_SS.rpt``
+and ``runs/release20/scan_enable_FF.rpt``). The results are listed below.
+
+======  ===============  =====================================================================  ==============
+Corner  Latest (ps)      Pin                                                                    Worst slew (ps)
+======  ===============  =====================================================================  ==============
+SS      1,419.7          ``g_channel[3].u_channel.u_sequencer.fetch_queue_q[35]$_DFFE_PP_/SE``  53.5
+FF      693.2            the same pin                                                           28.2
+======  ===============  =====================================================================  ==============
+
+SS includes the end-of-life derate. The latest clock gate pin is reached
+after 1,306.0 ps at SS. The test program must change ``scan_en`` at least
+2 ns before the next active edge of either clock, on the way into capture
+and on the way back to shift. That allows for the measured delay, an SE
+setup time of up to 0.21 ns in the SS libraries and a margin, and is a fifth
+of the 10 ns shift period, so a change at the falling edge of the shift
+clock meets it. The hold side, a change of ``scan_en`` just after an active
+edge, is not measured.
 
 6 Power
 =======
@@ -501,42 +494,67 @@ M9     vertical    1.700       1.000         5.40        Mesh and supply pins
 
 The supply pins are the M9 straps of both nets, 1.700 um wide and running
 the height of the core, each net's straps repeating every 5.40 um with the
-two nets 2.70 um apart. The LEF abstract gives each strap's position. The parent connects to them from
-the layer above or by continuing them past the die edge. The block has no
-power ring.
+two nets 2.70 um apart. The LEF abstract gives each strap's position, with
+the M8 straps as further pin shapes. The parent connects to the M9 straps
+from the layer above or by continuing them past the die edge. The block has
+no power ring.
 
 6.2 Power figures
 -----------------
 
 The drop analysis adds a stated macro power of 3 mW for each bank, 1 mW for
 each tap memory and 0.5 mW for each descriptor memory (54 mW in all) to the
-cells' power from the sustained workload of the testbench. Run 12 measured
-the power below at TT (0.70 V) over that workload (7,064.7 ns, 631 nJ),
-split by kind as in the power tables of release 1.2 (*Power by design
-unit*, section 2). Release 1.1 drew 185.4 mW in run 10 with the same memory
-figures.
+cells' power from the sustained workload of the testbench. Run 20c measured
+89.26 mW at TT (0.70 V) over that workload (7,064.7 ns, 630.6 nJ). The
+power tables of that analysis (``runs/release20/power_units.rst``, made by
+``make tables`` from the instance power of run 20c and the routed netlist)
+split it by kind as below.
 
 =======================================================  ==========
 Item                                                     Power (mW)
 =======================================================  ==========
-Cells, clock network                                     6.38
-Cells, register internal                                 10.45
-Cells, combinational                                     10.34
-Memories, from the kit's Liberty at the same activity    4.80
+Cells, clock network                                     6.37
+Cells, register internal                                 10.40
+Cells, combinational                                     10.28
+Memories, from the kit's Liberty at the same activity    4.84
 Memories, stated power                                   54.00
-Leakage                                                  3.35
-Total                                                    89.33
+Leakage                                                  3.37
+Total                                                    89.26
 =======================================================  ==========
 
-The memory clock gates took the Liberty power of the memories from 94.5 mW
-in release 1.1 (run 10, leakage aside) to 4.8 mW, because the kit's views
-charge every edge at a macro's clock pin whether the macro is enabled or
-not. That Liberty power is placeholder internal power, which the sign-off
-counts on top of the stated power, so the total is high by up to 4.8 mW.
-Fed at the bump array of section 6.3, the static drop in run 12 was 7.3 mV
-(1.05%) on VDD, the worse rail, and 6.7 mV (0.95%) on VSS, against 3% per
-rail (release 1.1, run 10: 15.9 mV, 2.27%). That limit is the block's share,
-and the drop of the parent's grid and package adds to it.
+The same tables give each design unit's power, summed over the four
+channels, as below.
+
+==============  ==========  =====================================
+Unit            Power (mW)  Main part
+==============  ==========  =====================================
+Bank array      55.98       Stated memory power, 48.00 mW
+FIR             5.93        Combinational, 2.97 mW
+Gain            4.83        Combinational, 2.99 mW
+Tap RAM         4.59        Stated memory power, 4.00 mW
+Clock tree      4.41        Clock network, 4.41 mW
+Sequencer       4.34        Register internal, 4.00 mW
+Window          3.48        Combinational, 1.57 mW
+Descriptor RAM  2.74        Stated memory power, 2.00 mW
+Crossbar        1.36        Register internal, 0.73 mW
+Loader          0.77        Combinational, 0.46 mW
+AHB and CDC     0.44        Register internal, 0.39 mW
+Channel output  0.40        Register internal, 0.26 mW
+Total           89.26
+==============  ==========  =====================================
+
+The 1,593 spare cells reach no unit and together draw less than 0.01 mW.
+The memories' Liberty power is placeholder internal power, which the
+sign-off counts on top of the stated power, so the total is high by up to
+4.84 mW.
+
+Fed at the bump array of section 6.3, the static drop in run 20c was
+8.46 mV (1.21%) on VDD, the worse rail, and 7.67 mV (1.10%) on VSS, against
+3% per rail. The sign-off and the own drop check
+(``runs/release20/ir_bumps.rpt``) gave the same figures, on both rails
+worst at the clock buffer ``clkbuf_7_1__f_clk_core`` (x = 78.4 um,
+y = 111.5 um). The 3% limit is the block's share, and the drop of the
+parent's grid and package adds to it.
 
 6.3 Supply feed
 ---------------
@@ -550,8 +568,9 @@ is thin, at about 0.4 ohm a square. Each bump lands on a 20 um square pad of
 the redistribution layer, which is joined to every M9 strap of the pad's
 net whose centre line passes under it. The block is placed with a VDD bump
 centred 20 um in from the lower-left corner of its die, which puts 12 bumps
-of each rail on the block, each carrying about 11 mA at the power of run 12
-(22 mA in release 1.1).
+of each rail on the release 2.0 outline (the own drop check of run 20c).
+At the power of run 20c (89.26 mW at 0.70 V) each bump carries about
+10.6 mA.
 
 The block's 3% covers the drop from these pads to the cells. The drop in the
 package, the bumps and the redistribution layer is the chip's share and
@@ -580,9 +599,8 @@ following.
   ``shift`` constraints.
 - Power (section 6.2).
 - Corner spread of the wires. The kit has one set of extraction rules, so
-  the SPEF of the three corners hold the same parasitics (105.3 pF of wire
-  in run 12, 99.9 pF in release 1.1) and the corners differ only in their
-  cell libraries.
+  the SPEF of the three corners hold the same parasitics (109.4 pF of wire
+  in run 20c) and the corners differ only in their cell libraries.
 
 7.2 Memory models
 -----------------
@@ -608,19 +626,222 @@ the chip's DRC and LVS.
 8 Open items
 ============
 
-The release call of run 13 (``make signoff SIGNOFF_FLAGS=--release`` in a
-clean checkout of commit 2cf3701, from an empty build folder) rebuilt the
-base (DEF SHA-256 aad57aaa...) and release 1.3 (DEF SHA-256 7622e2b1...)
-and gave SIGNOFF PASS with the release bars on both, the hand-off views
-equal to the committed ones and the figures equal to the record. The items below remain, with their figures.
+The release call of run 20c rebuilt the release 2.0 layout with the DEF
+SHA-256 of the record (26294bfb...) and gave SIGNOFF PASS with the release
+bars, the hand-off views equal to the committed ones and the figures equal
+to the record. The items below remain, with their figures.
 
 =========================  ==================================================  ======================
 Item                       Figure                                              Source
 =========================  ==================================================  ======================
 Memory views               typical-only timing, placeholder power              section 7.2
-Clock pin slew             48.7 ps at SS at the root buffer inputs of both     own clock slew check
-                           clocks, 50 ps limit, set by the assumed pin driver
-Surviving mutants          2 of 30 in run 13 (as in run 12), none visible at   the specification,
-                           a port under the AHB-Lite wait-state rule           section 9
+Clock slew at SS           48.7 ps at the root buffer inputs of both clocks,   section 3.3
+                           set by the assumed pin driver, and 50.0 ps at one
+                           memory chain buffer on the sign-off parasitics,
+                           against 50 ps
+Surviving mutants          2 of 30 in run 20c (as in release 1.3), none        the specification,
+                           visible at a port under the AHB-Lite wait-state     section 9
+                           rule
 Scan capture               not constrained or timed, no ATPG                   section 5
 =========================  ==================================================  ======================
+
+9 History
+=========
+
+9.1 Release 2.0
+---------------
+
+Release 2.0 is a derivative with new base masks. Its outline is smaller,
+so the chip's floorplan must make room for the new outline and take the
+new pin positions, LEF and timing views. The function is that of release
+1.3: the lanes are muted after an underrun, now by the RTL in the base
+layers, with every spare cell free for the next change. The pin order, the
+edge of every pin, the grouping, the port budgets and the supply bump
+array stay. The table below compares release 2.0 with release 1.3.
+
+========================  ============================  ============================  =======================
+Item                      Release 1.3                   Release 2.0                   Source
+========================  ============================  ============================  =======================
+Outline                   239.76 by 159.84 um,          236.52 by 157.68 um,          layout settings,
+                          38,323 um2, 584 rows          37,294 um2, 576 rows          floorplan check
+Starting utilization      61.5% with the spares         62.96% with the spares        floorplan check
+Pin edges, order, groups  section 1.2                   unchanged                     sign-off frozen
+                                                                                      ``pin_order``, LEF pin
+                                                                                      check
+Pin positions             section 1.2 of release 1.3    section 1.2; 318 pins move    LEF pin check
+                                                        by up to 3.360 um along the
+                                                        edge, the north edge 2.160
+                                                        um south
+LEF abstract              release 1.3 pins              new shapes, same names,       hand-off LEF
+                                                        edges and order
+Lane mute                 metal-only change on spares   in the RTL (base layers)      specification,
+                                                                                      section 3.4
+Spare cells               75 clusters, 158 repeaters,   77 clusters, 142 repeaters,   ``make eco-spares``,
+                          18 used by the mute           1,593 cells, all free         ``make
+                                                                                      check-spare-reach``
+Port budgets              section 2.1                   unchanged                     hand-off SDC
+Supply bumps              40 um array                   40 um array on the new        ``make check-ir-bumps``
+                                                        outline, 156 VDD and 152 VSS
+                                                        feed points
+Clock insertion delay,    353.1 ps ``clk_core``,        339.3 ps ``clk_core``,        final clock report
+mean at SS                343.9 ps ``clk_fabric``       362.7 ps ``clk_fabric``       of each layout
+Skew over all sinks, SS   56.8 ps ``clk_core``,         42.4 ps ``clk_core``,         own skew check
+late                      181.2 ps ``clk_fabric``       12.3 ps ``clk_fabric``
+Power at the workload     89.2 mW                       89.3 mW                       runs 13c and 20c
+Static drop, worse rail   7.3 mV (1.05%)                8.5 mV (1.21%)                own check
+Setup slack, ``func`` SS  +33.0 ps                      +20.8 ps                      runs 13c and 20c
+Hold slack, worst         +6.7 ps                       +6.8 ps                       runs 13c and 20c
+========================  ============================  ============================  =======================
+
+Every arc of the Liberty views moves with the new layout, and sections 1
+to 8 give the figures of release 2.0.
+
+The spares stand in the base layers as the specification lists them
+(section 11.3). Each is named ``spare_<cluster>_<kind>_<cell>_<n>``, or
+``spare_r<n>_buf_BUFx4f_0`` for a repeater, has its inputs on its tie net
+and its output open, and carries the property ``spare_region`` with the
+placement region that holds it. ``make eco-spares`` lists them by region.
+
+9.2 Release 1.3
+---------------
+
+Release 1.3 is the tape-out base of release 1.2 with spare cells, and on it
+the lane mute as a metal-only change (specification, sections 3.4 and 11).
+Its views are those of the changed layout. A parent built around release
+1.2 keeps its floorplan, pin connections, port budgets and supply feed. It
+must take the new views, because the whole base layout was built again
+with the spares, and it must expect the lanes to hold 0 after an underrun.
+The table below compares release 1.3 with release 1.2.
+
+========================  ============================  ============================  =======================
+Item                      Release 1.2                   Release 1.3                   Source
+========================  ============================  ============================  =======================
+Outline, pin shapes and   as release 1.1                unchanged                     frozen checks, runs
+order, LEF pins                                                                       13a and 13b
+Lanes after an underrun   codes not specified until     0 from the edge after the     specification,
+                          the channel is IDLE           flag is set until the next    section 3.4
+                                                        arm or a core reset
+STATUS, IRQ_STATUS,       underrun reported             unchanged                     interface, section 1.1
+``irq``
+Spare cells               none                          75 clusters and 158           ``make
+                                                        repeaters, 1,591 cells        check-spare-reach``
+Clock insertion delay,    365.7 ps ``clk_core``,        353.1 ps ``clk_core``,        final clock report
+mean at SS                369.9 ps ``clk_fabric``       343.9 ps ``clk_fabric``       of each layout
+``clk_core`` skew at SS   50.7 ps                       35.7 ps                       runs 12 and 13b
+Power at the workload     89.3 mW                       89.2 mW                       runs 12 and 13b
+Static drop, worse rail   7.3 mV (1.05%)                7.3 mV (1.05%)                own check
+Setup slack, ``func`` SS  +21.9 ps                      +33.0 ps                      runs 12 and 13b
+Hold slack, worst (FF)    +6.7 ps                       +6.7 ps                       runs 12 and 13b
+========================  ============================  ============================  =======================
+
+Every arc of the Liberty views moves with the new layout. The lane outputs
+keep their timing, because the mute acts on the lane register's clear and
+the lane register still drives the pins through the same cells.
+
+The spares for the chip's next change stand in the base layers as the
+specification lists them (section 11.3). Each is named
+``spare_<cluster>_<kind>_<cell>_<n>``, has its inputs on the cluster's
+``spare_<cluster>_tie_lo`` net and its output open, and carries the
+property ``spare_region`` with the placement region that holds it. The lane
+mute used 18 of them. At commit 2cf3701, which keeps release 1.3 buildable,
+``make eco`` rebuilds the change and ``build/eco/final/eco_spares.rpt``
+lists the spares used and those left in each region.
+
+9.3 Release 1.2
+---------------
+
+Release 1.2 is a full rebuild from the RTL (``FIR_TAPS`` = 2) that keeps the
+outline, pins, pin order, LEF pins and port budgets of release 1.1. Its
+sign-off held ports, pins, pin order and outline to those of release 1.1.
+Inside, every memory clock is gated by the memory's own enable, 196 further
+clock gates replace the hold multiplexers of wide register groups, and the
+reset synchronizer fix of the release 1.1 ECO is in the RTL, where the
+crossing's synchronizers also lost the cells between their stages. Scan
+enable has a buffer tree of its own, and the layout flow repairs setup to
+15 ps. The figures of release 1.2 come from the full sign-off of its layout
+(DEF SHA-256 418478f6...), called run 12, and from the layout flow's final
+reports of the same layout. Those of release 1.1 come from run 10, its
+release sign-off, or from the layout flow's reports of its layout.
+
+A parent built around release 1.1 keeps its floorplan, pin connections and
+supply feed, and must time its side again with the release 1.2 views. The
+table below lists what stays and what changes, with the figure of each
+release and where it was read.
+
+========================  ============================  ============================  =======================
+Item                      Release 1.1                   Release 1.2                   Source
+========================  ============================  ============================  =======================
+Outline                   239.76 by 159.84 um           unchanged                     frozen check, run 12
+Pin shapes and order      318 signal pins on M5         unchanged                     frozen check, run 12
+LEF abstract pins         signal pins, M9 supply        unchanged, the M1 to M7       hand-off LEF of each
+                          straps                        obstruction starts at         release
+                                                        x = 1.069 um, not 1.080 um
+Port budgets              section 2.1, counted from     unchanged, other reference    hand-off SDC of each
+                          a reference register          registers (section 2.2)       release
+Supply bumps              40 um array, 156 VDD and      unchanged                     runs 10 and 12
+                          152 VSS feed points
+Liberty views             DAC lane clock to output      575.0 ps, trigger hold        hand-off Liberty of
+                          at SS (5.76 fF) up to         254.1 ps, load port hold      each release
+                          567.1 ps, trigger hold        251.9 ps
+                          205.0 ps, load port hold
+                          225.1 ps
+Clock insertion delay,    338.1 ps ``clk_core``,        365.7 ps ``clk_core``,        final clock report
+mean at SS                332.0 ps ``clk_fabric``       369.9 ps ``clk_fabric``       of each layout
+``clk_core`` skew at SS   30.3 ps                       52.2 ps                       final clock report
+                                                                                      of each layout
+Memory clock pins         free running, 4.2 ps before   gated by the memory's own     final clock report
+                          to 30.2 ps after the          enable, 11.4 ps to 47.5 ps    of each layout
+                          register mean at SS           after it
+Clock gates               4                             228                           routed netlist
+Power at the workload     185.4 mW                      89.3 mW                       runs 10 and 12
+Static drop, worse rail   15.9 mV (2.27%)               7.3 mV (1.05%)                runs 10 and 12
+Setup slack, ``func`` SS  +14.9 ps                      +21.9 ps                      runs 10 and 12
+Hold slack, worst (FF)    +7.5 ps                       +6.7 ps                       runs 10 and 12
+Shift setup slack, SS     +2,206 ps                     +2,128 ps                     runs 10 and 12
+========================  ============================  ============================  =======================
+
+Every arc of the Liberty views moves with the new layout and its longer
+insertion delay. At SS the worst hold requirement of each input group grows
+by 21 ps to 83 ps (the most on ``ahb_hsel``), so a parent path that met hold
+against release 1.1 with little margin can fail against release 1.2. The
+memory clock gates change no function, because each macro samples the same
+enable at the same edge.
+
+The reference registers of release 1.2 were
+``g_channel[0].u_channel.u_window.g_fifo[13].place_q[0]$_DFF_P_`` on
+``clk_core`` and ``u_cdc.payload_wdata_q[8]$_DFFE_PP_`` on ``clk_fabric``,
+and those of release 1.1 were
+``g_channel[1].u_channel.u_window.transport_q[31]$_DFF_P_`` and
+``u_ahb_slave.irq_status_q[0]$_SDFF_PP0_``. The release 1.2 layout delayed
+the fabric tree by 8 buffers (release 1.1 by 6) and hung its 28 memory clock
+gates on 53 ``BUFx12f_ASAP7_75t_L``.
+
+9.4 Release 1.1
+---------------
+
+Release 1.1 is the layout of release 1.0 (``FIR_TAPS`` = 2, run 8) with the
+reset synchronizer ECO of run 9, which takes the cells out from between the
+stages of every reset synchronizer. It changed 24 cells near the five reset
+synchronizers and rerouted 47 nets. The outline, pins, pin order, the
+placement elsewhere and the clock tree are those of release 1.0, so a
+parent built around release 1.0 keeps everything and takes the views of
+release 1.1. The table below compares the two from their release
+sign-offs, runs 8 and 10, and the MTBF script of each layout.
+
+========================  ============================  ============================  =======================
+Item                      Release 1.0                   Release 1.1                   Source
+========================  ============================  ============================  =======================
+Cells changed             none                          3 added, 17 removed,          ECO goals, run 10
+                                                        1 resized, 3 moved, 47 nets
+                                                        rerouted
+Synchronizer MTBF,        9.8e4 years                   5.4e6 years                   ``make mtbf``
+tau x 1.11
+Hold slack, worst (FF)    +11.7 ps                      +7.5 ps                       runs 8 and 10
+Clock skew, sign-off      31.8 ps                       31.4 ps                       runs 8 and 10
+Setup slack, ``func`` SS  +14.9 ps                      +14.9 ps                      runs 8 and 10
+Power at the workload     185.4 mW                      185.4 mW                      runs 8 and 10
+Static drop, worse rail   2.27%                         2.27% (15.9 mV)               runs 8 and 10
+========================  ============================  ============================  =======================
+
+Hold became worst on the abutted link of the asynchronous reset pair of
+``load_ready``, whose first stage the ECO moved next to its second.

@@ -29,4 +29,8 @@ File                                  Made by
                                       parasitics of run 20c
 ``TT_func.rpt``                       ``make reports``, as above
 ``FF_func.rpt``, ``FF_shift.rpt``     ``make reports``, as above
+``scan_enable_SS.rpt``,               ``make check-scan-enable`` on the release DEF and the
+``scan_enable_FF.rpt``                sign-off parasitics of run 20c
+``power_units.rst``                   ``make tables`` on run 20c's instance power and the
+                                      routed netlist
 ====================================  ==========================================================
