@@ -67,8 +67,7 @@
       "+test=reset_sweep +seed=9",
       "+test=random +seed=10",
       "+test=stop +seed=11",
-      "+test=underrun +seed=12",
-      "+test=reset_test_mode +seed=13"
+      "+test=underrun +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

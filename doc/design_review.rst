@@ -294,9 +294,9 @@ V3   The delay of the ``scan_en`` tree was not measured, and the     low       A
      notes asked the test program only to let it settle                        and FF from the sign-off parasitics, and the integration        the integration notes, section 5.3
                                                                                notes state the settle time
 V4   A top level that resets the loader from the pin, past both      medium    ``load_ready`` must be 0 at the first two core samples after    make probe-reset: the fixed bench
-     synchronizers, and a test bypass that takes the reset pin                 the pin rises, outside test mode, and the run                   fails the first copy in every run
-     uninverted both passed the bench of release 2.0 and the first             ``reset_test_mode`` (seed 13) asserts each reset with           and the second in every run of
-     fixed bench                                                               ``test_mode`` at 1                                              ``reset_test_mode``
+     synchronizers, and a test bypass that takes the reset pin                 the pin rises, outside test mode, and the run ``reset_both``    fails the first copy in every run
+     uninverted both passed the bench of release 2.0 and the first             ends by asserting each reset with ``test_mode`` at 1            and the second in every run of
+     fixed bench                                                                                                                               ``reset_both``
 V5   A loader that writes a beat refused during a core reset passes  low       None in this release. The bench holds a refused beat on the     make probe-reset records the miss
      every bench, because the bench offers the same beat again                 port, and the specification does not require a sender to do
      after the reset                                                           so. A test must change the offered beat during a reset

@@ -749,7 +749,7 @@ gate, and the ``reset_core`` run catches it.
 Each channel's gated clock must stop within 6 core edges of the channel
 becoming IDLE, out of reset and scan, because the last group in flight
 leaves the gain stage 6 edges after a stop. A second top module of the
-testbench holds every channel to this in all thirteen runs
+testbench holds every channel to this in all twelve runs
 (``make check-gate-idle``). It catches the survivor that holds one
 channel's clock gate enable at 1, in channel 1 after 7 edges. The module
 watches a net inside the design, which the sign-off testbench may not do,

@@ -2368,6 +2368,8 @@ module lysekil_awc_tb;
       for (int c = 0; c < 3; c++) random_program(c, 3, 8192 * c, 8192 * c + 8192, 4, 40, 20);
       play(4'h7, seg_last, "after both resets");
     end
+
+    test_mode_resets();
   endtask
 
   // ==========================================================================
@@ -2505,15 +2507,20 @@ module lysekil_awc_tb;
   // and ends with the pin. Core resets alone and both resets together cut
   // programs on three channels and a burst on the load port, and a fabric
   // reset alone cuts a bus transfer, and the block must come out of each as
-  // it does in functional mode. The port checks run throughout.
+  // it does in functional mode. The port checks run throughout. The sign-off
+  // runs reach this through reset_both, since sign-off takes twelve runs.
   task automatic test_reset_test_mode();
-    ahb_result_t r;
-
     watchdog_ns = 60000.0;
     fork
       load_all_banks(0);
       setup_taps(3);
     join
+    test_mode_resets();
+  endtask
+
+  task automatic test_mode_resets();
+    ahb_result_t r;
+
     step_off_sampling();
     test_mode = 1'b1;
 
