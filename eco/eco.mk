@@ -41,8 +41,8 @@ $(ECO_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
 # ---------------------------------------------------------------------------
 
 # A change starts from the signed-off base, which the unchanged flow
-# rebuilds; its final DEF must be that base's (release 2.0, run 20c).
-ECO_BASE_SHA256 = 26294bfbb7bb0320bd3ef482b141cb1e27fde7793ca9f72cb0486414733b2d73
+# rebuilds; its final DEF must be that base's (release 2.1, runs 21a and 21b).
+ECO_BASE_SHA256 = 008e71ef0355fcc9f378c0dda4b65c2ed47a3c6ac850fbf4d739298c7b048118
 
 eco-check-base:
 	echo "$(ECO_BASE_SHA256)  $(LAYOUT_FINAL)/lysekil_awc.def" | sha256sum --check --status \
