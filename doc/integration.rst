@@ -18,25 +18,36 @@ the end-of-life derate, TT and FF, the routed netlists with and without
 physical cells, SPEF at the same corners, the SDC of the modes ``func`` and
 ``shift``, and the scan order files of the flow.
 
-Release 2.0 is the current release. It is a derivative with new base masks
-on a smaller outline, 236.52 by 157.68 um, with the function of release 1.3
-and the lane mute in the RTL. Its layout (DEF SHA-256 26294bfb...) was
-signed off in run 20c, the release call, which ran ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean checkout of commit ce7ea96 from an
-empty build folder and gave SIGNOFF PASS with 31 checks passed, every own
-check passed and the figures equal to the record. The committed views are
-those that ``make handoff`` built in the same checkout.
+Release 2.1 is the current release. It has the outline, pins, pin order
+and RTL of release 2.0. Its placement and clock tree stage are those of
+release 2.0, and the layout was built again from the global route on,
+where one clock tree driver is now sized up. The testbench was also
+corrected. The layout of release 2.1 has the DEF SHA-256 below, as
+``sha256sum build/layout/final/lysekil_awc.def`` gives it.
+
+::
+
+    008e71ef0355fcc9f378c0dda4b65c2ed47a3c6ac850fbf4d739298c7b048118
+
+Its figures come from run 21a, the record call, which ran ``make signoff
+SIGNOFF_FLAGS=--record`` in the development checkout on this layout and gave
+SIGNOFF PASS with 30 checks passed and every own check passed. The
+committed views equal those that run 21a built. The release call, run 21b,
+runs ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout from an
+empty build folder and must rebuild the same DEF.
 
 Each figure below names its source, and every source describes that one
 layout. The sources are listed below.
 
-- The sign-off of run 20c, with its timing, clock, power and drop checks.
-- The own checks of run 20c, whose reports are kept in ``runs/release20/``.
-- The end-of-life timing reports of ``make reports`` on the release layout
-  and the sign-off parasitics of run 20c (``runs/release20/SS_func.rpt``,
-  ``SS_shift.rpt``, ``TT_func.rpt``, ``FF_func.rpt`` and ``FF_shift.rpt``).
-- The hand-off views of release 2.0 in ``views/``.
-- The logs and scan files of the layout flow in run 20c.
+- The sign-off of run 21a, with its timing, clock, power and drop checks.
+- The own checks of run 21a, whose reports are kept in ``runs/release21/``.
+- The end-of-life timing reports of ``make reports`` on the release 2.1
+  layout and the sign-off parasitics of run 21a
+  (``runs/release21/SS_func.rpt``, ``SS_shift.rpt``, ``TT_func.rpt``,
+  ``FF_func.rpt`` and ``FF_shift.rpt``).
+- The hand-off views of release 2.1 in ``views/``.
+- The logs and scan files of the layout flow that built the release 2.1
+  layout.
 
 What each release changed for the chip, with the figures of the earlier
 releases, is kept in section 9.
@@ -49,7 +60,7 @@ releases, is kept in section 9.
 
 The die is 236.52 by 157.68 um (37,294 um2) with its origin at the
 south-west corner, a rectangle 3:2 wider than tall sized for 63% starting
-utilization of the release 2.0 netlist with its spare cells (the
+utilization of the release 2.1 netlist with its spare cells (the
 specification, section 10.2). The core is 1.08 um inside each edge, 234.36
 by 155.52 um, and holds 576 rows of 4,340 sites, which the netlist fills to
 62.96% by that rule. Releases 1.1 to 1.3 had a die of 239.76 by 159.84 um.
@@ -67,7 +78,7 @@ Every signal pin is a 0.024 by 0.240 um shape on M5 at the die edge, from
 y = 0 to 0.240 um on the south edge and from y = 157.44 to 157.68 um on the
 north edge. The east and west edges have no pins. The groups are listed
 below west to east, with the centers of their first and last pins in the
-routed DEF of release 2.0. The pin script places them from the outline and
+routed DEF of release 2.1. The pin script places them from the outline and
 the pin order files, so they move only if the outline does; the last
 column gives the first pin's x in releases 1.1 to 1.3.
 
@@ -137,18 +148,18 @@ rising-edge register whose arrival is nearest the mean of its clock at
 every corner that the timer has loaded, and count each port delay from the
 clock's arrival there. A timer that loads one corner therefore chooses for
 that corner. The hand-off constraints were resolved at SS and name the
-registers below. The sign-off of run 20c timed each corner alone and chose
+registers below. The sign-off of run 21a timed each corner alone and chose
 the registers of the last three rows, whose arrivals equal the sign-off
 means of section 3.2 to within 0.1 ps.
 
 ====================  ======================================================================  ============================================
 Constraints           ``clk_core``                                                            ``clk_fabric``
 ====================  ======================================================================  ============================================
-Hand-off ``func``     ``g_channel[2].u_channel.u_fir.product_q[130]$_DFF_P_``                 ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
-Hand-off ``shift``    ``g_channel[3].u_channel.u_sequencer.play_index_q[5]$_SDFFE_PP0P_``     ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
-Sign-off, SS          ``g_channel[2].u_channel.u_fir.product_q[130]$_DFF_P_``                 ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
-Sign-off, TT          ``g_channel[3].u_channel.u_sequencer.play_gain_q[1]$_DFFE_PP_``         ``u_cdc.payload_wdata_q[1]$_DFFE_PP_``
-Sign-off, FF          ``g_channel[1].u_channel.u_sequencer.g_queue[11].gain_q[1]$_DFF_P_``    ``u_ahb_slave.irq_enable_q[3]$_SDFFE_PP0P_``
+Hand-off ``func``     ``g_channel[1].u_channel.u_window.g_fifo[31].place_q[7]$_DFF_P_``       ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
+Hand-off ``shift``    ``g_channel[3].u_channel.u_sequencer.play_remain_q[1]$_DFFE_PP_``       ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
+Sign-off, SS          ``g_channel[1].u_channel.u_window.g_fifo[31].place_q[7]$_DFF_P_``       ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
+Sign-off, TT          ``g_channel[1].u_channel.u_fir.carry_q[25]$_DFF_P_``                    ``u_cdc.payload_wdata_q[31]$_DFFE_PP_``
+Sign-off, FF          ``g_channel[1].u_channel.u_fir.product_q[186]$_DFF_P_``                 ``u_cdc.payload_seg_last_q[3]$_DFFE_PP_``
 ====================  ======================================================================  ============================================
 
 The sign-off chose the same registers in both modes. The parent must meet
@@ -179,23 +190,23 @@ no more, or buffer at the pin.
 2.4 Timing at the pins
 ----------------------
 
-The worst slack at the ports of release 2.0, in ``func`` against the
+The worst slack at the ports of release 2.1, in ``func`` against the
 budgets of section 2.1, is listed below.
 
 ==============  ========  ============  ========================================================  ================================
 Check           Corner    Slack (ps)    Worst path                                                Source
 ==============  ========  ============  ========================================================  ================================
-Input setup     SS        +20.8         ``load_addr[2]`` to ``u_loader.beat_addr_q[2]``           sign-off, run 20c
-Output setup    SS        +138.5        ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 20c
-Input hold      SS        +44.2         ``ahb_hwdata[10]`` to ``u_ahb_slave.irq_enable_q[10]``    ``runs/release20/SS_func.rpt``
-Input hold      FF        +11.5         ``ahb_hwdata[17]`` to ``u_ahb_slave.desc_wdata_q[17]``    ``runs/release20/FF_func.rpt``
-Output hold     SS        +110.4        channel 1 ``dac_data[20]`` to ``dac1_data[20]``           sign-off, run 20c
-Output hold     FF        +46.1         channel 1 ``dac_data[20]`` to ``dac1_data[20]``           sign-off, run 20c
+Input setup     SS        +18.6         ``load_valid`` to ``u_loader.beat_data_q[30]``            sign-off, run 21a
+Output setup    SS        +138.5        ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 21a
+Input hold      SS        +44.1         ``ahb_hwdata[10]`` to ``u_ahb_slave.irq_enable_q[10]``    ``runs/release21/SS_func.rpt``
+Input hold      FF        +11.2         ``ahb_hwdata[17]`` to ``u_ahb_slave.desc_wdata_q[17]``    ``runs/release21/FF_func.rpt``
+Output hold     SS        +111.1        channel 1 ``dac_data[18]`` to ``dac1_data[18]``           sign-off, run 21a
+Output hold     FF        +45.6         channel 1 ``dac_data[18]`` to ``dac1_data[18]``           sign-off, run 21a
 ==============  ========  ============  ========================================================  ================================
 
 The Liberty views model each port against its clock pin, with the
 insertion delay inside the arcs. The worst figures of each input group are
-listed below, read from the views of release 2.0
+listed below, read from the views of release 2.1
 (``views/lysekil_awc_SS.lib`` and ``views/lysekil_awc_FF.lib``). Setup and
 hold count from the clock's edge at its pin, and a negative setup lets the
 data arrive after that edge.
@@ -203,10 +214,10 @@ data arrive after that edge.
 ==================  ========================================  ===============  ==============  ==============
 Group               Ports                                     Setup, SS (ps)   Hold, SS (ps)   Hold, FF (ps)
 ==================  ========================================  ===============  ==============  ==============
-Load port           ``load_valid``, ``load_addr``,            -5.4             231.9           151.8
+Load port           ``load_valid``, ``load_addr``,            -4.9             231.0           151.5
                     ``load_data``
-Trigger             ``trigger``                               -98.1            206.9           144.7
-AHB-Lite            inputs ``ahb_h*``                         380.3            270.7           167.3
+Trigger             ``trigger``                               -100.2           208.8           145.9
+AHB-Lite            inputs ``ahb_h*``                         382.6            270.5           167.1
 ==================  ========================================  ===============  ==============  ==============
 
 The clock-to-output delays of the output groups are listed below from the
@@ -217,14 +228,14 @@ edge).
 ==================  ========================================  =================  =================
 Group               Ports                                     Latest, SS (ps)    Earliest, FF (ps)
 ==================  ========================================  =================  =================
-DAC lanes           ``dac0_data`` to ``dac3_data``            554.7              222.7
-Load port           ``load_ready``                            572.4              264.3
-AHB-Lite            ``ahb_hreadyout``, ``ahb_hresp``,         923.7              240.4
+DAC lanes           ``dac0_data`` to ``dac3_data``            555.8              222.8
+Load port           ``load_ready``                            574.1              265.2
+AHB-Lite            ``ahb_hreadyout``, ``ahb_hresp``,         923.6              240.2
                     ``ahb_hrdata``, ``irq``
 ==================  ========================================  =================  =================
 
 The latest DAC lane is ``dac1_data[3]`` and the latest AHB-Lite output is
-``ahb_hrdata[2]``. The earliest are ``dac1_data[20]`` and ``irq``.
+``ahb_hrdata[2]``. The earliest are ``dac1_data[18]`` and ``irq``.
 
 3 Clocks
 ========
@@ -250,7 +261,7 @@ enabled or ``scan_en`` is high. The 28 gates hang on the tree through 60
 gates clock the segment queue entries, the FIR tap sets and the window FIFO
 places, and 4 clock the channels' window, FIR and gain stages, so the block
 holds 228 clock gates. All but the 4 of the descriptor write clocks are on
-``clk_core``. These counts are those of the routed netlist of run 20c.
+``clk_core``. These counts are those of the routed netlist of run 21a.
 
 The delay buffers (``BUFx4_ASAP7_75t_L``, fixed against change) stand next
 to the fabric root buffer. In ``shift`` the scan inputs are budgeted from
@@ -258,31 +269,39 @@ the mean arrival of both clocks and hold is checked against each. In
 release 1.0 the bare fabric tree was 165 ps shorter than the core tree, and
 the scan inputs into core chains missed hold by 78 ps, so the layout flow
 adds buffers until the fabric mean arrival meets the core mean at SS. The
-release 2.0 layout took 6, which left the fabric mean 12.2 ps short of the
-core mean in the estimate of the tree stage (the layout flow's log of run
-20c). The memory clock chains were built again after that estimate, and at
-sign-off the fabric mean at SS is 22.1 ps past the core mean (section 3.2).
-In ``func`` the delay buffers only add insertion delay.
+tree stage of release 2.1 is that of release 2.0. That stage took 6, which
+left the fabric mean 12.2 ps short of the core mean in its estimate (the
+layout flow's log of the tree stage). The memory clock chains were built
+again after that estimate, and at sign-off the fabric mean at SS is 21.3 ps
+past the core mean (section 3.2). In ``func`` the delay buffers only add
+insertion delay.
+
+After global routing, the layout flow sizes the driver of every clock net
+whose loads read over 50 ps on the route estimate one size up. On this
+layout it changed one cell. ``clkbuf_7_8_0_clk_core``, which drives
+``clknet_7_8_0_clk_core`` with two memory clock chain heads 24 um away, is a
+``BUFx24_ASAP7_75t_L`` in place of the ``BUFx12f_ASAP7_75t_L`` of release
+2.0.
 
 3.2 Insertion delay
 -------------------
 
 The insertion delay from each clock pin to its registers is listed below.
-The mean is the sign-off figure of run 20c, midway between early and late
+The mean is the sign-off figure of run 21a, midway between early and late
 arrival as the budgets count it. The late and early arrivals at the
-registers come from the end-of-life reports (``runs/release20/SS_func.rpt``,
+registers come from the end-of-life reports (``runs/release21/SS_func.rpt``,
 ``TT_func.rpt`` and ``FF_func.rpt``). The last column is the port register
-farthest from the mean in the sign-off clock check of run 20c.
+farthest from the mean in the sign-off clock check of run 21a.
 
 ==============  ======  =========  ===============  ===============  ================  ===============
 Clock           Corner  Mean (ps)  Late, min (ps)   Late, max (ps)   Late skew (ps)    Port regs (ps)
 ==============  ======  =========  ===============  ===============  ================  ===============
-``clk_core``    SS      339.6      350.0            395.8            45.9              -12.0
-``clk_core``    TT      250.7      257.4            293.2            35.7              -9.8
-``clk_core``    FF      201.2      203.4            237.5            34.1              -8.7
-``clk_fabric``  SS      361.7      391.6            403.1            11.4              +6.5
-``clk_fabric``  TT      262.6      283.9            292.6            8.7               +5.2
-``clk_fabric``  FF      206.1      222.2            229.4            7.2               +4.3
+``clk_core``    SS      340.1      350.2            397.0            46.8              -12.0
+``clk_core``    TT      251.2      257.7            296.0            38.3              -9.9
+``clk_core``    FF      201.6      203.7            240.7            37.0              -8.8
+``clk_fabric``  SS      361.4      391.3            402.4            11.1              +6.2
+``clk_fabric``  TT      262.3      283.6            292.1            8.5               +5.0
+``clk_fabric``  FF      205.9      222.1            229.1            7.0               +4.2
 ==============  ======  =========  ===============  ===============  ================  ===============
 
 The memory clock pins arrive through their gates. Their late arrivals in
@@ -292,21 +311,21 @@ arrival of the registers of the same clock (section 3.2, first table).
 ==============  ======  ====  ========  =========  ========  ============================
 Clock           Corner  Pins  Min (ps)  Mean (ps)  Max (ps)  From register late mean (ps)
 ==============  ======  ====  ========  =========  ========  ============================
-``clk_core``    SS      24    355.5     374.0      392.4     -16.6 to +20.3
-``clk_core``    TT      24    259.4     274.7      291.9     -14.9 to +17.6
-``clk_core``    FF      24    205.8     219.4      235.9     -13.9 to +16.2
-``clk_fabric``  SS      4     392.0     399.3      406.0     -4.2 to +9.8
-``clk_fabric``  TT      4     282.6     289.8      296.3     -4.5 to +9.2
-``clk_fabric``  FF      4     220.1     226.9      233.1     -4.7 to +8.3
+``clk_core``    SS      24    355.8     374.6      394.2     -16.8 to +21.6
+``clk_core``    TT      24    259.7     275.2      294.4     -15.1 to +19.6
+``clk_core``    FF      24    205.9     219.9      238.6     -14.3 to +18.4
+``clk_fabric``  SS      4     392.1     399.0      405.1     -3.7 to +9.3
+``clk_fabric``  TT      4     282.7     289.5      295.9     -4.1 to +9.1
+``clk_fabric``  FF      4     220.2     226.8      233.0     -4.4 to +8.4
 ==============  ======  ====  ========  =========  ========  ============================
 
 At SS every memory clock pin of ``clk_core`` lies inside the registers'
-window, and the latest descriptor write clock arrives 2.9 ps after the
+window, and the latest descriptor write clock arrives 2.7 ps after the
 latest fabric register. The own skew check reads banks 8 and 9 and the tap
-memory of channel 2 as the latest memory pins, 379.0 to 380.8 ps late at SS
-(``runs/release20/clock_skew.rpt``).
+memory of channel 2 as the latest memory pins, 392.5 to 394.2 ps late at SS
+(``runs/release21/clock_skew.rpt``).
 
-The skew limit is 60 ps, and the sign-off figure of run 20c is 40.7 ps.
+The skew limit is 60 ps, and the sign-off figure of run 21a is 42.5 ps.
 The project measures the skew at SS in two further ways, which differ in
 the sinks they count and in the parasitics they read. Their figures are
 listed below.
@@ -315,36 +334,50 @@ listed below.
 Sinks                       Parasitics      ``clk_core``        ``clk_fabric``      Report
                                             late / early (ps)   late / early (ps)
 ==========================  ==============  ==================  ==================  =================================
-Registers                   sign-off        45.9 / 37.7         11.4 / 9.8          ``runs/release20/SS_func.rpt``
-Registers and memory pins   own extraction  42.4 / 35.8         12.3 / 14.0         ``runs/release20/clock_skew.rpt``
+Registers                   sign-off        46.8 / 39.9         11.1 / 9.6          ``runs/release21/SS_func.rpt``
+Registers and memory pins   own extraction  46.8 / 39.9         13.8 / 15.1         ``runs/release21/clock_skew.rpt``
 ==========================  ==============  ==================  ==================  =================================
+
+Since release 2.1 the own extraction takes the via resistance of the
+platform's RC settings, which the technology LEF does not give. The own
+skew and slew figures are therefore read on the parasitics that sign-off
+reads, and they can be compared with the sign-off figures but not with
+those that the own checks of release 2.0 gave. On this layout the two
+agree on the registers to 0.1 ps. The late skew of ``clk_core`` over all
+sinks, 46.8 ps, is over the goal of 45 ps of the specification (section
+8.3) and within the limit.
 
 In ``func`` the parent balances each clock against its own registers only.
 In ``shift`` both pins are driven from one 100 MHz source and must see the
 same edge, because the shift constraints time the two clocks as one. Skew
 between the two pins is taken from the shift hold margin of the scan inputs
 and of the lockup latch. At sign-off the worst hold slack in ``shift`` is
-+18.1 ps at SS and +6.8 ps at FF (run 20c).
++18.2 ps at SS and +6.9 ps at FF (run 21a).
 
 3.3 Input slew
 --------------
 
 The clock pins are signed off with a ``BUFx4_ASAP7_75t_R`` driving 10 fF and
 the root buffer's input. At the input of each root buffer the own clock
-slew check of run 20c reads 48.7 ps at SS and 31.0 ps at TT on both
-clocks. At FF the root buffers are not among the ten worst pins that the
-check lists, the tenth of which reads 25.9 ps. The 50 ps clock slew limit
-also holds at the root buffer's input, so the parent must deliver each
-clock with an edge at least as fast as that driver gives.
+slew check of run 21a reads 48.7 ps at SS on both clocks, and the
+end-of-life report at SS reads the same 48.7 ps there as its worst clock
+pin (``runs/release21/SS_func.rpt``). At TT and FF the root buffers are not
+among the ten worst pins that the check lists, so their exact slew at those
+corners was not recorded in run 21a. It is below the tenth listed pin,
+34.1 ps at TT and 30.1 ps at FF. The 50 ps clock slew limit also holds at
+the root buffer's input, so the parent must deliver each clock with an edge
+at least as fast as that driver gives.
 
-Inside the tree, the end-of-life report at SS on the sign-off parasitics
-reads 50.0 ps at the input of ``clock_memory_1071``, a buffer of a memory
-clock chain, with a slack that rounds to -0.0 ps, and counts that one pin
-as a violation of the 50 ps limit (``runs/release20/SS_func.rpt``). On its
-own extraction the own check reads 45.1 ps at the same pin. The sign-off's
-clock check reads the slew at the register clock pins at TT only, where the
-worst is 24.1 ps, and its electrical check holds every pin to the 90 ps
-data limit.
+Inside the tree, the own check of run 21a, on the extraction with via
+resistance (section 3.2), reads 44.5 ps at SS at the input of the leaf
+buffer ``clkbuf_leaf_2__013149_``, the worst pin but the roots. The memory
+chain buffer ``clock_memory_1071`` on ``clknet_7_8_0_clk_core``, which read
+50.0 ps on the sign-off parasitics of release 2.0, now reads 43.8 ps
+(``runs/release21/clock_slew_func_SS.rpt``, the check's report of ``func``
+at SS). No clock pin is over 50 ps in that check or in the end-of-life
+report. The sign-off's clock check reads the slew at the register clock pins
+at TT only, where the worst is 24.1 ps, and its electrical check holds every
+pin to the 90 ps data limit.
 
 4 Resets
 ========
@@ -374,15 +407,24 @@ with ERROR until both have ended (*Lysekil-AWC: ports and registers*,
 section 4). The constraints bound each reset pin to its synchronizers by one
 core period and check no hold from the pins, so the parent only delivers a
 clean level no shorter than the minimum length. At sign-off the worst
-recovery slack from a reset pin is +473.9 ps at SS, into the asynchronous
+recovery slack from a reset pin is +474.0 ps at SS, into the asynchronous
 pair of ``load_ready``.
 
-In run 20c the testbench applied resets of the minimum length alone,
+In run 21a the testbench applied resets of the minimum length alone,
 together, in mid-traffic and in each cycle of a crossing transaction (its
 ``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_sweep`` runs)
 to the RTL, the synthesized netlist and the routed netlist, and every run
 passed. The own four-state reset check of the same call found no control
 output unknown after reset.
+
+Since release 2.1 the testbench drives every reset edge after power-up
+outside the time steps in which either clock is sampled or rises, at most
+2 ps after the time that the test asks for. Outside test mode it checks that
+``load_ready`` is 0 at the first two core samples after ``rst_core_n``
+rises, and ``reset_both`` ends by asserting each reset with ``test_mode``
+at 1. The own reset sweep of run 21a ran ``reset_core``, ``reset_sweep``
+and ``reset_test_mode`` with seeds 1 to 200 in the event and the compiled
+simulator, and all 1,200 runs passed (``runs/release21/reset_sweep.rpt``).
 
 5 Scan
 ======
@@ -395,8 +437,9 @@ stitched by location within each clock and reordered by leaf buffer after
 the clock tree (the specification, section 9). The flow writes the order as
 ``scan_order.txt`` (chain, position from ``scan_in``, instance, cell,
 clock) and the summary as ``scan_chains.txt``, both part of the hand-off.
-The chains of release 2.0 are listed below from those files of run 20c,
-with the same lengths as in releases 1.1 and 1.2.
+The chains of release 2.1 are listed below from those files of its layout
+flow. Both files equal those of release 2.0, because the placement and the
+tree stage are unchanged, and the lengths are those of releases 1.1 to 2.0.
 
 =====  ======  ===================================================  ===============
 Chain  Flops   Clocks from ``scan_in[n]`` to ``scan_out[n]``        Output inverted
@@ -414,8 +457,8 @@ Each scan flop passes its QN output to the next scan input, so the chains
 invert. A bit shifted in reaches ``scan_out`` after as many shift clocks as
 the chain has flops, inverted when that number is odd, and the bit held by
 a flop leaves inverted when the flops from it to ``scan_out``, itself
-included, are odd in number. The project's scan shift check of run 20c
-passed through all 8 chains of the release 2.0 layout with these lengths
+included, are odd in number. The project's scan shift check of run 21a
+passed through all 8 chains of the release 2.1 layout with these lengths
 and polarities.
 
 Chain 7 changes clock once. A latch on ``clk_core``, transparent while
@@ -440,8 +483,8 @@ Case analysis holds both controls in each mode, so a change of ``scan_en``
 between shift and capture is not timed by the constraints. Capture is not a
 mode of the constraints. Paths between the two clocks are not hold-checked
 in any mode, so a capture must not pulse both clocks together. The worst
-setup slack in ``shift`` is +2,146.6 ps at SS
-(``runs/release20/SS_shift.rpt``).
+setup slack in ``shift`` is +2,147.3 ps at SS
+(``runs/release21/SS_shift.rpt``).
 
 5.3 Scan enable
 ---------------
@@ -452,24 +495,26 @@ setup slack in ``shift`` is +2,146.6 ps at SS
 those that the scan insertion placed, and the rest come from repair. Its
 delay is measured apart from the constraints, from a change at the pin
 through the driving cell of section 2.3 to every SE pin, on the sign-off
-parasitics (``make check-scan-enable``, ``runs/release20/scan_enable_SS.rpt``
-and ``runs/release20/scan_enable_FF.rpt``). The results are listed below.
+parasitics of run 21a (``make check-scan-enable``,
+``runs/release21/scan_enable_SS.rpt`` and
+``runs/release21/scan_enable_FF.rpt``). The results are listed below.
 
 ======  ===============  =====================================================================  ==============
 Corner  Latest (ps)      Pin                                                                    Worst slew (ps)
 ======  ===============  =====================================================================  ==============
-SS      1,419.7          ``g_channel[3].u_channel.u_sequencer.fetch_queue_q[35]$_DFFE_PP_/SE``  53.5
-FF      693.2            the same pin                                                           28.2
+SS      1,425.4          ``g_channel[3].u_channel.u_sequencer.fetch_queue_q[35]$_DFFE_PP_/SE``  53.15
+FF      696.9            the same pin                                                           27.51
 ======  ===============  =====================================================================  ==============
 
 SS includes the end-of-life derate. The latest clock gate pin is reached
-after 1,306.0 ps at SS. The test program must change ``scan_en`` at least
+after 1,310.3 ps at SS. The test program must change ``scan_en`` at least
 2 ns before the next active edge of either clock, on the way into capture
 and on the way back to shift. That allows for the measured delay, an SE
 setup time of up to 0.21 ns in the SS libraries and a margin, and is a fifth
 of the 10 ns shift period, so a change at the falling edge of the shift
-clock meets it. The hold side, a change of ``scan_en`` just after an active
-edge, is not measured.
+clock meets it. The 2 ns of release 2.0 still holds, because the latest pin
+plus that setup time comes to 1.64 ns and leaves 0.36 ns of margin. The hold
+side, a change of ``scan_en`` just after an active edge, is not measured.
 
 6 Power
 =======
@@ -504,22 +549,22 @@ no power ring.
 
 The drop analysis adds a stated macro power of 3 mW for each bank, 1 mW for
 each tap memory and 0.5 mW for each descriptor memory (54 mW in all) to the
-cells' power from the sustained workload of the testbench. Run 20c measured
-89.26 mW at TT (0.70 V) over that workload (7,064.7 ns, 630.6 nJ). The
-power tables of that analysis (``runs/release20/power_units.rst``, made by
-``make tables`` from the instance power of run 20c and the routed netlist)
+cells' power from the sustained workload of the testbench. Run 21a measured
+89.27 mW at TT (0.70 V) over that workload (7,064.7 ns, 630.7 nJ). The
+power tables of that analysis (``runs/release21/power_units.rst``, made by
+``make tables`` from the instance power of run 21a and the routed netlist)
 split it by kind as below.
 
 =======================================================  ==========
 Item                                                     Power (mW)
 =======================================================  ==========
-Cells, clock network                                     6.37
+Cells, clock network                                     6.38
 Cells, register internal                                 10.40
-Cells, combinational                                     10.28
+Cells, combinational                                     10.27
 Memories, from the kit's Liberty at the same activity    4.84
 Memories, stated power                                   54.00
 Leakage                                                  3.37
-Total                                                    89.26
+Total                                                    89.27
 =======================================================  ==========
 
 The same tables give each design unit's power, summed over the four
@@ -532,7 +577,7 @@ Bank array      55.98       Stated memory power, 48.00 mW
 FIR             5.93        Combinational, 2.97 mW
 Gain            4.83        Combinational, 2.99 mW
 Tap RAM         4.59        Stated memory power, 4.00 mW
-Clock tree      4.41        Clock network, 4.41 mW
+Clock tree      4.42        Clock network, 4.42 mW
 Sequencer       4.34        Register internal, 4.00 mW
 Window          3.48        Combinational, 1.57 mW
 Descriptor RAM  2.74        Stated memory power, 2.00 mW
@@ -540,7 +585,7 @@ Crossbar        1.36        Register internal, 0.73 mW
 Loader          0.77        Combinational, 0.46 mW
 AHB and CDC     0.44        Register internal, 0.39 mW
 Channel output  0.40        Register internal, 0.26 mW
-Total           89.26
+Total           89.27
 ==============  ==========  =====================================
 
 The 1,593 spare cells reach no unit and together draw less than 0.01 mW.
@@ -548,10 +593,10 @@ The memories' Liberty power is placeholder internal power, which the
 sign-off counts on top of the stated power, so the total is high by up to
 4.84 mW.
 
-Fed at the bump array of section 6.3, the static drop in run 20c was
-8.46 mV (1.21%) on VDD, the worse rail, and 7.67 mV (1.10%) on VSS, against
+Fed at the bump array of section 6.3, the static drop in run 21a was
+8.40 mV (1.20%) on VDD, the worse rail, and 7.62 mV (1.09%) on VSS, against
 3% per rail. The sign-off and the own drop check
-(``runs/release20/ir_bumps.rpt``) gave the same figures, on both rails
+(``runs/release21/ir_bumps.rpt``) gave the same figures, on both rails
 worst at the clock buffer ``clkbuf_7_1__f_clk_core`` (x = 78.4 um,
 y = 111.5 um). The 3% limit is the block's share, and the drop of the
 parent's grid and package adds to it.
@@ -568,9 +613,9 @@ is thin, at about 0.4 ohm a square. Each bump lands on a 20 um square pad of
 the redistribution layer, which is joined to every M9 strap of the pad's
 net whose centre line passes under it. The block is placed with a VDD bump
 centred 20 um in from the lower-left corner of its die, which puts 12 bumps
-of each rail on the release 2.0 outline (the own drop check of run 20c).
-At the power of run 20c (89.26 mW at 0.70 V) each bump carries about
-10.6 mA.
+of each rail on the outline of releases 2.0 and 2.1 (the own drop check of
+run 21a). At the power of run 21a (89.27 mW at 0.70 V) each bump carries
+about 10.6 mA.
 
 The block's 3% covers the drop from these pads to the cells. The drop in the
 package, the bumps and the redistribution layer is the chip's share and
@@ -600,7 +645,7 @@ following.
 - Power (section 6.2).
 - Corner spread of the wires. The kit has one set of extraction rules, so
   the SPEF of the three corners hold the same parasitics (109.4 pF of wire
-  in run 20c) and the corners differ only in their cell libraries.
+  in run 21a) and the corners differ only in their cell libraries.
 
 7.2 Memory models
 -----------------
@@ -626,29 +671,106 @@ the chip's DRC and LVS.
 8 Open items
 ============
 
-The release call of run 20c rebuilt the release 2.0 layout with the DEF
-SHA-256 of the record (26294bfb...) and gave SIGNOFF PASS with the release
-bars, the hand-off views equal to the committed ones and the figures equal
-to the record. The items below remain, with their figures.
+Run 21b, the release call, must rebuild the layout of run 21a with the
+same DEF SHA-256 (008e71ef...) and pass sign-off with the release bars,
+the hand-off views equal to the committed ones and the figures equal to the
+record. The items below remain, with their figures.
 
 =========================  ==================================================  ======================
 Item                       Figure                                              Source
 =========================  ==================================================  ======================
 Memory views               typical-only timing, placeholder power              section 7.2
 Clock slew at SS           48.7 ps at the root buffer inputs of both clocks,   section 3.3
-                           set by the assumed pin driver, and 50.0 ps at one
-                           memory chain buffer on the sign-off parasitics,
-                           against 50 ps
-Surviving mutants          2 of 30 in run 20c (as in release 1.3), none        the specification,
-                           visible at a port under the AHB-Lite wait-state     section 9
-                           rule
+                           set by the assumed pin driver, and 44.5 ps at
+                           most inside the tree, against 50 ps
+Clock skew at SS           46.8 ps on ``clk_core`` late over all sinks,        section 3.2
+                           over the goal of 45 ps and within the 60 ps limit
+Surviving mutants          2 of 30 in run 21a (as in releases 1.3 and 2.0),    the specification,
+                           none visible at a port under the AHB-Lite           section 9
+                           wait-state rule
+Refused load beat          a loader that writes a beat refused during a core   design review,
+                           reset passes every test of the testbench, because   section 7, row V5
+                           the bench offers the same beat again after the
+                           reset
 Scan capture               not constrained or timed, no ATPG                   section 5
 =========================  ==================================================  ======================
 
 9 History
 =========
 
-9.1 Release 2.0
+9.1 Release 2.1
+---------------
+
+Release 2.1 keeps the outline, pins, pin order, RTL and synthesized netlist
+of release 2.0, and its placement and clock tree stage are those of release
+2.0. On the sign-off parasitics of release 2.0 the memory clock chain head
+``clock_memory_1071`` read 50.05 ps at SS, over the 50 ps clock slew limit,
+and a second head on the same net, ``clknet_7_8_0_clk_core``, read 49.8 ps
+(design review, section 7, row V2). Both hang 24 um from the net's BUFx12f
+driver, which the flow had sized on the placement estimate before the
+chains were added. A step after global routing now sizes the driver of
+every clock net whose loads read over 50 ps on the route estimate one size
+up. On this layout it took that one driver to a BUFx16f and then to a
+BUFx24, and the detailed routing and every later stage were run again. The
+routed database, GDS, netlists, SPEF, LEF, Liberty views and constraints
+are therefore new, and the pin order and scan order files are unchanged.
+
+A parent built around release 2.0 keeps its floorplan, pin connections,
+port budgets and supply feed. It must take the new LEF, Liberty and
+constraints and time its side again. The table below compares release 2.1
+with release 2.0. The figures of release 2.0 come from its release call,
+run 20c, and from ``runs/release20/``, and those of release 2.1 from run
+21a and ``runs/release21/``.
+
+========================  ============================  ============================  =======================
+Item                      Release 2.0                   Release 2.1                   Source
+========================  ============================  ============================  =======================
+Outline, pin shapes and   section 1                     unchanged                     routed DEF of each
+order, LEF pins                                                                       release, frozen check
+LEF abstract              M1 to M7 obstruction from     from x = 1.080 um             hand-off LEF of each
+                          x = 1.069 um                                                release
+RTL, netlist, placement,  release 2.0                   unchanged                     sign-off inputs, flow
+tree stage, scan order                                                                databases and scan
+                                                                                      order files
+Resized clock driver      ``BUFx12f_ASAP7_75t_L``       ``BUFx24_ASAP7_75t_L``        routed netlist,
+                                                                                      section 3.1
+Worst clock slew, SS      50.0 ps at                    48.7 ps at the root buffer    ``SS_func.rpt`` of
+                          ``clock_memory_1071``, one    inputs, none over             each release
+                          pin over 50 ps
+Clock insertion delay,    339.6 ps ``clk_core``,        340.1 ps ``clk_core``,        runs 20c and 21a
+mean at SS                361.7 ps ``clk_fabric``       361.4 ps ``clk_fabric``
+Register skew at SS,      45.9 ps ``clk_core``,         46.8 ps ``clk_core``,         ``SS_func.rpt`` of
+late                      11.4 ps ``clk_fabric``        11.1 ps ``clk_fabric``        each release
+Sign-off skew figure      40.7 ps                       42.5 ps                       runs 20c and 21a
+Port slack, ``func``      +20.8 ps input setup at SS,   +18.6 ps input setup at SS,   runs 20c and 21a
+                          +46.1 ps output hold at FF    +45.6 ps output hold at FF
+Liberty views at SS       DAC lanes up to 554.7 ps,     555.8 ps, 208.8 ps, 382.6 ps  hand-off Liberty of
+                          trigger hold 206.9 ps,                                      each release
+                          AHB-Lite setup 380.3 ps
+Power at the workload     89.26 mW                      89.27 mW                      runs 20c and 21a
+Static drop, worse rail   8.46 mV (1.21%)               8.40 mV (1.20%)               runs 20c and 21a
+Setup slack, ``func`` SS  +20.8 ps                      +18.6 ps                      runs 20c and 21a
+Hold slack, worst (FF)    +6.8 ps                       +6.9 ps                       runs 20c and 21a
+``scan_en`` latest SE     1,419.7 ps                    1,425.4 ps                    ``scan_enable_SS.rpt``
+pin, SS                                                                               of each release
+========================  ============================  ============================  =======================
+
+Every arc of the Liberty views moves with the new routing, by at most
+5.6 ps on a functional port (the setup of ``load_data[26]`` at SS) and
+6.9 ps on a scan port (``scan_out[5]`` at SS). The constraints name other
+reference registers on ``clk_core`` (section 2.2), and the settle time of
+``scan_en`` stays at 2 ns (section 5.3).
+
+The testbench of release 2.0 drove a reset edge in the same time step as a
+sampling of the ports, and its checks could then read ``load_ready`` before
+the design had lowered it. It failed ``reset_core`` on 3 and
+``reset_sweep`` on 9 of 200 seeds in that way, with no fault of the design.
+The bench of release 2.1 steps every reset edge off those steps, checks
+that ``load_ready`` is 0 at the first two core samples after a core reset
+ends, and ends its ``reset_both`` run with the resets in test mode. The
+RTL is unchanged, so the function at the ports is that of release 2.0.
+
+9.2 Release 2.0
 ---------------
 
 Release 2.0 is a derivative with new base masks. Its outline is smaller,
@@ -693,8 +815,7 @@ Setup slack, ``func`` SS  +33.0 ps                      +20.8 ps                
 Hold slack, worst         +6.7 ps                       +6.8 ps                       runs 13c and 20c
 ========================  ============================  ============================  =======================
 
-Every arc of the Liberty views moves with the new layout, and sections 1
-to 8 give the figures of release 2.0.
+Every arc of the Liberty views moved with the new layout.
 
 The spares stand in the base layers as the specification lists them
 (section 11.3). Each is named ``spare_<cluster>_<kind>_<cell>_<n>``, or
@@ -702,7 +823,7 @@ The spares stand in the base layers as the specification lists them
 and its output open, and carries the property ``spare_region`` with the
 placement region that holds it. ``make eco-spares`` lists them by region.
 
-9.2 Release 1.3
+9.3 Release 1.3
 ---------------
 
 Release 1.3 is the tape-out base of release 1.2 with spare cells, and on it
@@ -747,7 +868,7 @@ mute used 18 of them. At commit 2cf3701, which keeps release 1.3 buildable,
 ``make eco`` rebuilds the change and ``build/eco/final/eco_spares.rpt``
 lists the spares used and those left in each region.
 
-9.3 Release 1.2
+9.4 Release 1.2
 ---------------
 
 Release 1.2 is a full rebuild from the RTL (``FIR_TAPS`` = 2) that keeps the
@@ -816,7 +937,7 @@ and those of release 1.1 were
 the fabric tree by 8 buffers (release 1.1 by 6) and hung its 28 memory clock
 gates on 53 ``BUFx12f_ASAP7_75t_L``.
 
-9.4 Release 1.1
+9.5 Release 1.1
 ---------------
 
 Release 1.1 is the layout of release 1.0 (``FIR_TAPS`` = 2, run 8) with the

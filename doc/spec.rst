@@ -721,10 +721,11 @@ leaves are in the north strip, 81 to 167 ps after.
 The tree is sized on the placement estimate before the chains are hung on
 it. After global routing, the driver of every clock net whose loads read
 over 50 ps on the route estimate is sized one step up (BUFx8, BUFx12f,
-BUFx16f, BUFx24), and the net is routed again. On release 2.0 two chain
-heads 24 um from the BUFx12f of ``clknet_7_8_0_clk_core`` read 50.05 ps at
-SS on the sign-off extraction, over the 50 ps limit. Release 2.1 drives
-that net from a BUFx24, the only driver that the step sized.
+BUFx16f, BUFx24), and the net is routed again. On release 2.0 the two
+chain heads 24 um from the BUFx12f of ``clknet_7_8_0_clk_core`` read
+50.05 ps and 49.8 ps at SS on the sign-off extraction, the first over the
+50 ps limit. Release 2.1 drives that net from a BUFx24, the only driver
+that the step sized.
 
 Skew is stated over all sinks of each tree, registers and memory clock pins
 alike, at SS with the end-of-life derate, for the late and the early
