@@ -33,8 +33,10 @@ Its figures come from run 21a, the record call, which ran ``make signoff
 SIGNOFF_FLAGS=--record`` in the development checkout on this layout and gave
 SIGNOFF PASS with 30 checks passed and every own check passed. The
 committed views equal those that run 21a built. The release call, run 21b,
-runs ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout from an
-empty build folder and must rebuild the same DEF.
+ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+9dbe0c2 from an empty build folder, rebuilt the same DEF and gave SIGNOFF
+PASS with 31 checks passed, the record and the rebuilt views among them,
+and every own check passed.
 
 Each figure below names its source, and every source describes that one
 layout. The sources are listed below.
@@ -671,10 +673,9 @@ the chip's DRC and LVS.
 8 Open items
 ============
 
-Run 21b, the release call, must rebuild the layout of run 21a with the
-same DEF SHA-256 (008e71ef...) and pass sign-off with the release bars,
-the hand-off views equal to the committed ones and the figures equal to the
-record. The items below remain, with their figures.
+Run 21b, the release call, rebuilt the layout of run 21a with the same DEF
+SHA-256 (008e71ef...) and passed sign-off with the release bars. The items
+below remain, with their figures.
 
 =========================  ==================================================  ======================
 Item                       Figure                                              Source

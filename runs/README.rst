@@ -68,6 +68,9 @@ run20-12  final     +22.0     0         +6.9        --        0    11,925      r
 run20-13  final     +20.6     0         +6.9        --        0    11,900      run20_release.rst
 run20b    sign-off  +20.8     0         +6.8        --        0    11,914      run20_release.rst
 run20c    release   +20.8     0         +6.8        --        0    11,914      run20_release.rst
+run21-1   final     +21.4     0         +7.0        --        0    11,901      run21_release.rst
+run21a    record    +18.6     0         +6.9        --        0    11,914      run21_release.rst
+run21b    release   +18.6     0         +6.9        --        0    11,914      run21_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
@@ -85,6 +88,7 @@ Folder              Release and run
 ``release12/``      Release 1.2, run 12, with the unit tables
 ``release13/``      Release 1.3, run 13c
 ``release20/``      Release 2.0, run 20c, with the end-of-life timing reports
+``release21/``      Release 2.1, runs 21a and 21b, with the end-of-life timing reports
 ``baseline/``       Tables of the layout before the area recovery of run 11
 ``excerpts/``       Short excerpts of sign-off logs, one file a run
 ==================  ========================================================
