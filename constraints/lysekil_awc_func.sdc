@@ -9,7 +9,18 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name clk_core   -period 714  [get_ports clk_core]
+# The core clock's period: 714 ps for the 1.4 GHz part and 666 ps for the
+# 1.5 GHz grade (specification, section 12). Each grade's sign-off
+# configuration sets CORE_PERIOD_PS, and the layout flow sets it to the
+# grade's 666 ps, so one layout serves both. Without it the file gives the
+# 1.4 GHz part.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 714
+}
+
+create_clock -name clk_core   -period $core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 2857 [get_ports clk_fabric]
 
 set_clock_uncertainty -setup 20 [get_clocks clk_core]
@@ -96,7 +107,7 @@ set_output_delay {*}$fabric_edge -min 0    $ahb_outputs
 
 # Both resets are asserted at any time and enter only through synchronizers
 # in each domain, so they get a bound of one core period, not a port delay.
-set_max_delay -ignore_clock_latency 714 -from [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_fabric_n}]
 # A reset edge may fall anywhere in the cycle, so hold is not checked from the pins
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
@@ -110,10 +121,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # The request channel holds its payload through a four-phase handshake, so a
 # fabric-to-core path needs only one core period to land ahead of the
 # synchronized request.
-set_max_delay -ignore_clock_latency 714 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # The reply and status snapshot are held until the acknowledge is seen, so
 # core-to-fabric paths take the same bound.
-set_max_delay -ignore_clock_latency 714 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # The clocks are unrelated, so hold between them has no meaning
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # The clocks are unrelated, so hold between them has no meaning
