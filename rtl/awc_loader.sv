@@ -44,11 +44,14 @@ module awc_loader (
     beat_valid_q <= load_valid & load_ready;
   end
 
+  // Address and data are taken at every edge, straight from the pins, and
+  // only a beat with beat_valid_q set is written. An enable here put the
+  // valid-and-ready term, its fanout buffers and a hold mux on the port
+  // paths, which at 666 ps missed their 320 ps budget (specification,
+  // section 12).
   always_ff @(posedge clk) begin
-    if (load_valid & load_ready) begin
-      beat_addr_q <= load_addr;
-      beat_data_q <= load_data;
-    end
+    beat_addr_q <= load_addr;
+    beat_data_q <= load_data;
   end
 
   // Write register in the middle of the bank band, so that the beat crosses

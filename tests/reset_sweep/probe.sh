@@ -59,10 +59,9 @@ COPIES = {
     "awc_reset_sync_test_uninverted.sv": ("rtl/awc_reset_sync.sv", [
         ("      .A2 (rst_pin),\n", "      .A2 (rst_n_in),\n"),
     ]),
-    # beat register enabled by the ready register, not by load_ready
+    # beat valid taken by the ready register, not by load_ready
     "awc_loader_refused_beat.sv": ("rtl/awc_loader.sv", [
         ("    beat_valid_q <= load_valid & load_ready;\n", "    beat_valid_q <= load_valid & ready_q;\n"),
-        ("    if (load_valid & load_ready) begin\n", "    if (load_valid & ready_q) begin\n"),
     ]),
 }
 
