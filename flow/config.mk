@@ -91,16 +91,29 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOK_DIR)/clock_timing.tcl
 export FUNC_SDC_FILE          = $(SDC_FILE)
 
-# Setup is repaired to 15 ps at every stage. The routed estimate read 2.4 ps
-# better than sign-off's extraction, and the worst path, from load_valid into
-# the loader's beat register, also carries hold buffers.
-export SETUP_SLACK_MARGIN = 15
+# Setup is repaired to 15 ps at placement and after the tree, and to 10 ps
+# on the routed extraction, which read 13.4 ps where sign-off read 20.2 ps
+# on the layout that set these values. The global-route estimate read
+# -36.8 ps on that layout, so setup and slew repair on it bought about
+# 200 um2 of cells that routing did not need, over the grade's area bound:
+# repair skips the global route (specification, section 12).
+export SETUP_SLACK_MARGIN        = 15
+export ROUTED_SETUP_SLACK_MARGIN = 10
+export SKIP_INCREMENTAL_REPAIR   = 1
 
-# Hold is repaired at both corners to 10 ps, for what extraction adds. The
-# stock flow drops HOLD_SLACK_MARGIN before detailed routing, so the routed
-# repair reads it under a name of its own.
-export HOLD_SLACK_MARGIN        = 10
-export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
+# Hold is repaired at both corners to 8 ps, and to 6 ps on the routed
+# extraction against sign-off's 5 ps. The stock flow drops HOLD_SLACK_MARGIN
+# before detailed routing, so the routed repair reads it under a name of
+# its own. 2.1's margin of 10 ps took 1,392 hold buffers at the tree stage
+# of the 666 ps layout.
+export HOLD_SLACK_MARGIN        = 8
+export ROUTED_HOLD_SLACK_MARGIN = 6
+
+# The repair's finishing step for near misses swapped some 15,000 cells to
+# SLVT on the first 666 ps layout for under 3 ps of a global-route estimate,
+# which took the SLVT share to 36.6% against 28%. It is left out at every
+# stage.
+export SKIP_LAST_GASP = 1
 
 # ---------------------------------------------------------------------------
 # Routing

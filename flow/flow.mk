@@ -61,11 +61,12 @@ LAYOUT_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floo
 # Each step is built again when the checksum of its inputs changes, not
 # their dates: the hooks it runs and the settings it reads. A changed stamp
 # removes the step's database, and the stock flow goes on from there.
-LAYOUT_SETTINGS = DIE_AREA CORE_AREA ASAP7_USE_VT MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+LAYOUT_SETTINGS = CORE_PERIOD_PS DIE_AREA CORE_AREA ASAP7_USE_VT MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
   REMOVE_ABC_BUFFERS PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW \
   DONT_USE_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT CTS_ARGS \
   SKIP_CTS_REPAIR_TIMING MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-  ROUTED_HOLD_SLACK_MARGIN GLOBAL_ROUTE_ARGS DETAILED_ROUTE_ARGS FILL_CELLS GDS_ALLOW_EMPTY
+  ROUTED_HOLD_SLACK_MARGIN GLOBAL_ROUTE_ARGS DETAILED_ROUTE_ARGS FILL_CELLS GDS_ALLOW_EMPTY \
+  SKIP_LAST_GASP SKIP_INCREMENTAL_REPAIR ROUTED_SETUP_SLACK_MARGIN
 
 # $(1) stamp, $(2) database it removes, $(3) hooks, $(4) settings
 define layout-stamp
@@ -80,7 +81,7 @@ endef
 
 $(eval $(call layout-stamp,floorplan,2_1_floorplan.odb,\
   scan_swap.tcl synchronizers.tcl shift.sdc pins.tcl geometry.tcl query.tcl pins/south.txt pins/north.txt,\
-  DIE_AREA CORE_AREA ASAP7_USE_VT REMOVE_ABC_BUFFERS DONT_USE_CELLS))
+  CORE_PERIOD_PS DIE_AREA CORE_AREA ASAP7_USE_VT REMOVE_ABC_BUFFERS DONT_USE_CELLS))
 $(eval $(call layout-stamp,macros,2_2_floorplan_macro.odb,\
   macros.tcl regions.tcl geometry.tcl query.tcl,))
 $(eval $(call layout-stamp,taps,2_3_floorplan_tapcell.odb,\
@@ -92,19 +93,19 @@ $(eval $(call layout-stamp,scan,3_1_place_gp_skip_io.odb,\
 $(eval $(call layout-stamp,global_place,3_3_place_gp.odb,\
   scan_enable.tcl synchronizers.tcl query.tcl,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW))
 $(eval $(call layout-stamp,detail_place,3_5_place_dp.odb,\
-  region_members.tcl place_timing.tcl spare_repeaters.tcl query.tcl placement_report.tcl stage_report.tcl,\
-  SETUP_SLACK_MARGIN TNS_END_PERCENT))
+  region_members.tcl place_timing.tcl scan_enable_lock.tcl spare_repeaters.tcl query.tcl placement_report.tcl stage_report.tcl,\
+  SETUP_SLACK_MARGIN TNS_END_PERCENT SKIP_LAST_GASP))
 $(eval $(call layout-stamp,cts,4_1_cts.odb,\
   clock_tree.tcl clock_balance.tcl clock_query.tcl clock_layers.tcl clock_timing.tcl clock_report.tcl shift.sdc \
   scan_reorder.tcl synchronizers.tcl \
   stage_report.tcl query.tcl $(abspath $(LAYOUT_SDC)),\
-  CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT))
+  CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_LAST_GASP))
 $(eval $(call layout-stamp,global_route,5_1_grt.odb,\
   clock_layers.tcl clock_query.tcl global_route_report.tcl clock_slew_repair.tcl clock_report.tcl stage_report.tcl,\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_LAST_GASP SKIP_INCREMENTAL_REPAIR))
 $(eval $(call layout-stamp,detail_route,5_2_route.odb,\
-  route_timing.tcl clock_report.tcl stage_report.tcl,DETAILED_ROUTE_ARGS ROUTED_HOLD_SLACK_MARGIN))
+  route_timing.tcl scan_enable_lock.tcl query.tcl clock_report.tcl stage_report.tcl,DETAILED_ROUTE_ARGS ROUTED_HOLD_SLACK_MARGIN ROUTED_SETUP_SLACK_MARGIN))
 $(eval $(call layout-stamp,fill,5_3_fillcell.odb,,FILL_CELLS))
 $(eval $(call layout-stamp,final,6_1_fill.odb,\
   top_layers.tcl final_timing.tcl clock_report.tcl stage_report.tcl,GDS_ALLOW_EMPTY))

@@ -10,6 +10,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 # what that costs. The repair also takes itself back when full timing ends
 # worse than it began, as it did once on the reset path into the clock
 # gates' enables, and the second pass starts afresh from there.
+source $flow_dir/scan_enable_lock.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -5,12 +5,22 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 
+# Scan enable network released for the slew repair
+set ::scan_enable_hold 0
+source $flow_dir/scan_enable_lock.tcl
+
 # Each round extracts, repairs setup, hold and limits, routes the changes
 # and keeps the round only if it gained.
+# Ends that meet the hold margin get no padding: on the 666 ps layout the
+# repair padded 1,192 such ends with 830 buffers (65 um2) for coupling and
+# variation, where every end already met the margin (specification,
+# section 12).
 set_dont_use $::env(DONT_USE_CELLS)
 repair_routed_timing \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) \
+  -hold_args [list -hold_missed_only] \
+  -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
 
 # The checker writes one entry for each marker that is left.

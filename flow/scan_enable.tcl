@@ -73,36 +73,49 @@ set sinks [lmap iterm $sinks {
 }]
 
 # Sinks are cut across their longer side into as few clusters as the
-# fanout allows, each side taking its share of whole clusters.
-proc clusters {points limit} {
+# fanout allows, each side taking its share of whole clusters. A cluster
+# that spans more than the span limit (half the perimeter of its box, in
+# database units) is cut in two as well.
+proc clusters {points limit span} {
   set count [llength $points]
   set parts [expr {($count + $limit - 1) / $limit}]
-  if {$parts <= 1} {
-    return [list $points]
-  }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$parts <= 1} {
+    if {$count < 2 || $width + $height <= $span} {
+      return [list $points]
+    }
+    set parts 2
+  }
+  set wide [expr {$width >= $height}]
   set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
   set cut [expr {round(double($count) * ($parts / 2) / $parts)}]
-  return [concat [clusters [lrange $sorted 0 $cut-1] $limit] \
-                 [clusters [lrange $sorted $cut end] $limit]]
+  return [concat [clusters [lrange $sorted 0 $cut-1] $limit $span] \
+                 [clusters [lrange $sorted $cut end] $limit $span]]
 }
 
 set sink_count [llength $sinks]
 
-# Leaves first, then each level drives the one below, up to the root. A
-# leaf buffer drives 24 flops close together. Above the leaves, the nets
-# span the die, so each strong buffer drives eight from the middle of its
-# group and slew repair has little left to do.
+# Leaves first, then each level drives the one below, up to the root. An
+# SE pin loads about 1 fF at SS, so a leaf BUFx4 with 24 pins read 115 ps
+# of slew on the placement estimate, over the 90 ps limit, and slew repair
+# then sized 460 of 485 leaves up and added 560 buffers: 168 um2 in all on
+# the release 2.1 netlist at 666 ps. A BUFx10 is the cheapest drive per fF
+# among the buffers, so each leaf is a BUFx10 with at most 32 pins within
+# 24 um (half the perimeter of their box), about 40 fF. Above the leaves,
+# the nets span the die, so each strong buffer drives eight from the middle
+# of its group and slew repair has little left to do (specification,
+# section 12).
 set level 0
 set count 0
-set fanout 24
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-while {[llength $sinks] > $fanout} {
+set fanout 32
+set span [expr {24 * [$block getDbUnitsPerMicron]}]
+set buffer_master [$db findMaster BUFx10_ASAP7_75t_R]
+while {[llength $sinks] > 1} {
   set drivers {}
-  foreach cluster [clusters $sinks $fanout] {
+  foreach cluster [clusters $sinks $fanout $span] {
     set name "scan_enable_buffer_${level}_$count"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block "${name}_out"]
@@ -127,7 +140,8 @@ while {[llength $sinks] > $fanout} {
   set sinks $drivers
   incr level
   set fanout 8
-  set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
+  set span [expr {1000 * [$block getDbUnitsPerMicron]}]
+  set buffer_master [$db findMaster [expr {$level == 1 ? "BUFx12f_ASAP7_75t_R" : "BUFx16f_ASAP7_75t_R"}]]
 }
 foreach point $sinks {
   set sink [lindex $point 0]
