@@ -32,7 +32,14 @@ HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/lysekil_awc,.lef _pins.txt .v 
 HANDOFF_COPIES       = $(addprefix $(HANDOFF_DIR)/lysekil_awc,.odb .gds)
 HANDOFF_SPEFS        = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lysekil_awc_$(corner).spef)
 HANDOFF_MODELS       = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lysekil_awc_$(corner).lib)
-HANDOFF_SDCS         = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lysekil_awc_$(mode).sdc)
+HANDOFF_SDCS         = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lysekil_awc_$(mode).sdc) \
+                       $(HANDOFF_DIR)/lysekil_awc_func_1g5.sdc
+
+# The views of the 1.4 GHz part read the SDC at 714 ps, and the 1.5 GHz
+# grade has a functional SDC view of its own at 666 ps (specification,
+# section 12); the timing models do not depend on the period.
+HANDOFF_PERIOD_1G4 = CORE_PERIOD_PS=714
+HANDOFF_PERIOD_1G5 = CORE_PERIOD_PS=666
 HANDOFF_VIEWS        = $(HANDOFF_COPIES) $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 
 HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
@@ -99,13 +106,20 @@ $(HANDOFF_DIR)/lysekil_awc_%.spef: $(HANDOFF_PARASITICS)/%.spef
 $(HANDOFF_DIR)/lysekil_awc_%.lib: $(HANDOFF_DIR)/lysekil_awc_%.spef $(HANDOFF_DIR)/lysekil_awc_func.sdc \
   $(HANDOFF_DEF) constraints/lysekil_awc_func.sdc $(HANDOFF_SCRIPTS)/timing_model.tcl \
   $(HANDOFF_SCRIPTS)/derate.py $(HANDOFF_SCRIPTS)/kit.tcl
-	$(call handoff-session,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$< \
+	$(call handoff-session,$(HANDOFF_ENV) $(HANDOFF_PERIOD_1G4) HANDOFF_CORNER=$* HANDOFF_SPEF=$< \
 	  HANDOFF_SDC=constraints/lysekil_awc_func.sdc HANDOFF_DERATES=$(HANDOFF_DIR)/lysekil_awc_func.sdc \
 	  $(HANDOFF_TIMER),$(HANDOFF_SCRIPTS)/timing_model.tcl,model_$*)
 
+$(HANDOFF_DIR)/lysekil_awc_func_1g5.sdc: constraints/lysekil_awc_func.sdc $(HANDOFF_DIR)/lysekil_awc_SS.spef \
+  $(HANDOFF_DEF) $(HANDOFF_SCRIPTS)/constraints.tcl $(HANDOFF_SCRIPTS)/kit.tcl
+	$(call handoff-session,$(HANDOFF_ENV) $(HANDOFF_PERIOD_1G5) HANDOFF_MODE=func \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/lysekil_awc_SS.spef HANDOFF_SDC=$< HANDOFF_OUT_SDC=$@ \
+	  $(HANDOFF_TIMER),$(HANDOFF_SCRIPTS)/constraints.tcl,sdc_func_1g5)
+
 $(HANDOFF_DIR)/lysekil_awc_%.sdc: constraints/lysekil_awc_%.sdc $(HANDOFF_DIR)/lysekil_awc_SS.spef \
   $(HANDOFF_DEF) $(HANDOFF_SCRIPTS)/constraints.tcl $(HANDOFF_SCRIPTS)/kit.tcl
-	$(call handoff-session,$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF_DIR)/lysekil_awc_SS.spef \
+	$(call handoff-session,$(HANDOFF_ENV) $(HANDOFF_PERIOD_1G4) HANDOFF_MODE=$* \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/lysekil_awc_SS.spef \
 	  HANDOFF_SDC=$< $(HANDOFF_TIMER),$(HANDOFF_SCRIPTS)/constraints.tcl,sdc_$*)
 
 # ---------------------------------------------------------------------------

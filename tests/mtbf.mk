@@ -15,7 +15,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-.PHONY: mtbf mtbf-bad
+.PHONY: mtbf mtbf-bad mtbf-grades
+
+# Both grades of the one layout: the 1.5 GHz grade's 666 ps in MTBF_OUT, the
+# 1.4 GHz part's 714 ps in MTBF_OUT/1g4 (specification, section 12)
+mtbf-grades:
+	$(MAKE) mtbf CORE_PERIOD_PS=666
+	$(MAKE) mtbf CORE_PERIOD_PS=714 MTBF_OUT=$(MTBF_OUT)/1g4
 
 # Characterization, timing and the figures, then the bad characterizations,
 # which must be refused
