@@ -8,7 +8,9 @@
 # than the earliest free ones. Early leaves get a chain of small buffers
 # ahead of their input until every leaf lies within the window below the
 # latest. Taking levels out below the gates instead made the gates slower.
-set balance_window 30.0
+# At 666 ps a window of 30 ps left 48.6 ps of skew over all sinks at SS on
+# the sign-off parasitics, over the 45 ps goal, so the window is 24 ps.
+set balance_window 24.0
 set balance_buffer BUFx2_ASAP7_75t_L
 
 # Latest register arrival behind each leaf driver of a clock, in ps
@@ -218,9 +220,10 @@ foreach clock {clk_core} {
 # 167 ps after. A late memory's chain is built again from a net higher up
 # the tree, from that net's pin nearest the memory, so that no trunk gets a
 # long branch, and an early one from a net lower down. The target lies
-# 12 ps inside the window, because extraction put the memories 8 to 12 ps
-# later against the registers than the placement estimate did.
-set memory_target 12.0
+# 16 ps inside the window, because extraction put the memories 8 to 16 ps
+# later against the registers than the placement estimate did (bank 10 at
+# 3.6 ps past the latest register with a target of 12 ps at 666 ps).
+set memory_target 16.0
 set ::memory_step [expr {20.0 * [$block getDbUnitsPerMicron]}]
 set ::memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::memory_count 1000

@@ -101,13 +101,14 @@ export SETUP_SLACK_MARGIN        = 15
 export ROUTED_SETUP_SLACK_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR   = 1
 
-# Hold is repaired at both corners to 8 ps, and to 6 ps on the routed
-# extraction against sign-off's 5 ps. The stock flow drops HOLD_SLACK_MARGIN
+# Hold is repaired at both corners to 8 ps before routing and on the routed
+# extraction. A routed margin of 6 ps left 5.4 ps at FF on the sign-off
+# parasitics, against the 5 ps goal. The stock flow drops HOLD_SLACK_MARGIN
 # before detailed routing, so the routed repair reads it under a name of
 # its own. 2.1's margin of 10 ps took 1,392 hold buffers at the tree stage
 # of the 666 ps layout.
 export HOLD_SLACK_MARGIN        = 8
-export ROUTED_HOLD_SLACK_MARGIN = 6
+export ROUTED_HOLD_SLACK_MARGIN = 8
 
 # The repair's finishing step for near misses swapped some 15,000 cells to
 # SLVT on the first 666 ps layout for under 3 ps of a global-route estimate,

@@ -23,6 +23,10 @@ repair_routed_timing \
   -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
 
+# SLVT share
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+source $flow_dir/threshold_recovery.tcl
+
 # The checker writes one entry for each marker that is left.
 set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
 detailed_route -check_only -output_drc $drc_file
