@@ -91,15 +91,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOK_DIR)/clock_timing.tcl
 export FUNC_SDC_FILE          = $(SDC_FILE)
 
-# Setup is repaired to 15 ps at placement, after the tree and on the routed
-# extraction. With 10 ps on the routed extraction, a bank read path that the
-# flow read at 10.5 ps read 9.3 ps at sign-off. The global-route estimate
-# read -36.8 ps on a layout whose routed extraction read +13.4 ps, so setup
-# and slew repair on it bought about 200 um2 of cells that routing did not
-# need, over the grade's area bound: repair skips the global route
-# (specification, section 12).
+# Setup is repaired to 15 ps at placement and after the tree, and to 20 ps
+# on the routed extraction. The bank read paths read 5 to 6 ps less at
+# sign-off than there: with 10 and 15 ps of routed margin, sign-off read
+# 9.3 and 10.3 ps at 666 ps. The global-route estimate read -36.8 ps on a
+# layout whose routed extraction read +13.4 ps, so setup and slew repair
+# on it bought about 200 um2 of cells that routing did not need, over the
+# grade's area bound: repair skips the global route (specification,
+# section 12).
 export SETUP_SLACK_MARGIN        = 15
-export ROUTED_SETUP_SLACK_MARGIN = 15
+export ROUTED_SETUP_SLACK_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR   = 1
 
 # Hold is repaired at both corners to 8 ps before routing and on the routed
