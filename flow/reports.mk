@@ -38,7 +38,15 @@ reports_session = REPORT_CORNER=$(1) REPORT_MODE=$(2) REPORT_CHECKS="$(3)" REPOR
   REPORT_TOP=$(or $(TOP),lysekil_awc) FLOW_HOME=$(FLOW_HOME) \
   $(REPORTS_TIMER) -no_init -threads 1 -exit flow/timing_reports.tcl
 
-.PHONY: reports reports-bad
+.PHONY: reports reports-bad reports-grades
+
+# Both grades of the one layout: the SDC at 714 ps for the 1.4 GHz part and
+# at 666 ps for the 1.5 GHz grade, each into a folder of its own
+reports-grades:
+	$(MAKE) --no-print-directory -f $(REPORTS_MAKEFILE) reports CORE_PERIOD_PS=714 \
+	  REPORTS_DIR=$(REPORTS_DIR)/1g4 REPORTS_SIGNOFF=$(REPORTS_SIGNOFF)
+	$(MAKE) --no-print-directory -f $(REPORTS_MAKEFILE) reports CORE_PERIOD_PS=666 \
+	  REPORTS_DIR=$(REPORTS_DIR)/1g5 REPORTS_SIGNOFF=$(REPORTS_SIGNOFF)
 
 # The sessions run side by side in a make of this file alone
 reports:

@@ -559,7 +559,8 @@ proc limit_checks {kind args} {
 # --------------------------------------------------------------------------
 
 set design [get_name [sta::top_instance]]
-set lines [list "$design timing at $corner in $mode mode" ""]
+set core_period [expr {round([get_property [get_clocks clk_core] period])}]
+set lines [list "$design timing at $corner in $mode mode, clk_core at $core_period ps" ""]
 lappend lines [format "%-12s %-64s %s" input file sha256]
 # Paths are shown from the checkout, or by file name alone, so that a
 # committed report holds no path of the machine that made it.
