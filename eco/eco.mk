@@ -41,8 +41,8 @@ $(ECO_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
 # ---------------------------------------------------------------------------
 
 # A change starts from the signed-off base, which the unchanged flow
-# rebuilds; its final DEF must be that base's (release 2.1, runs 21a and 21b).
-ECO_BASE_SHA256 = 008e71ef0355fcc9f378c0dda4b65c2ed47a3c6ac850fbf4d739298c7b048118
+# rebuilds; its final DEF must be that base's (release 3.0).
+ECO_BASE_SHA256 = ae7930cd999997155d2ade604bf829ab2ec6c1d088141efea3c47b51bd845120
 
 eco-check-base:
 	echo "$(ECO_BASE_SHA256)  $(LAYOUT_FINAL)/lysekil_awc.def" | sha256sum --check --status \
