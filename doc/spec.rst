@@ -340,8 +340,9 @@ directly on ``clk_fabric``.
 A beat is transferred at a ``clk_core`` edge at which ``load_valid`` and
 ``load_ready`` are both 1. It writes ``load_data`` to word
 ``load_addr[7:0]`` of bank ``load_addr[11:8]``. The beat is held in the pin
-register, then in a write register in the middle of the bank band, and the
-bank writes it 2 edges after the beat was taken, so a program that is armed
+register, which takes the pins at every edge with a valid bit that only a
+transferred beat sets, then in a write register in the middle of the bank
+band, and the bank writes it 2 edges after the beat was taken, so a program that is armed
 after the last beat reads the new data.
 
 ``load_ready`` is 1 only while the core is out of reset and every channel is
@@ -695,9 +696,10 @@ only gate that drives a 25 fF macro clock pin within 50 ps, and it needs
 about 75 ps of enable setup at SS. The gate enables are therefore the
 tightest paths of their units, and the flow repairs them with the rest.
 Groups whose enable comes late or changes often
-keep their multiplexers: the loader's beat register (enable from the
-``load_valid`` pin, rate 0.41), the window register (0.36), the lane gains
-(0.36) and the next fetch (0.19).
+keep their multiplexers: the window register (0.36), the lane gains
+(0.36) and the next fetch (0.19). The loader's beat address and data
+registers have no enable from release 3.0 on: they take the pins at every
+edge, and only the beat valid bit follows the handshake (section 12.3).
 
 8.3 Clock trees
 ---------------
@@ -1174,3 +1176,185 @@ runs the frame on the base with no change and lists the free spares.
 The first such change was the lane mute of release 1.3 (section 3.4), made
 with 18 spares and 40 nets routed again on the release 1.3 base. Release
 2.0 has the mute in the RTL, and its base carries every spare free.
+
+12 The 1.5 GHz speed grade
+==========================
+
+Release 3.0 adds a faster speed grade: the core clock at 1.5 GHz (666 ps,
+the DAC sample clock at 6.0 GS/s), with the function, the 14-cycle trigger
+latency, the outline, the pins and the pin order of release 2.1, so that the
+chip can take it in place of 2.1. One layout serves both grades. It is
+signed off under the limits of the 1.4 GHz part and under those of the
+grade, which differ only in the core period and in the memory power of the
+drop analysis, scaled by 1.5/1.4.
+
+The SDC reads the core period from ``CORE_PERIOD_PS`` (714 when it is not
+set). Each grade's sign-off configuration sets it in its modes
+(``signoff/lysekil_awc.toml`` and ``signoff/lysekil_awc_1g5.toml``, both
+with the shared ``signoff/lysekil_awc_common.toml``), and synthesis and the
+layout flow are run at the grade's 666 ps. The bounds that count one core
+period, on the crossings and from the reset pins, follow the period.
+
+12.1 What does not move
+-----------------------
+
+- The port budgets are absolute: the trigger arrives 360 ps, the load port
+  320 ps after the mean clock arrival, and the DAC lanes must be out 250 ps
+  before the next one. At 666 ps the load port keeps 346 ps of the period
+  for its own path, setup and uncertainty, 48 ps less than at 714 ps.
+- Hold and the shift mode do not depend on the core period. Hold is held
+  at +5 ps at every corner and mode, as before.
+- A synchronizer's first stage has 48 ps less to resolve, which divides the
+  MTBF by exp(48 ps / tau) and multiplies the sampling rate by 1.07
+  (section 7.5). ``make mtbf`` is run at both periods.
+- The latency stays 14 cycles on every channel and the bank read stays one
+  cycle; the locked bench checks both.
+
+12.2 Release 2.1 at 666 ps
+--------------------------
+
+Run 22a timed the release 2.1 layout (DEF 008e71ef...) under the grade's
+configuration (``--only timing``; ``runs/run22_grade.rst``). Setup at SS
+with the end-of-life derate misses by 29.4 ps, on 353 of the 25,066 ends
+that sign-off counts. The own timing report on the same parasitics groups
+its 25,269 ends by unit, as listed below.
+
+==========  =========  =========  ===========  ========  ===========================
+Group       Ends       At 714 ps  At 666 ps    Failing   Worst path at 666 ps
+==========  =========  =========  ===========  ========  ===========================
+ports       401        +18.6      -29.4        46        ``load_valid`` to
+                                                         ``u_loader.beat_data_q``,
+                                                         7 stages, 267 ps
+gain        2,838      +28.4      -19.6        160       lane gain to gain
+                                                         product, 20 stages
+FIR         4,572      +30.8      -17.2        127       window to product,
+                                                         19 stages, 594 ps
+sequencer   10,680     +31.2      -16.8        19        ramp target to lane
+                                                         gain, 21 stages
+bank read   256        +39.6      -8.4         1         bank 11 to
+                                                         ``read_data_q[161]``,
+                                                         10 stages, 63 ps of skew
+other       2,035      +62.6      +14.6        0         write data to bank 15
+window      3,447      +76.7      +28.7        0
+crossings   140        +124.9     +76.9        0
+loader      233        +135.6     +87.6        0
+transport   511        +162.0     +114.0       0
+AHB         156        +2,328.6   +2,328.6     0
+==========  =========  =========  ===========  ========  ===========================
+
+12.3 Causes and fixes
+---------------------
+
+The load port. The beat registers took address and data only when
+``load_valid`` and ``load_ready`` were both high. The path from the pin ran
+through that AND, two buffers that share it out to the 76 address and
+data registers, the AO222 that holds the register, and two hold buffers:
+267 ps after a pin that arrives 320 ps after the mean clock. Fix, in the
+RTL (``awc_loader``): the beat address and data registers take the pins
+at every edge, and only ``beat_valid_q`` keeps the handshake. The write
+register takes a beat only when ``beat_valid_q`` is set, and the bank write
+follows it as before, so the banks see the same writes on the same edges
+and no latency changes. The AND, the two buffers and the AO222 take 142 ps
+of the path (31, 29, 30 and 52 ps); the hold buffers that the shorter path
+needs at FF give some of it back. Estimated gain: at least 50 ps.
+
+The write register keeps its enable because its outputs run across the
+bank band to all 16 banks. A first layout with the write register also
+following the pins at every edge read 1.6 mW more in those wires at 1.4 GHz
+(run 22e), since the pins change at every edge of the workload.
+
+The arithmetic (FIR, gain, sequencer). These paths are 19 to 25 stages of
+594 to 610 ps. Synthesis times the whole netlist against the clock and,
+where one path cannot reach it, relaxes the clock to that path's reach. At
+714 ps the load port path missed by 245 ps on synthesis's own layout
+estimate, so the release 2.1 netlist was built for about 960 ps and the
+layout's repair made up the rest. With the port fixed, synthesis at 666 ps
+aims at about 810 ps, set by the reset pin's path to ``load_ready``, and
+every repair of the layout works to 666 ps. Estimated gain: 25 to 45 ps,
+for about 2% more logic area. Where: synthesis and the repair target only.
+
+The bank read. The worst path runs from the memory's clock (253 ps at SS
+with the wider memory derate) through the three-level select to
+``read_data_q``, with 63 ps between the memory's late clock and the
+register's early one. The select and its wire are repaired with the rest.
+A later clock on the read data registers, which the transport stage could
+pay for, was held in reserve and was not needed (12.5).
+
+Paths in reach. The window, transport, loader, crossing and AHB groups
+pass with 28 ps or more at 666 ps and are not changed. The other group,
+the loader's write data into the banks, keeps +14.6 ps, inside the flow's
+margin, and is repaired with the rest.
+
+12.4 Layout
+-----------
+
+The layout keeps the outline, the rows, the pins and the floorplan of
+release 2.1. The changes below were judged on the routed estimate of the
+flow and, where they moved a bound, on sign-off's own runs.
+
+- Clock tree. The insertion delay at SS is about 340 ps, half the period,
+  and the late derate of 1.11 against the early 0.95 acts on the part that
+  launch and capture do not share (about 110 ps past a channel's gate, or
+  18 ps). The tree and its layers stay as in release 2.1. The leaves are
+  evened out into a window of 24 ps (was 30 ps), and the memory chains aim
+  16 ps inside it (was 12 ps): with the old values the first 666 ps layout
+  read 48.6 ps of skew over all sinks at SS, over the 45 ps goal.
+- Repair stages. Setup is repaired to 15 ps at placement and after the
+  tree, and to 20 ps on the routed extraction, because the bank read paths
+  read 5 to 6 ps less at sign-off than there. It is not repaired on the
+  global routes, whose estimate read setup 50 ps worse than the routed
+  extraction: repair there added about 200 um2 of cells that routing did
+  not need. Hold is repaired
+  to 8 ps at both corners, and the routed repair pads no end that meets its
+  margin (it had added 830 buffers for coupling). The scan inputs are
+  repaired with 8 ps more, because the flow times them against the
+  reference registers of the tree stage and sign-off against those of the
+  routed tree.
+- Threshold voltages. The repair's finishing step for near misses is left
+  out: on the first 666 ps layout it took some 15,000 cells to SLVT, 36.6%
+  of all cells, for under 3 ps of a global-route estimate. After the routed
+  repair, a rule holds the SLVT share at 27.5%: SLVT data cells with at
+  least 30 ps of setup slack go to their LVT twin, the largest slack first,
+  and a batch that takes setup or hold under its margin is taken back
+  (``flow/threshold_recovery.tcl``).
+- Scan enable. Release 2.1 had 1,526 buffers and inverters on
+  ``scan_en``, 165 um2, up to 35 deep, because a BUFx4 leaf drove 24 SE pins
+  of about 1 fF each (115 ps of slew at SS on the placement estimate), and
+  the slew and setup repairs then sized and rebuffered the tree. The
+  designed network (``flow/scan_enable.tcl``) cuts the SE pins into leaves
+  of at most 32 pins within 24 um, each driven by a BUFx10, the cheapest
+  drive per fF among the buffers, with BUFx12f and BUFx16f levels above
+  them that take eight each, up to one buffer behind the port buffer. From
+  the placement's slew repair to the routed repair the network is held
+  (``flow/scan_enable_lock.tcl``). The routed repair may then mend the
+  leaves whose clock gates the tree stage moved away.
+
+12.5 Result
+-----------
+
+The layout of release 3.0 has the DEF SHA-256 ae7930cd... The figures
+below come from its record calls, run 30a (``runs/run22_grade.rst``),
+under each grade's configuration, and are set against release 2.1 (run
+21a). The release call (run 30b) is recorded in ``runs/run30_release.rst``.
+
+===========================================  =================  =================  =================
+Figure                                       2.1                3.0 at 1.4 GHz     3.0 at 1.5 GHz
+===========================================  =================  =================  =================
+Setup slack, ``func``, SS, end-of-life       +18.6 ps           +69.0 ps           +21.0 ps
+Hold slack, worst corner and mode            +6.9 ps            +6.8 ps            +6.8 ps
+Power at the workload, TT                    89.27 mW           90.01 mW           95.78 mW
+Standard cell area, spares included          11,914 um2         11,830 um2         11,830 um2
+Cells as placed                              82,062             80,465             80,465
+Synthesized cells                            56,119             57,607             57,607
+Sign-off clock skew                          42.5 ps            40.0 ps            40.0 ps
+Mean insertion delay of ``clk_core``, SS     340.1 ps           370.2 ps           370.2 ps
+Synchronizer MTBF, SS, tau x 1.11            2.1e8 years        2.1e8 years        6.0e6 years
+===========================================  =================  =================  =================
+
+The cell area bound of both configurations is the grade's 12,330 um2, and
+the power bound at 1.4 GHz is 93 mW (design review, W1). The first 666 ps
+layout read 12,542 um2 and 92.8 mW at 1.4 GHz (run 22b), and the final one
+stays under 2.1's bounds of 11,972 um2 and 91 mW as well. The grade costs
+6.5 mW at 1.5 GHz, of which 4.0 mW is the memory power that the limits scale
+with the clock.
+

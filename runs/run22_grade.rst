@@ -1,0 +1,84 @@
+.. ==========================================================================
+.. run22_grade.rst
+.. Layout runs of the 1.5 GHz speed grade
+.. ==========================================================================
+
+==========================================
+Run 22: the 1.5 GHz grade on one layout
+==========================================
+
+1 Release 2.1 at 666 ps
+=======================
+
+Run 22a timed the release 2.1 layout (DEF 008e71ef...) under the grade's
+configuration with ``signoff run signoff/lysekil_awc_1g5.toml --only
+timing``, and the own timing report read the same parasitics at SS
+(``runs/excerpts/run22a_grade.txt``). Setup misses by 29.4 ps on 353 ends,
+from ``load_valid`` into the loader's beat register. Under the 1.4 GHz
+configuration the layout passes as before. The groups are listed in the
+specification, section 12.2, with the causes and fixes in section 12.3.
+
+2 Layouts
+=========
+
+Each run below is a full layout from the netlist named, judged by the
+flow's routed report at 666 ps and, where it decided something, by the
+sign-off command's timing and power checks on that layout. Area is the
+flow's standard cell area with the spares.
+
+======  ===============================================  =========  ==========  =====  ===========================================
+Run     Change                                           Flow WNS   Area (um2)  SLVT   Sign-off
+======  ===============================================  =========  ==========  =====  ===========================================
+22b     Loader beat registers without enable;            +14.3 ps   12,542      36.6%  +20.0 ps at 666 ps (load port);
+        synthesis and layout at 666 ps                                                 92.8 mW at 1.4 GHz
+22c     Near-miss finish of the repair left out          +25.7 ps   12,452      25.5%  --
+22d     Scan enable tree by design, held after the       +7.9 ps    12,470      24.2%  --
+        placement; routed hold margin 6 ps
+22e     Routed hold repair without padding; hold         +21.6 ps   12,433      25.7%  --
+        margin 8 ps before routing
+22f     No setup or slew repair on global routes;        +13.4 ps   12,247      26.6%  +19.0 ps at 666 ps; 98.3 mW at 1.5 GHz
+        routed setup margin 10 ps                                                      (over 98); 26 SE pins over 90 ps
+22g     Scan enable released for the routed repair;      +31.0 ps   12,275      27.5%  --
+        leaf window 24 ps; SLVT rule; hold 8 ps
+22h     Write register loads only valid beats (new       +10.5 ps   11,792      25.8%  +9.3 ps at 666 ps (bank read); hold
+        netlist)                                                                       +2.4 ps at FF in shift; 95.7 mW
+22i     Routed setup margin 15 ps; scan inputs           +15.8 ps   11,817      27.5%  +10.3 ps at 666 ps (bank read),
+        repaired with 8 ps more hold                                                   +58.3 ps at 714 ps; hold +6.8 ps;
+                                                                                       90.0 and 95.8 mW
+======  ===============================================  =========  ==========  =====  ===========================================
+
+Runs 22c to 22g used the netlist of run 22b, and runs 22h and 22i the
+netlist of the final RTL. The sign-off figures of run 22i are those of its
+record calls (section 3).
+
+Tried and not kept:
+
+- A power recovery step after the global-route repair (``repair_timing
+  -recover_power``), and the routed repair's own recovery: the repair took
+  each back, once because it cost slack below its margin and once with no
+  change at all.
+- Setup margins of 8 and 11 ps at every stage: 12,423 and 12,450 um2, no
+  better than 15 ps.
+- Synthesis at 714 ps and at 690 ps for a layout at 666 ps: +2.8 ps with
+  12,485 um2, and +11.3 ps with 12,193 um2 but 30.9% SLVT.
+- A leaf window of 22 ps with repair on the global routes: the spread fell
+  to 35 ps but the routed setup slack to +1.9 ps.
+
+3 Record
+========
+
+The record calls ran ``signoff run CONFIG --record --only
+bench,size,placement,routing,power,timing`` for each configuration on the
+layout of run 22i. The figures that moved against release 2.1 are listed
+below.
+
+=====================  ==============  =================  =================
+Figure                 2.1 (run 21a)   3.0 at 1.4 GHz     3.0 at 1.5 GHz
+=====================  ==============  =================  =================
+Setup slack, SS        +18.6 ps        +58.3 ps           +10.3 ps
+Hold slack             +6.9 ps         +6.8 ps            +6.8 ps
+Cell area              11,914 um2      11,830 um2         11,830 um2
+Power, TT              89.27 mW        90.01 mW           95.78 mW
+Synthesized cells      56,119          57,607             57,607
+Wire length            645,941 um      623,770 um         623,770 um
+=====================  ==============  =================  =================
