@@ -320,7 +320,7 @@ W1   Both grades sign off one layout, but the 1.4 GHz configuration  high      T
      allows 12,330 um2 and 98 mW; 2.1 already read 11,914 um2 and              666 ps layout (specification, section 12.5)
      89.3 mW, and the grade adds logic, so the 1.4 GHz call fails
 W2   The bank read (-8.4 ps at 666 ps) was grouped with the deep     medium    The bank read is judged on its own in section 12.3. Its paths   Run 22h read 9.3 ps on the bank
-     arithmetic, but its worst path is 10 stages with 253 ps of                are repaired with the rest, and the routed repair aims at       read; runs 22i and 30a read the
+     arithmetic, but its worst path is 10 stages with 253 ps of                are repaired with the rest, and the routed repair aims at       read, run 22i 10.3 ps; run 30a the
      memory clock-to-output and 63 ps of skew; repair reaches only             15 ps. A later clock on the read data registers stays in        figures of section 12.5
      its select and wire                                                       reserve
 W3   The loader change removed the line that the reset probe's       medium    The probe's refused-beat copy keeps only its edit of            make probe-reset on the 3.0 RTL: 5

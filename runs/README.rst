@@ -71,10 +71,22 @@ run20c    release   +20.8     0         +6.8        --        0    11,914      r
 run21-1   final     +21.4     0         +7.0        --        0    11,901      run21_release.rst
 run21a    record    +18.6     0         +6.9        --        0    11,914      run21_release.rst
 run21b    release   +18.6     0         +6.9        --        0    11,914      run21_release.rst
+run22a    timing    -29.4     2.099     --          --        --   11,914      run22_grade.rst
+run22b    final     +14.3     0         +6.9        --        0    12,542      run22_grade.rst
+run22c    final     +25.7     0         +6.9        --        0    12,452      run22_grade.rst
+run22d    final     +7.9      0         +7.1        --        0    12,470      run22_grade.rst
+run22e    final     +21.6     0         +7.1        --        0    12,433      run22_grade.rst
+run22f    final     +13.4     0         +6.9        --        0    12,247      run22_grade.rst
+run22g    final     +31.0     0         +7.2        --        0    12,275      run22_grade.rst
+run22h    final     +10.5     0         +6.9        --        0    11,792      run22_grade.rst
+run22i    final     +15.8     0         +6.9        --        0    11,817      run22_grade.rst
+run22j    final     +20.8     0         +6.9        --        0    11,817      run22_grade.rst
+run30a    record    +21.0     0         +6.8        --        --   11,830      run22_grade.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
-sign-off runs the sign-off command's.
+sign-off runs the sign-off command's. From run 22a on, slack is at the
+1.5 GHz grade's 666 ps; run 22a is release 2.1's layout timed there.
 
 Reports of each release's layout lie in a folder of their own, named by
 the release, as listed below.
@@ -89,6 +101,8 @@ Folder              Release and run
 ``release13/``      Release 1.3, run 13c
 ``release20/``      Release 2.0, run 20c, with the end-of-life timing reports
 ``release21/``      Release 2.1, runs 21a and 21b, with the end-of-life timing reports
+``release30/``      Release 3.0, runs 30a and 30b, with the end-of-life timing reports
+                    at 714 ps (``1g4/``) and 666 ps (``1g5/``)
 ``baseline/``       Tables of the layout before the area recovery of run 11
 ``excerpts/``       Short excerpts of sign-off logs, one file a run
 ==================  ========================================================

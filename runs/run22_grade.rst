@@ -45,11 +45,13 @@ Run     Change                                           Flow WNS   Area (um2)  
 22i     Routed setup margin 15 ps; scan inputs           +15.8 ps   11,817      27.5%  +10.3 ps at 666 ps (bank read),
         repaired with 8 ps more hold                                                   +58.3 ps at 714 ps; hold +6.8 ps;
                                                                                        90.0 and 95.8 mW
+22j     Routed setup margin 20 ps                        +20.8 ps   11,817      27.5%  Run 30a (section 3)
 ======  ===============================================  =========  ==========  =====  ===========================================
 
-Runs 22c to 22g used the netlist of run 22b, and runs 22h and 22i the
-netlist of the final RTL. The sign-off figures of run 22i are those of its
-record calls (section 3).
+Runs 22c to 22g used the netlist of run 22b, and runs 22h to 22j the
+netlist of the final RTL. The sign-off figures of runs 22f, 22h and 22i come
+from record calls on those layouts, made as in section 3, whose records
+were not kept.
 
 Tried and not kept:
 
@@ -67,18 +69,18 @@ Tried and not kept:
 3 Record
 ========
 
-The record calls ran ``signoff run CONFIG --record --only
+The record calls, run 30a, ran ``signoff run CONFIG --record --only
 bench,size,placement,routing,power,timing`` for each configuration on the
-layout of run 22i. The figures that moved against release 2.1 are listed
-below.
+layout of run 22j (DEF ae7930cd...), at commit 1f8dedf. The figures that
+moved against release 2.1 are listed below.
 
 =====================  ==============  =================  =================
 Figure                 2.1 (run 21a)   3.0 at 1.4 GHz     3.0 at 1.5 GHz
 =====================  ==============  =================  =================
-Setup slack, SS        +18.6 ps        +58.3 ps           +10.3 ps
+Setup slack, SS        +18.6 ps        +69.0 ps           +21.0 ps
 Hold slack             +6.9 ps         +6.8 ps            +6.8 ps
 Cell area              11,914 um2      11,830 um2         11,830 um2
 Power, TT              89.27 mW        90.01 mW           95.78 mW
 Synthesized cells      56,119          57,607             57,607
-Wire length            645,941 um      623,770 um         623,770 um
+Wire length            645,941 um      623,766 um         623,766 um
 =====================  ==============  =================  =================
