@@ -18,18 +18,21 @@ set clock_slew_limit 45.0
 set clock_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_resized {}
 
-# A net whose driver is already the largest buffer gets a BUFx12f among its
-# loads farther than 25 um from the driver. On the 666 ps layout a BUFx24
-# leaf driver reached two tree buffers 41 and 54 um away through M6 and M7,
-# which read 52 ps on the extraction and 45 ps on the estimate.
-set clock_split_distance [expr {25.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-set clock_split_buffer BUFx12f_ASAP7_75t_L
-set clock_split {}
+# A net whose driver is already the largest buffer has its far tree buffers
+# moved toward the driver, to 25 um at most; the loop then sizes them for
+# their own longer nets. On the 666 ps layout a BUFx24 leaf driver beside
+# three clock gates reached two tree buffers 41 and 54 um away through M6
+# and M7, which read 52 ps on the extraction and 45 ps on the estimate. A
+# buffer among the far loads mended the slew but put 20 ps on their
+# branches and took the skew over all sinks to 68 ps, and a rule of twice
+# the width and spacing read 77 ps after a detour.
+set clock_pull_distance [expr {25.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set clock_pulled {}
 
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -global_routing
   set drivers {}
-  set splits {}
+  set pulls {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -54,16 +57,18 @@ for {set round 0} {$round < 3} {incr round} {
       lassign [$driver getLocation] driver_x driver_y
       set far {}
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$load getMaster] getName]]} {
           continue
         }
-        lassign [[$iterm getInst] getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_split_distance} {
-          lappend far $iterm
+        lassign [$load getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $clock_pull_distance} {
+          lappend far [list $load $x $y $distance]
         }
       }
-      if {[llength $far] > 0 && [llength $far] < [llength [$net getITerms]] - 1} {
-        lappend splits [list $net $far $worst]
+      if {[llength $far] > 0} {
+        lappend pulls [list $net $driver_x $driver_y $far $worst]
         continue
       }
     }
@@ -74,36 +79,22 @@ for {set round 0} {$round < 3} {incr round} {
     }
     lappend drivers [list $driver [lindex $clock_sizes [expr {$index + 1}]] [$net getName] $worst]
   }
-  if {[llength $drivers] == 0 && [llength $splits] == 0} {
+  if {[llength $drivers] == 0 && [llength $pulls] == 0} {
     break
   }
 
   global_route -start_incremental
-  foreach item $splits {
-    lassign $item net far worst
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set xs {}
-    set ys {}
-    set pins {}
-    foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  foreach item $pulls {
+    lassign $item net driver_x driver_y far worst
+    foreach entry $far {
+      lassign $entry load x y distance
+      set share [expr {double($clock_pull_distance) / $distance}]
+      $load setLocation [expr {round($driver_x + ($x - $driver_x) * $share)}] \
+                        [expr {round($driver_y + ($y - $driver_y) * $share)}]
+      lappend clock_pulled [$load getName]
+      utl::info FLW 899 [format "%s at %.1f ps: %s moved to 25 um from its driver" \
+        [$net getName] $worst [$load getName]]
     }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
-    set name "clock_split_[llength $clock_split]"
-    insert_buffer -load_pins $pins -buffer_cell $clock_split_buffer -location [list $x $y] \
-      -buffer_name $name -net_name ${name}_net
-    set split_net [[ord::get_db_block] findNet ${name}_net]
-    if {$split_net ne "NULL"} {
-      $split_net setSigType CLOCK
-      set_net_routing -layers M6-M7 [get_nets ${name}_net]
-    }
-    utl::info FLW 899 [format "%s at %.1f ps: %d loads beyond 25 um behind %s" \
-      [$net getName] $worst [llength $far] $name]
-    lappend clock_split $name
   }
   foreach item $drivers {
     lassign $item driver master net worst
@@ -116,8 +107,8 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # The guides were written before this hook
-if {[llength $clock_resized] || [llength $clock_split]} {
+if {[llength $clock_resized] || [llength $clock_pulled]} {
   estimate_parasitics -global_routing
   write_guides $::env(RESULTS_DIR)/route.guide
 }
-utl::info FLW 898 "[llength $clock_resized] clock drivers sized and [llength $clock_split] nets split on the global-route estimate"
+utl::info FLW 898 "[llength $clock_resized] clock drivers sized and [llength $clock_pulled] tree buffers moved on the global-route estimate"
