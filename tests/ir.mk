@@ -20,14 +20,14 @@ IR_SOURCES = $(IR_OUT)/sources.toml
 # Feed points
 # ---------------------------------------------------------------------------
 
-# The scratch configuration is sign-off's own with the feed points added to
-# [power], for a run with --only power,ir.
+# The scratch configuration is the shared sign-off settings with the feed
+# points added to [power], for a run with --only power,ir.
 bump-sources:
 	mkdir -p $(IR_OUT)
 	python3 tests/bump_sources.py --def $(IR_DEF) --pitch $(IR_BUMP_PITCH) --pad $(IR_BUMP_PAD) \
 	  --out $(IR_SOURCES)
 	awk -v sources=$(IR_SOURCES) '{ print } /^\[power\]$$/ { while ((getline line < sources) > 0) print line; found = 1 } \
-	  END { if (!found) exit 1 }' signoff/lysekil_awc.toml > $(IR_OUT)/lysekil_awc.toml
+	  END { if (!found) exit 1 }' signoff/lysekil_awc_common.toml > $(IR_OUT)/lysekil_awc.toml
 	@echo "feed points in $(IR_SOURCES), configuration copy in $(IR_OUT)/lysekil_awc.toml"
 
 # ---------------------------------------------------------------------------
