@@ -125,7 +125,8 @@ ci: check-function check-reset-sweep-short synth layout-final check-early check-
 # synchronizer MTBF at both core periods. A release is make signoff
 # SIGNOFF_FLAGS=--release, which compares the figures of each configuration
 # with runs/signoff.csv; the record is written by a run of its own. The two
-# configurations run side by side.
+# configurations run side by side, and every own check runs even when an
+# earlier one fails.
 SIGNOFF_FLAGS      ?=
 SIGNOFF_PARASITICS  = $(BUILD)/signoff/parasitics
 SIGNOFF_LOGS        = $(BUILD)/signoff
@@ -142,7 +143,7 @@ signoff: synth layout-final
 	    > $(SIGNOFF_LOGS)/base.log 2>&1; } & base=$$!; \
 	{ signoff run $(SIGNOFF_CONFIG_1G5) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/base_1g5 > $(SIGNOFF_LOGS)/base_1g5.log 2>&1; } & grade=$$!; \
-	{ $(MAKE) layout-checks mtbf-grades > $(SIGNOFF_LOGS)/checks_layout.log 2>&1; } & checks=$$!; \
+	{ $(MAKE) -k layout-checks mtbf-grades > $(SIGNOFF_LOGS)/checks_layout.log 2>&1; } & checks=$$!; \
 	wait $$base || status=1; \
 	wait $$grade || status=1; \
 	wait $$checks || { status=1; echo "own checks failed"; }; \

@@ -10,9 +10,11 @@ set ::scan_enable_hold 0
 source $flow_dir/scan_enable_lock.tcl
 
 # Each round extracts, repairs setup, hold and limits, routes the changes
-# and keeps the round only if it gained.
-# Ends that meet the hold margin get no padding: on the 666 ps layout the
-# repair padded 1,192 such ends with 830 buffers (65 um2) for coupling and
+# and keeps the round only if it gained. Slew is repaired to 81 ps, 10%
+# under the limit: with the stock margin four clock gate SE pins on the
+# scan enable network read 94 ps at SS on the sign-off extraction. Ends
+# that meet the hold margin get no padding: on the 666 ps layout the repair
+# padded 1,192 such ends with 830 buffers (65 um2) for coupling and
 # variation, where every end already met the margin (specification,
 # section 12).
 set_dont_use $::env(DONT_USE_CELLS)
@@ -21,6 +23,7 @@ repair_routed_timing \
   -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) \
   -hold_args [list -hold_missed_only] \
   -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN) \
+  -design_args [list -slew_margin 10] \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
 
 # SLVT share
