@@ -1301,7 +1301,8 @@ flow and, where they moved a bound, on sign-off's own runs.
   read 48.6 ps of skew over all sinks at SS, over the 45 ps goal.
 - Repair stages. Setup is repaired to 15 ps at placement and after the
   tree, and to 20 ps on the routed extraction, because the bank read paths
-  read 5 to 6 ps less at sign-off than there. It is not repaired on the
+  read 5 to 6 ps less at sign-off than there. Slew is repaired on the
+  routed extraction to 10% under its limit. It is not repaired on the
   global routes, whose estimate read setup 50 ps worse than the routed
   extraction: repair there added about 200 um2 of cells that routing did
   not need. Hold is repaired
@@ -1310,6 +1311,13 @@ flow and, where they moved a bound, on sign-off's own runs.
   repaired with 8 ps more, because the flow times them against the
   reference registers of the tree stage and sign-off against those of the
   routed tree.
+- Clock slew. The step after global routing that sizes the driver of a
+  clock net over the limit on the estimate now acts at 45 ps, and where
+  the driver is already the largest buffer it moves the net's tree buffers
+  that lie farther than 25 um toward the driver, to 25 um, and sizes them
+  for their own longer nets. On run 22j two tree buffers 41 and 54 um from
+  their BUFx24 leaf driver read 52.4 ps at their inputs on the extraction,
+  where the estimate had read 45 ps.
 - Threshold voltages. The repair's finishing step for near misses is left
   out: on the first 666 ps layout it took some 15,000 cells to SLVT, 36.6%
   of all cells, for under 3 ps of a global-route estimate. After the routed
@@ -1332,7 +1340,7 @@ flow and, where they moved a bound, on sign-off's own runs.
 12.5 Result
 -----------
 
-The layout of release 3.0 has the DEF SHA-256 ae7930cd... The figures
+The layout of release 3.0 has the DEF SHA-256 7a508a8a... The figures
 below come from its record calls, run 30a (``runs/run22_grade.rst``),
 under each grade's configuration, and are set against release 2.1 (run
 21a). The release call (run 30b) is recorded in ``runs/run30_release.rst``.

@@ -45,13 +45,30 @@ Run     Change                                           Flow WNS   Area (um2)  
 22i     Routed setup margin 15 ps; scan inputs           +15.8 ps   11,817      27.5%  +10.3 ps at 666 ps (bank read),
         repaired with 8 ps more hold                                                   +58.3 ps at 714 ps; hold +6.8 ps;
                                                                                        90.0 and 95.8 mW
-22j     Routed setup margin 20 ps                        +20.8 ps   11,817      27.5%  Run 30a (section 3)
+22j     Routed setup margin 20 ps                        +20.8 ps   11,817      27.5%  +21.0 ps at 666 ps, +69.0 ps at
+                                                                                       714 ps; own clock slew 52.4 ps
+                                                                                       at SS, over 50 ps
+22k     Clock slew step at 45 ps on the estimate; a      +20.9 ps   11,818      27.5%  own clock slew 48.7 ps, own skew
+        BUFx12f among the far loads of a BUFx24 driver                                 67.8 ps at SS, over 60 ps
+22l     As 22k, the driver moved to the middle of its    --         --          --     routed clock report: three clock
+        loads in place of the buffer                                                   gate pins at 51.6 ps
+22m     As 22k, the net routed at twice the width and    +22.2 ps   11,819      27.5%  routed clock report: 77.2 ps after
+        spacing in place of the buffer                                                 a detour
+22n     As 22k, the far tree buffers moved to 25 um      +21.4 ps   11,817      27.5%  own clock slew 48.7 ps, own skew
+        from the driver in place of the buffer                                         43.9 ps; 4 SE pins at 94 ps at SS
+22o     Routed slew repair 10% under the 90 ps limit     +24.4 ps   11,821      27.5%  Run 30b (section 4)
 ======  ===============================================  =========  ==========  =====  ===========================================
 
-Runs 22c to 22g used the netlist of run 22b, and runs 22h to 22j the
-netlist of the final RTL. The sign-off figures of runs 22f, 22h and 22i come
-from record calls on those layouts, made as in section 3, whose records
-were not kept.
+Runs 22c to 22g used the netlist of run 22b, and runs 22h to 22o the
+netlist of the final RTL. The sign-off figures of runs 22f and 22h to 22j
+come from record calls on those layouts, made as in section 3, whose
+records were not kept, the own checks of runs 22j, 22k and 22n, and the
+sign-off timing check of run 22n. A release
+call on the layout of run 22j, at commit 4adf808 from an empty build
+folder, gave SIGNOFF PASS with the release bars under both configurations
+(31 checks passed each) in 51 min 34 s, and stopped in its own checks when
+the clock slew check failed at 52.4 ps, so the later own checks, the MTBF
+and the drop checks did not run.
 
 Tried and not kept:
 
