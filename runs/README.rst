@@ -81,7 +81,11 @@ run22g    final     +31.0     0         +7.2        --        0    12,275      r
 run22h    final     +10.5     0         +6.9        --        0    11,792      run22_grade.rst
 run22i    final     +15.8     0         +6.9        --        0    11,817      run22_grade.rst
 run22j    final     +20.8     0         +6.9        --        0    11,817      run22_grade.rst
-run30a    record    +21.0     0         +6.8        --        --   11,830      run22_grade.rst
+run22k    final     +20.9     0         +6.9        --        0    11,818      run22_grade.rst
+run22n    final     +21.4     0         +6.9        --        0    11,817      run22_grade.rst
+run22o    final     +24.4     0         +6.9        --        0    11,821      run22_grade.rst
+run30a    record    +21.0     0         +6.8        --        --   11,830      run30_release.rst
+run30b    release   +30.0     0         +6.8        --        0    11,834      run30_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
