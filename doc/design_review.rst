@@ -315,26 +315,26 @@ are listed below with the run that closes each.
 ===  ==============================================================  ========  ==============================================================  ======================================
 No.  Failing case                                                    Severity  Fix                                                             Covered by
 ===  ==============================================================  ========  ==============================================================  ======================================
-W1   Both grades sign off one layout, but the 1.4 GHz configuration  high      The 1.4 GHz goals take the grade's bounds, 12,330 um2 and       Runs 30a and 30b: cell area and power
-     kept 2.1's bounds of 11,972 um2 and 91 mW while the grade                 93 mW, once run 22b read 12,542 um2 and 92.8 mW on the first   goals of both configurations
-     allows 12,330 um2 and 98 mW; 2.1 already read 11,914 um2 and              666 ps layout (specification, section 12.5)
+W1   Both grades sign off one layout, but the 1.4 GHz configuration  high      The 1.4 GHz goals take the grade's bounds, 12,330 um2 and 93    Run 30b: cell area and power goals of
+     kept 2.1's bounds of 11,972 um2 and 91 mW while the grade                 mW, once run 22b read 12,542 um2 and 92.8 mW on the first 666   both configurations
+     allows 12,330 um2 and 98 mW; 2.1 already read 11,914 um2 and              ps layout (specification, section 12.5)
      89.3 mW, and the grade adds logic, so the 1.4 GHz call fails
-W2   The bank read (-8.4 ps at 666 ps) was grouped with the deep     medium    The bank read is judged on its own in section 12.3. Its paths   Run 22h read 9.3 ps on the bank
-     arithmetic, but its worst path is 10 stages with 253 ps of                are repaired with the rest, and the routed repair aims at       read, run 22i 10.3 ps; run 30a the
-     memory clock-to-output and 63 ps of skew; repair reaches only             15 ps. A later clock on the read data registers stays in        figures of section 12.5
-     its select and wire                                                       reserve
-W3   The loader change removed the line that the reset probe's       medium    The probe's refused-beat copy keeps only its edit of            make probe-reset on the 3.0 RTL: 5
-     refused-beat copy edits, so ``make probe-reset`` and with it              ``beat_valid_q``; the specification's list of multiplexer       cases as recorded (the load beat
-     ``make signoff`` stop                                                     groups no longer names the beat register                       still missed by both benches, V5)
-W4   The routed setup repair aimed at 10 ps, the goal itself, and    medium    The routed setup margin is 15 ps and the routed hold margin     Run 22h: bank read 9.3 ps at sign-off
-     the routed hold repair at 6 ps against the 5 ps goal                      8 ps, each set after a sign-off run read under its goal         against 10.5 ps in the flow; run 22f:
+W2   The bank read (-8.4 ps at 666 ps) was grouped with the deep     medium    The bank read is judged on its own in section 12.3. Its paths   Run 22h read 9.3 ps on the bank read
+     arithmetic, but its worst path is 10 stages with 253 ps of                are repaired with the rest, and the routed repair aims at 20    and run 22i 10.3 ps; run 30b reads
+     memory clock-to-output and 63 ps of skew; repair reaches only             ps. A later clock on the read data registers stays in reserve   32.8 ps
+     its select and wire
+W3   The loader change removed the line that the reset probe's       medium    The probe's refused-beat copy keeps only its edit of            make probe-reset in run 30b: 5 cases
+     refused-beat copy edits, so make probe-reset and with it make             ``beat_valid_q``; the specification's list of multiplexer       as recorded (the load beat still
+     signoff stop                                                              groups no longer names the beat register                        missed by both benches, V5)
+W4   The routed setup repair aimed at 10 ps, the goal itself, and    medium    The routed setup margin is 20 ps and the routed hold margin 8   Run 22h: bank read 9.3 ps at sign-off
+     the routed hold repair at 6 ps against the 5 ps goal                      ps, each set after a sign-off run read under its goal           against 10.5 ps in the flow; run 22f:
                                                                                                                                                hold 5.4 ps at FF with a 6 ps margin
 W5   The run that section 12.2 cites was not in the repository, its  low       The run record gives the runs, their reports and excerpts;      ``runs/run22_grade.rst`` and
-     end count did not match the own report, and the table left out            section 12.2 gives both counts and every group                 ``runs/excerpts/run22a_grade.txt``
+     end count did not match the own report, and the table left out            section 12.2 gives both counts and every group                  ``runs/excerpts/run22a_grade.txt``
      the AHB and ``other`` groups
 ===  ==============================================================  ========  ==============================================================  ======================================
 
-Two further faults came from the grade's own runs. The write register,
+Further faults came from the grade's own runs. The write register,
 which followed the pins at every edge with the first loader change, took
 1.6 mW more in the wires to the 16 banks (run 22f, 98.3 mW at 1.5 GHz); it
 again loads only valid beats (run 22h). Sign-off read 2.4 ps of hold at
@@ -343,3 +343,22 @@ had left alone. The flow times the scan inputs against the reference
 registers that the tree stage chose, where sign-off chooses them on the
 routed tree. The flow now repairs the scan inputs with 8 ps more, and run
 22i reads 6.8 ps at FF in shift, set by the reset synchronizer.
+
+The own clock slew check of run 22j read 52.4 and 52.1 ps at SS at two
+tree buffers 41 and 54 um from their BUFx24 leaf driver, over 50 ps, where
+the global-route estimate had read 45 ps, and stopped the own checks of the
+release call on that layout. The step after global routing now acts at
+45 ps and moves such far tree buffers toward a driver that cannot be sized
+further (run 22n: 48.7 ps, skew over all sinks 43.9 ps). That move put four
+clock gate SE pins at 94 ps at SS, over the 90 ps limit, in sign-off's
+electrical check; the routed repair now mends slew to 10% under the limit
+(run 22o).
+
+One fault stays open. On the layouts of the grade, 46 registers in the gap
+beside descriptor memory 0 lie 12 to 16 um from the nearest spare buffer,
+beyond the 12 um of the specification (section 11.2), because the repeater
+step finds no free site within reach there (N3 of section 6 described the
+gap as full). The own spare reach check fails on them, and a metal-only
+change on those registers must take a spare buffer farther away or a
+spare cluster.
+

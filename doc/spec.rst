@@ -967,7 +967,7 @@ Item                                                    Area (um2)
 ======================================================  ============
 Synthesized cells, 56,119 (synthesis report)            8,356
 Floorplan netlist, 55,793 cells with scan flops         9,158
-Spare cells, 77 clusters and 142 repeaters             173
+Spare cells, 77 clusters and 142 repeaters              173
 Macros, 16 banks, 4 tap and 4 descriptor memories       13,617
 Sum                                                     22,948
 ======================================================  ============
@@ -1341,28 +1341,29 @@ flow and, where they moved a bound, on sign-off's own runs.
 -----------
 
 The layout of release 3.0 has the DEF SHA-256 7a508a8a... The figures
-below come from its record calls, run 30a (``runs/run22_grade.rst``),
+below come from its release call, run 30b (``runs/run30_release.rst``),
 under each grade's configuration, and are set against release 2.1 (run
-21a). The release call (run 30b) is recorded in ``runs/run30_release.rst``.
+21a).
 
 ===========================================  =================  =================  =================
 Figure                                       2.1                3.0 at 1.4 GHz     3.0 at 1.5 GHz
 ===========================================  =================  =================  =================
-Setup slack, ``func``, SS, end-of-life       +18.6 ps           +69.0 ps           +21.0 ps
+Setup slack, ``func``, SS, end-of-life       +18.6 ps           +78.0 ps           +30.0 ps
 Hold slack, worst corner and mode            +6.9 ps            +6.8 ps            +6.8 ps
-Power at the workload, TT                    89.27 mW           90.01 mW           95.78 mW
-Standard cell area, spares included          11,914 um2         11,830 um2         11,830 um2
-Cells as placed                              82,062             80,465             80,465
+Power at the workload, TT                    89.27 mW           90.03 mW           95.80 mW
+Standard cell area, spares included          11,914 um2         11,834 um2         11,834 um2
+Cells as placed                              82,062             80,499             80,499
 Synthesized cells                            56,119             57,607             57,607
-Sign-off clock skew                          42.5 ps            40.0 ps            40.0 ps
-Mean insertion delay of ``clk_core``, SS     340.1 ps           370.2 ps           370.2 ps
+Sign-off clock skew                          42.5 ps            40.2 ps            40.2 ps
+Own skew over all sinks, ``clk_core``, SS    46.8 ps            44.2 ps            44.2 ps
+Mean arrival of ``clk_core``, SS             340.1 ps           370.6 ps           370.6 ps
 Synchronizer MTBF, SS, tau x 1.11            2.1e8 years        2.1e8 years        6.0e6 years
 ===========================================  =================  =================  =================
 
 The cell area bound of both configurations is the grade's 12,330 um2, and
 the power bound at 1.4 GHz is 93 mW (design review, W1). The first 666 ps
-layout read 12,542 um2 and 92.8 mW at 1.4 GHz (run 22b), and the final one
+layout read 12,542 um2 and 92.8 mW at 1.4 GHz (run 22b); the released one
 stays under 2.1's bounds of 11,972 um2 and 91 mW as well. The grade costs
-6.5 mW at 1.5 GHz, of which 4.0 mW is the memory power that the limits scale
-with the clock.
-
+5.8 mW at 1.5 GHz, of which 4.0 mW is the memory power that the limits
+scale with the clock. The worst group at 666 ps is the gain product, at
++30.0 ps, with the bank read at +32.8 ps (``runs/release30/1g5/SS_func.rpt``).
