@@ -8,51 +8,84 @@ Lysekil-AWC waveform combiner: integration
 ==========================================
 
 Lysekil-AWC is one flat hard block, ``lysekil_awc``, on ASAP7. It drives
-four 32-bit DAC lanes on ``clk_core`` at 1.4 GHz, takes waveform words on a
-64-bit load port on the same clock, and is programmed over AHB-Lite on
-``clk_fabric`` at 350 MHz. The two clocks are unrelated. The block holds 24
-kit SRAM macros and reserves M8 and M9 for its power mesh. It is handed over
-as the routed database and DEF, the GDS (with the macros as empty cells),
-the committed pin order, a LEF abstract, Liberty timing models at SS with
-the end-of-life derate, TT and FF, the routed netlists with and without
-physical cells, SPEF at the same corners, the SDC of the modes ``func`` and
+four 32-bit DAC lanes on ``clk_core``, takes waveform words on a 64-bit load
+port on the same clock, and is programmed over AHB-Lite on ``clk_fabric`` at
+350 MHz. The two clocks are unrelated. The block comes in two speed grades
+built from one layout: ``clk_core`` at 1.4 GHz (714 ps, DAC sample clock
+5.6 GS/s) and at 1.5 GHz (666 ps, 6.0 GS/s). It holds 24 kit SRAM macros and
+reserves M8 and M9 for its power mesh. It is handed over as the routed
+database and DEF, the GDS (with the macros as empty cells), the committed
+pin order, a LEF abstract, Liberty timing models at SS with the end-of-life
+derate, TT and FF, the routed netlists with and without physical cells,
+SPEF at the same corners, the SDC of ``func`` at each grade's period and of
 ``shift``, and the scan order files of the flow.
 
-Release 2.1 is the current release. It has the outline, pins, pin order
-and RTL of release 2.0. Its placement and clock tree stage are those of
-release 2.0, and the layout was built again from the global route on,
-where one clock tree driver is now sized up. The testbench was also
-corrected. The layout of release 2.1 has the DEF SHA-256 below, as
+Release 3.0 is the current release. It adds the 1.5 GHz grade and keeps the
+function, the 14-cycle trigger latency, the outline, the pins, the pin order
+and the LEF abstract of release 2.1, so a parent built around release 2.1
+keeps its floorplan, pin connections, port budgets and supply feed. It must
+take the new Liberty views and constraints and time its side again. The
+loader's beat address and data registers now take the pins at every edge,
+and synthesis and the layout flow run at 666 ps. The layout has a designed
+``scan_en`` network, a leaf balance window of 24 ps, a rule that holds the
+SLVT share, a clock slew step that acts at 45 ps on the route estimate,
+and a slew repair on the routed extraction that works to 10% under the
+limit (the specification, sections 12.3 and 12.4). The layout of release
+3.0 was built by commit 2e33d56 and has the DEF SHA-256 below, as
 ``sha256sum build/layout/final/lysekil_awc.def`` gives it.
 
 ::
 
-    008e71ef0355fcc9f378c0dda4b65c2ed47a3c6ac850fbf4d739298c7b048118
+    7a508a8aefc9d599277d18be634d8e0ae4885b77ab16373d3be8642f4c41c040
 
-Its figures come from run 21a, the record call, which ran ``make signoff
-SIGNOFF_FLAGS=--record`` in the development checkout on this layout and gave
-SIGNOFF PASS with 30 checks passed and every own check passed. The
-committed views equal those that run 21a built. The release call, run 21b,
-ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
-9dbe0c2 from an empty build folder, rebuilt the same DEF and gave SIGNOFF
-PASS with 31 checks passed, the record and the rebuilt views among them,
-and every own check passed.
+The two grades share every view but the ``func`` constraints. The sign-off
+configuration ``signoff/lysekil_awc.toml`` holds the 1.4 GHz grade and
+``signoff/lysekil_awc_1g5.toml`` the 1.5 GHz grade, and both include
+``signoff/lysekil_awc_common.toml``. Their limits differ in the core period
+and in the stated memory power (the specification, section 12). The
+figures below come from run 30b, the release call, which ran ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 2e33d56 from
+an empty build folder. It rebuilt the layout to the DEF above, ran the
+sign-off under each configuration, the own checks and the MTBF at both
+periods, and then the drop checks of both grades. Each configuration gave
+SIGNOFF PASS with 31 checks passed and antennas, levels and faults not
+applicable. ``make signoff`` still ended with an error, because the own
+spare reach check failed (section 8). Every other own check, the MTBF at
+both periods and both drop checks passed. The call took 76 min 28 s.
 
-Each figure below names its source, and every source describes that one
-layout. The sources are listed below.
+The record in ``runs/signoff.csv`` is that of run 30a, which ran
+``signoff run CONFIG --record --only
+bench,size,placement,routing,power,timing`` once for each configuration on
+the layout of run 22j (DEF ae7930cd...). That layout came before the
+final clock slew step and routed slew repair, and its recorded figures lie
+within 2% of those of the release, as the record check of run 30b found
+under both configurations. Its figures are not repeated here.
 
-- The sign-off of run 21a, with its timing, clock, power and drop checks.
-- The own checks of run 21a, whose reports are kept in ``runs/release21/``.
-- The end-of-life timing reports of ``make reports`` on the release 2.1
-  layout and the sign-off parasitics of run 21a
-  (``runs/release21/SS_func.rpt``, ``SS_shift.rpt``, ``TT_func.rpt``,
-  ``FF_func.rpt`` and ``FF_shift.rpt``).
-- The hand-off views of release 2.1 in ``views/``.
-- The logs and scan files of the layout flow that built the release 2.1
-  layout.
+Each figure below names its source, and every source describes the layout
+of the DEF above. The sources are listed below.
+
+- The sign-off of run 30b under each configuration.
+- The end-of-life timing reports of ``make -f flow/reports.mk
+  reports-grades`` on the sign-off parasitics of this layout, at 714 ps in
+  ``runs/release30/1g4/`` and at 666 ps in ``runs/release30/1g5/``
+  (``SS_func.rpt``, ``SS_shift.rpt``, ``TT_func.rpt``, ``FF_func.rpt`` and
+  ``FF_shift.rpt``).
+- The own checks of run 30b, with their reports in ``runs/release30/``
+  (``clock_skew.rpt``, ``clock_slew_func_SS.rpt``, ``clock_layers.rpt``,
+  ``spare_reach.rpt``, ``scan_enable_SS.rpt``, ``scan_enable_FF.rpt``,
+  ``reset_sweep.rpt``, ``ir_bumps.rpt`` and ``ir_bumps_1g5.rpt``). The
+  clock slew check's runs at TT and FF and in ``shift`` are not kept there.
+- The synchronizer MTBF of ``make mtbf-grades`` in run 30b at both periods
+  (``runs/release30/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
+- The power tables that ``flow/power_units.py`` made from the instance
+  power of each configuration of run 30b (``runs/release30/power_units.rst``
+  and ``power_units_1g5.rst``).
+- The hand-off views of release 3.0 in ``views/``.
+- The logs, netlist and scan files of the layout flow in run 30b.
 
 What each release changed for the chip, with the figures of the earlier
-releases, is kept in section 9.
+releases, is kept in section 9. The grade itself, with the causes and fixes
+of each change, is described in the specification, section 12.
 
 1 Outline and pin sides
 =======================
@@ -65,8 +98,9 @@ south-west corner, a rectangle 3:2 wider than tall sized for 63% starting
 utilization of the release 2.1 netlist with its spare cells (the
 specification, section 10.2). The core is 1.08 um inside each edge, 234.36
 by 155.52 um, and holds 576 rows of 4,340 sites, which the netlist fills to
-62.96% by that rule. Releases 1.1 to 1.3 had a die of 239.76 by 159.84 um.
-The outline is fixed by the layout settings, not by the routed result.
+62.96% by that rule. Release 3.0 keeps this outline and its rows. Releases
+1.1 to 1.3 had a die of 239.76 by 159.84 um. The outline is fixed by the
+layout settings, not by the routed result.
 
 The abstract blocks M1 to M7 over the core and gives the M8 and M9 supply
 straps as pins. The block was analysed with no wire above M7 but its
@@ -80,9 +114,9 @@ Every signal pin is a 0.024 by 0.240 um shape on M5 at the die edge, from
 y = 0 to 0.240 um on the south edge and from y = 157.44 to 157.68 um on the
 north edge. The east and west edges have no pins. The groups are listed
 below west to east, with the centers of their first and last pins in the
-routed DEF of release 2.1. The pin script places them from the outline and
-the pin order files, so they move only if the outline does; the last
-column gives the first pin's x in releases 1.1 to 1.3.
+routed DEF of releases 2.1 and 3.0. The pin script places them from the
+outline and the pin order files, so they move only if the outline does; the
+last column gives the first pin's x in releases 1.1 to 1.3.
 
 =====  =======  =====================================================  =======  =======  =====  ========
 Edge   Group    Ports, west to east                                    First x  Last x   Pitch  1.3 first
@@ -117,29 +151,38 @@ start.
 -----------
 
 Each budget is the parent's share of the cycle, measured at the pin. The
-block keeps the rest of the period less its setup uncertainty (20 ps on
-``clk_core``, 70 ps on ``clk_fabric`` and in ``shift``), listed as the
-block's share. The budgets are stated requirements, held by the limits of
-the sign-off configuration and by the constraints of both modes.
+budgets are absolute and stay the same at both grades. The block keeps the
+rest of the period less its setup uncertainty (20 ps on ``clk_core``, 70 ps
+on ``clk_fabric`` and in ``shift``), listed as the block's share at each
+core period. The budgets are stated requirements, held by the limits of
+both sign-off configurations and by the constraints of both modes.
 
-==========  ======================================  ==========  ====  ========  ===========
-Group       Ports                                   Clock       Dir   Budget    Block share
-==========  ======================================  ==========  ====  ========  ===========
-DAC lanes   ``dac0_data`` to ``dac3_data``          clk_core    out   250 ps    444 ps
-Load port   ``load_valid``, ``load_addr``,          clk_core    in    320 ps    374 ps
+==========  ======================================  ==========  ====  ========  ===========  ===========
+Group       Ports                                   Clock       Dir   Budget    Share at     Share at
+                                                                                714 ps       666 ps
+==========  ======================================  ==========  ====  ========  ===========  ===========
+DAC lanes   ``dac0_data`` to ``dac3_data``          clk_core    out   250 ps    444 ps       396 ps
+Load port   ``load_valid``, ``load_addr``,          clk_core    in    320 ps    374 ps       326 ps
             ``load_data``
-Load port   ``load_ready``                          clk_core    out   320 ps    374 ps
-Trigger     ``trigger``                             clk_core    in    360 ps    334 ps
-AHB-Lite    inputs ``ahb_h*``                       clk_fabric  in    1,430 ps  1,357 ps
-AHB-Lite    ``ahb_hreadyout``, ``ahb_hresp``,       clk_fabric  out   1,430 ps  1,357 ps
+Load port   ``load_ready``                          clk_core    out   320 ps    374 ps       326 ps
+Trigger     ``trigger``                             clk_core    in    360 ps    334 ps       286 ps
+AHB-Lite    inputs ``ahb_h*``                       clk_fabric  in    1,430 ps  1,357 ps     1,357 ps
+AHB-Lite    ``ahb_hreadyout``, ``ahb_hresp``,       clk_fabric  out   1,430 ps  1,357 ps     1,357 ps
             ``ahb_hrdata``, ``irq``
-Scan        ``scan_in``, ``scan_out`` in shift      both        both  4.0 ns    5.93 ns
-==========  ======================================  ==========  ====  ========  ===========
+Scan        ``scan_in``, ``scan_out`` in shift      both        both  4.0 ns    5.93 ns      5.93 ns
+==========  ======================================  ==========  ====  ========  ===========  ===========
 
 The minimum input and output delay of the budgeted ports is 0 ps. In
 ``func`` the scan ports are bounded by 10 ns and not timed at speed, and in
 ``shift`` the functional ports keep their budgets. The reset pins have no
 budget (section 4).
+
+The hand-off constraints ``views/lysekil_awc_func.sdc`` (714 ps) and
+``views/lysekil_awc_func_1g5.sdc`` (666 ps) differ only in the period of
+``clk_core`` and in the bounds that count one core period, on the
+crossings and from the reset pins. ``views/lysekil_awc_shift.sdc`` serves
+both grades. The parent loads the ``func`` constraints of the grade that it
+builds.
 
 2.2 Reference point
 -------------------
@@ -150,22 +193,21 @@ rising-edge register whose arrival is nearest the mean of its clock at
 every corner that the timer has loaded, and count each port delay from the
 clock's arrival there. A timer that loads one corner therefore chooses for
 that corner. The hand-off constraints were resolved at SS and name the
-registers below. The sign-off of run 21a timed each corner alone and chose
-the registers of the last three rows, whose arrivals equal the sign-off
-means of section 3.2 to within 0.1 ps.
+registers below, the same in both ``func`` files. The sign-off of run 30b
+timed each corner alone and chose the registers of the last three rows,
+under both configurations and in both modes.
 
 ====================  ======================================================================  ============================================
 Constraints           ``clk_core``                                                            ``clk_fabric``
 ====================  ======================================================================  ============================================
-Hand-off ``func``     ``g_channel[1].u_channel.u_window.g_fifo[31].place_q[7]$_DFF_P_``       ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
-Hand-off ``shift``    ``g_channel[3].u_channel.u_sequencer.play_remain_q[1]$_DFFE_PP_``       ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
-Sign-off, SS          ``g_channel[1].u_channel.u_window.g_fifo[31].place_q[7]$_DFF_P_``       ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
-Sign-off, TT          ``g_channel[1].u_channel.u_fir.carry_q[25]$_DFF_P_``                    ``u_cdc.payload_wdata_q[31]$_DFFE_PP_``
-Sign-off, FF          ``g_channel[1].u_channel.u_fir.product_q[186]$_DFF_P_``                 ``u_cdc.payload_seg_last_q[3]$_DFFE_PP_``
+Hand-off ``func``     ``g_channel[3].u_channel.u_sequencer.g_queue[3].slope_q[10]$_DFF_P_``   ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
+Hand-off ``shift``    ``g_channel[3].u_channel.u_sequencer.x_rdata[25]$_SDFFE_PP0P_``         ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
+Sign-off, SS          ``g_channel[3].u_channel.u_sequencer.g_queue[3].slope_q[10]$_DFF_P_``   ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
+Sign-off, TT          ``g_channel[3].u_channel.u_sequencer.g_queue[15].slope_q[11]$_DFF_P_``  ``u_ahb_slave.desc_wdata_q[16]$_DFFE_PP_``
+Sign-off, FF          ``g_channel[0].u_channel.u_sequencer.g_queue[5].phase_q[2]$_DFF_P_``    ``u_ahb_slave.ctrl_q[6]$_SDFFE_PP0P_``
 ====================  ======================================================================  ============================================
 
-The sign-off chose the same registers in both modes. The parent must meet
-the conditions below.
+The parent must meet the conditions below.
 
 - Its registers that exchange data with the block see the clock edge when
   the block's registers do. The block's clock pin is a sink with the mean
@@ -182,7 +224,7 @@ the conditions below.
 2.3 Drive and load
 ------------------
 
-Both constraint files and the port entries of the sign-off configuration
+Every constraint file and the port entries of both sign-off configurations
 drive each input, clocks and resets included, from a
 ``BUFx4_ASAP7_75t_R``, and load each port with 5 fF on the south edge and
 10 fF on the north edge. On an input that load is wire on the driver's net.
@@ -192,34 +234,37 @@ no more, or buffer at the pin.
 2.4 Timing at the pins
 ----------------------
 
-The worst slack at the ports of release 2.1, in ``func`` against the
-budgets of section 2.1, is listed below.
+The worst slack at the ports of release 3.0, in ``func`` against the
+budgets of section 2.1, is listed below. Setup is given at each grade. Hold
+does not depend on the core period and is the same at both.
 
-==============  ========  ============  ========================================================  ================================
-Check           Corner    Slack (ps)    Worst path                                                Source
-==============  ========  ============  ========================================================  ================================
-Input setup     SS        +18.6         ``load_valid`` to ``u_loader.beat_data_q[30]``            sign-off, run 21a
-Output setup    SS        +138.5        ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 21a
-Input hold      SS        +44.1         ``ahb_hwdata[10]`` to ``u_ahb_slave.irq_enable_q[10]``    ``runs/release21/SS_func.rpt``
-Input hold      FF        +11.2         ``ahb_hwdata[17]`` to ``u_ahb_slave.desc_wdata_q[17]``    ``runs/release21/FF_func.rpt``
-Output hold     SS        +111.1        channel 1 ``dac_data[18]`` to ``dac1_data[18]``           sign-off, run 21a
-Output hold     FF        +45.6         channel 1 ``dac_data[18]`` to ``dac1_data[18]``           sign-off, run 21a
-==============  ========  ============  ========================================================  ================================
+==============  ======  =========  =========  ========================================================  ====================================
+Check           Corner  1.4 GHz    1.5 GHz    Worst path                                                Source
+                        (ps)       (ps)
+==============  ======  =========  =========  ========================================================  ====================================
+Input setup     SS      +85.4      +37.4      ``load_data[12]`` to ``u_loader.beat_data_q[12]``         ``runs/release30/1g4/SS_func.rpt``,
+                                                                                                        ``1g5/SS_func.rpt``
+Output setup    SS      +201.0     +153.0     ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 30b
+Input hold      SS      +33.0      +33.0      ``load_data[54]`` to ``u_loader.beat_data_q[54]``         ``runs/release30/1g4/SS_func.rpt``
+Input hold      FF      +7.2       +7.2       ``trigger`` to ``trigger_q``                              ``runs/release30/1g4/FF_func.rpt``
+Output hold     SS      +98.4      +98.4      channel 0 ``dac_data[5]`` to ``dac0_data[5]``             sign-off, run 30b
+Output hold     FF      +41.6      +41.6      channel 1 ``dac_data[13]`` to ``dac1_data[13]``           sign-off, run 30b
+==============  ======  =========  =========  ========================================================  ====================================
 
 The Liberty views model each port against its clock pin, with the
-insertion delay inside the arcs. The worst figures of each input group are
-listed below, read from the views of release 2.1
-(``views/lysekil_awc_SS.lib`` and ``views/lysekil_awc_FF.lib``). Setup and
-hold count from the clock's edge at its pin, and a negative setup lets the
-data arrive after that edge.
+insertion delay inside the arcs. They hold no period, so one set serves
+both grades. The worst figures of each input group are listed below, read
+from the views of release 3.0 (``views/lysekil_awc_SS.lib`` and
+``views/lysekil_awc_FF.lib``). Setup and hold count from the clock's edge at
+its pin, and a negative setup lets the data arrive after that edge.
 
 ==================  ========================================  ===============  ==============  ==============
 Group               Ports                                     Setup, SS (ps)   Hold, SS (ps)   Hold, FF (ps)
 ==================  ========================================  ===============  ==============  ==============
-Load port           ``load_valid``, ``load_addr``,            -4.9             231.0           151.5
+Load port           ``load_valid``, ``load_addr``,            -108.4           277.6           177.6
                     ``load_data``
-Trigger             ``trigger``                               -100.2           208.8           145.9
-AHB-Lite            inputs ``ahb_h*``                         382.6            270.5           167.1
+Trigger             ``trigger``                               -185.1           288.7           183.5
+AHB-Lite            inputs ``ahb_h*``                         495.3            289.0           178.3
 ==================  ========================================  ===============  ==============  ==============
 
 The clock-to-output delays of the output groups are listed below from the
@@ -230,14 +275,17 @@ edge).
 ==================  ========================================  =================  =================
 Group               Ports                                     Latest, SS (ps)    Earliest, FF (ps)
 ==================  ========================================  =================  =================
-DAC lanes           ``dac0_data`` to ``dac3_data``            555.8              222.8
-Load port           ``load_ready``                            574.1              265.2
-AHB-Lite            ``ahb_hreadyout``, ``ahb_hresp``,         923.6              240.2
+DAC lanes           ``dac0_data`` to ``dac3_data``            559.0              235.4
+Load port           ``load_ready``                            539.6              253.0
+AHB-Lite            ``ahb_hreadyout``, ``ahb_hresp``,         905.6              254.7
                     ``ahb_hrdata``, ``irq``
 ==================  ========================================  =================  =================
 
-The latest DAC lane is ``dac1_data[3]`` and the latest AHB-Lite output is
-``ahb_hrdata[2]``. The earliest are ``dac1_data[18]`` and ``irq``.
+The latest DAC lane is ``dac0_data[22]`` and the latest AHB-Lite output is
+``ahb_hrdata[4]``. The earliest are ``dac1_data[13]`` and ``ahb_hresp``.
+Every hold requirement at SS is larger than in release 2.1, by 18.5 ps on
+AHB-Lite to 79.9 ps on the trigger, so a parent path that met hold against
+release 2.1 with little margin must be checked again.
 
 3 Clocks
 ========
@@ -249,11 +297,16 @@ The two clocks are unrelated in ``func`` and must be declared asynchronous
 at the parent. Each clock pin drives one root buffer (``BUFx4_ASAP7_75t_L``)
 placed at the pin, just inside the north edge, and one balanced tree
 (the specification, section 7.1), whose nets above the leaf buffers run on
-M6 and M7. ``clk_core`` (pin at x = 117.276 um, 714 ps) reaches 11,128
-registers and 24 memory clock pins. ``clk_fabric`` (x = 119.244 um,
+M6 and M7. ``clk_core`` (pin at x = 117.276 um, 714 ps or 666 ps) reaches
+11,128 registers and 24 memory clock pins. ``clk_fabric`` (x = 119.244 um,
 2,857 ps) reaches 268 registers and the 4 write clocks of the descriptor
-memories through its root buffer and 6 delay buffers. The counts of sinks
-come from the end-of-life reports and the pin positions from the routed DEF.
+memories through its root buffer and 7 delay buffers. The counts of sinks
+come from the end-of-life reports, the pin positions from the routed DEF
+and the buffers from the routed netlist. The tree does not depend on the
+grade. The own clock layer check of run 30b finds the 827 ``clk_core``
+nets and the 35 ``clk_fabric`` nets above the leaf buffers on 13,895.4 um
+and 585.1 um of M6 and M7, with no wire below M6 outside pin access and
+none on M8 or M9 (``runs/release30/clock_layers.rpt``).
 
 Every memory clock pin is driven by a clock gate of its own
 (``ICGx8DC_ASAP7_75t_L``) placed beside the pin and enabled by the memory's
@@ -263,123 +316,154 @@ enabled or ``scan_en`` is high. The 28 gates hang on the tree through 60
 gates clock the segment queue entries, the FIR tap sets and the window FIFO
 places, and 4 clock the channels' window, FIR and gain stages, so the block
 holds 228 clock gates. All but the 4 of the descriptor write clocks are on
-``clk_core``. These counts are those of the routed netlist of run 21a.
+``clk_core``. These counts are those of the routed netlist of release 3.0
+and equal those of release 2.1.
 
 The delay buffers (``BUFx4_ASAP7_75t_L``, fixed against change) stand next
 to the fabric root buffer. In ``shift`` the scan inputs are budgeted from
 the mean arrival of both clocks and hold is checked against each. In
 release 1.0 the bare fabric tree was 165 ps shorter than the core tree, and
 the scan inputs into core chains missed hold by 78 ps, so the layout flow
-adds buffers until the fabric mean arrival meets the core mean at SS. The
-tree stage of release 2.1 is that of release 2.0. That stage took 6, which
-left the fabric mean 12.2 ps short of the core mean in its estimate (the
-layout flow's log of the tree stage). The memory clock chains were built
-again after that estimate, and at sign-off the fabric mean at SS is 21.3 ps
-past the core mean (section 3.2). In ``func`` the delay buffers only add
-insertion delay.
+adds buffers until the fabric mean arrival meets the core mean at SS. On
+the release 3.0 layout it took 7, which left the fabric mean 0.4 ps short
+of the core mean in its estimate (the layout flow's log of the tree stage).
+At sign-off the fabric mean at SS is 3.1 ps past the core mean (section
+3.2). In ``func`` the delay buffers only add insertion delay.
 
 After global routing, the layout flow sizes the driver of every clock net
-whose loads read over 50 ps on the route estimate one size up. On this
-layout it changed one cell. ``clkbuf_7_8_0_clk_core``, which drives
-``clknet_7_8_0_clk_core`` with two memory clock chain heads 24 um away, is a
-``BUFx24_ASAP7_75t_L`` in place of the ``BUFx12f_ASAP7_75t_L`` of release
-2.0.
+whose loads read over 45 ps on the route estimate one size up. Where the
+driver is already a ``BUFx24_ASAP7_75t_L``, the largest buffer, it moves
+the net's tree buffers that lie farther than 25 um from the driver to
+25 um, because the driver cannot be made stronger. Its changes on this
+layout are listed below from the layout flow's log of that step, in the
+order in which they were made.
+
+============================  =============  ==================================================
+Net                           Estimate (ps)  Change
+============================  =============  ==================================================
+``clknet_leaf_10_clk_core``   49.0           driver ``clkbuf_leaf_10_clk_core`` to BUFx24
+``clknet_leaf_14_clk_core``   54.9           driver ``clkbuf_leaf_14_clk_core`` to BUFx16f
+``clknet_leaf_10_clk_core``   45.0           ``clkbuf_8_5__f_clk_core`` and
+                                             ``clkbuf_8_6_0_clk_core`` moved to 25 um from
+                                             the driver
+``clknet_leaf_14_clk_core``   47.0           driver ``clkbuf_leaf_14_clk_core`` to BUFx24
+============================  =============  ==================================================
+
+The root net of ``clk_fabric`` read 51.3 ps on the same estimate. The step
+leaves the root buffers at the pins as they are, and their inputs are
+covered in section 3.3.
 
 3.2 Insertion delay
 -------------------
 
 The insertion delay from each clock pin to its registers is listed below.
-The mean is the sign-off figure of run 21a, midway between early and late
-arrival as the budgets count it. The late and early arrivals at the
-registers come from the end-of-life reports (``runs/release21/SS_func.rpt``,
-``TT_func.rpt`` and ``FF_func.rpt``). The last column is the port register
-farthest from the mean in the sign-off clock check of run 21a.
+It is the same at both grades. The mean is the sign-off figure of run 30b,
+midway between early and late arrival as the budgets count it. The late
+and early arrivals at the registers come from the end-of-life reports
+(``runs/release30/1g4/SS_func.rpt``, ``TT_func.rpt`` and ``FF_func.rpt``).
+The last column is the port register farthest from the mean in the
+sign-off clock check of run 30b, which holds every port register within 5%
+of the clock's period of the mean (35.7 ps at 714 ps and 33.3 ps at 666 ps
+on ``clk_core``).
 
 ==============  ======  =========  ===============  ===============  ================  ===============
 Clock           Corner  Mean (ps)  Late, min (ps)   Late, max (ps)   Late skew (ps)    Port regs (ps)
 ==============  ======  =========  ===============  ===============  ================  ===============
-``clk_core``    SS      340.1      350.2            397.0            46.8              -12.0
-``clk_core``    TT      251.2      257.7            296.0            38.3              -9.9
-``clk_core``    FF      201.6      203.7            240.7            37.0              -8.8
-``clk_fabric``  SS      361.4      391.3            402.4            11.1              +6.2
-``clk_fabric``  TT      262.3      283.6            292.1            8.5               +5.0
-``clk_fabric``  FF      205.9      222.1            229.1            7.0               +4.2
+``clk_core``    SS      370.6      386.2            430.4            44.2              -16.3
+``clk_core``    TT      273.7      283.8            316.4            32.6              -13.0
+``clk_core``    FF      218.8      225.6            252.8            27.3              -11.3
+``clk_fabric``  SS      373.7      405.0            417.0            12.1              +6.9
+``clk_fabric``  TT      271.6      293.5            302.4            8.9               +4.9
+``clk_fabric``  FF      213.2      229.6            236.5            7.0               +3.5
 ==============  ======  =========  ===============  ===============  ================  ===============
 
 The memory clock pins arrive through their gates. Their late arrivals in
 the same reports are listed below, with their spread about the mean late
-arrival of the registers of the same clock (section 3.2, first table).
+arrival of the registers of the same clock.
 
 ==============  ======  ====  ========  =========  ========  ============================
 Clock           Corner  Pins  Min (ps)  Mean (ps)  Max (ps)  From register late mean (ps)
 ==============  ======  ====  ========  =========  ========  ============================
-``clk_core``    SS      24    355.8     374.6      394.2     -16.8 to +21.6
-``clk_core``    TT      24    259.7     275.2      294.4     -15.1 to +19.6
-``clk_core``    FF      24    205.9     219.9      238.6     -14.3 to +18.4
-``clk_fabric``  SS      4     392.1     399.0      405.1     -3.7 to +9.3
-``clk_fabric``  TT      4     282.7     289.5      295.9     -4.1 to +9.1
-``clk_fabric``  FF      4     220.2     226.8      233.0     -4.4 to +8.4
+``clk_core``    SS      24    386.2     405.4      428.4     -19.4 to +22.8
+``clk_core``    TT      24    283.1     298.0      314.7     -15.9 to +15.7
+``clk_core``    FF      24    224.0     237.2      251.1     -14.7 to +12.4
+``clk_fabric``  SS      4     398.9     419.4      435.8     -10.4 to +26.5
+``clk_fabric``  TT      4     291.4     304.7      318.3     -5.5 to +21.4
+``clk_fabric``  FF      4     229.6     238.8      250.5     -3.0 to +17.9
 ==============  ======  ====  ========  =========  ========  ============================
 
 At SS every memory clock pin of ``clk_core`` lies inside the registers'
-window, and the latest descriptor write clock arrives 2.7 ps after the
-latest fabric register. The own skew check reads banks 8 and 9 and the tap
-memory of channel 2 as the latest memory pins, 392.5 to 394.2 ps late at SS
-(``runs/release21/clock_skew.rpt``).
+window, with bank 9 level with the earliest register (386.2 ps) and bank 8
+2.0 ps before the latest. The descriptor write clock of channel 3 arrives
+18.7 ps after the latest fabric register and that of channel 0 6.1 ps
+before the earliest (``runs/release30/clock_skew.rpt``).
 
-The skew limit is 60 ps, and the sign-off figure of run 21a is 42.5 ps.
-The project measures the skew at SS in two further ways, which differ in
-the sinks they count and in the parasitics they read. Their figures are
-listed below.
+The skew limit is 60 ps, and the sign-off figure of run 30b is 40.2 ps
+under both configurations. The project measures the skew at SS in two
+further ways, which differ in the sinks they count and in the parasitics
+they read. Their figures are listed below.
 
 ==========================  ==============  ==================  ==================  =================================
 Sinks                       Parasitics      ``clk_core``        ``clk_fabric``      Report
                                             late / early (ps)   late / early (ps)
 ==========================  ==============  ==================  ==================  =================================
-Registers                   sign-off        46.8 / 39.9         11.1 / 9.6          ``runs/release21/SS_func.rpt``
-Registers and memory pins   own extraction  46.8 / 39.9         13.8 / 15.1         ``runs/release21/clock_skew.rpt``
+Registers                   sign-off        44.2 / 37.3         12.1 / 9.0          ``runs/release30/1g4/SS_func.rpt``
+Registers and memory pins   own extraction  44.2 / 41.1         36.9 / 30.0         ``runs/release30/clock_skew.rpt``
 ==========================  ==============  ==================  ==================  =================================
 
-Since release 2.1 the own extraction takes the via resistance of the
-platform's RC settings, which the technology LEF does not give. The own
-skew and slew figures are therefore read on the parasitics that sign-off
-reads, and they can be compared with the sign-off figures but not with
-those that the own checks of release 2.0 gave. On this layout the two
-agree on the registers to 0.1 ps. The late skew of ``clk_core`` over all
-sinks, 46.8 ps, is over the goal of 45 ps of the specification (section
-8.3) and within the limit.
+The own extraction takes the via resistance of the platform's RC settings,
+as since release 2.1, and on this layout it gives the same register skew
+as the sign-off parasitics. The late skew of ``clk_core`` over all sinks,
+44.2 ps, meets the goal of 45 ps of the specification (section 8.3), and
+the own check passes. The skew of ``clk_fabric`` over all sinks is set by
+the spread of the four descriptor write clocks.
 
 In ``func`` the parent balances each clock against its own registers only.
 In ``shift`` both pins are driven from one 100 MHz source and must see the
 same edge, because the shift constraints time the two clocks as one. Skew
 between the two pins is taken from the shift hold margin of the scan inputs
 and of the lockup latch. At sign-off the worst hold slack in ``shift`` is
-+18.2 ps at SS and +6.9 ps at FF (run 21a).
++17.6 ps at SS and +6.8 ps at FF (run 30b).
 
-3.3 Input slew
+3.3 Clock slew
 --------------
 
 The clock pins are signed off with a ``BUFx4_ASAP7_75t_R`` driving 10 fF and
 the root buffer's input. At the input of each root buffer the own clock
-slew check of run 21a reads 48.7 ps at SS on both clocks, and the
-end-of-life report at SS reads the same 48.7 ps there as its worst clock
-pin (``runs/release21/SS_func.rpt``). At TT and FF the root buffers are not
-among the ten worst pins that the check lists, so their exact slew at those
-corners was not recorded in run 21a. It is below the tenth listed pin,
-34.1 ps at TT and 30.1 ps at FF. The 50 ps clock slew limit also holds at
-the root buffer's input, so the parent must deliver each clock with an edge
-at least as fast as that driver gives.
+slew check reads 48.7 ps at SS on both clocks. The 50 ps clock slew
+limit also holds at the root buffer's input, so the parent must deliver
+each clock with an edge at least as fast as that driver gives.
 
-Inside the tree, the own check of run 21a, on the extraction with via
-resistance (section 3.2), reads 44.5 ps at SS at the input of the leaf
-buffer ``clkbuf_leaf_2__013149_``, the worst pin but the roots. The memory
-chain buffer ``clock_memory_1071`` on ``clknet_7_8_0_clk_core``, which read
-50.0 ps on the sign-off parasitics of release 2.0, now reads 43.8 ps
-(``runs/release21/clock_slew_func_SS.rpt``, the check's report of ``func``
-at SS). No clock pin is over 50 ps in that check or in the end-of-life
-report. The sign-off's clock check reads the slew at the register clock pins
-at TT only, where the worst is 24.1 ps, and its electrical check holds every
-pin to the 90 ps data limit.
+The own clock slew check reads the slew at every pin of both trees
+(buffers, gates and the register and memory clock pins), on the extraction
+with via resistance, in each mode and at each corner. On the release 3.0
+layout no pin is over the 50 ps limit, and the check passes. Its worst pins are listed below from run 30b, for ``func``, and
+``shift`` reads the same figures at the same pins.
+
+======  ==========  ==========  ================================================  =============================================
+Corner  Pins        Worst (ps)  Worst pin                                         Report
+======  ==========  ==========  ================================================  =============================================
+SS      14,795      48.7        ``clkbuf_0_clk_fabric/A`` and                     ``runs/release30/clock_slew_func_SS.rpt``
+                                ``clkbuf_0_clk_core/A``
+TT      14,795      35.4        ``g_channel[3].u_channel.u_sequencer``            run 30b, not kept
+                                ``.g_queue[13].u_clock_gate.u_cell/CLK``
+FF      14,795      33.2        ``clkbuf_8_6_0_clk_core/A``                       run 30b, not kept
+======  ==========  ==========  ================================================  =============================================
+
+Inside the tree the worst pin at SS is the output of the write clock gate
+of descriptor memory 0
+(``g_channel[0].u_channel.u_desc_ram.u_write_gate.u_cell/GCLK``), at
+44.0 ps. The two tree buffers that the slow corner read over the limit on
+the earlier layout of run 22j, ``clkbuf_8_5__f_clk_core`` and
+``clkbuf_8_6_0_clk_core``, stand 25 um from their driver since the clock
+slew step of section 3.1 and are under the limit at every corner.
+
+The sign-off's clock check of run 30b reads the slew at the register clock
+pins at TT only, where the worst is 25.6 ps, and its electrical check
+holds every pin to the 90 ps data limit. The end-of-life report at SS
+reads 48.7 ps at ``clkbuf_0_clk_fabric/A`` as its worst clock pin, with
+no pin over (``runs/release30/1g4/SS_func.rpt``). The slew is the same at
+both grades.
 
 4 Resets
 ========
@@ -407,26 +491,52 @@ Both resets keep the memory contents. No order between the two is required.
 Both together act as each alone, and an access that needs the crossing ends
 with ERROR until both have ended (*Lysekil-AWC: ports and registers*,
 section 4). The constraints bound each reset pin to its synchronizers by one
-core period and check no hold from the pins, so the parent only delivers a
-clean level no shorter than the minimum length. At sign-off the worst
-recovery slack from a reset pin is +474.0 ps at SS, into the asynchronous
-pair of ``load_ready``.
+core period (714 ps, or 666 ps in the 1.5 GHz grade) and check no hold from
+the pins, so the parent only delivers a clean level no shorter than the
+minimum length. At sign-off the worst recovery slack from a reset pin is
++353.5 ps at SS at 1.4 GHz and +305.5 ps at 1.5 GHz, into the asynchronous
+pair of ``load_ready`` (run 30b).
 
-In run 21a the testbench applied resets of the minimum length alone,
-together, in mid-traffic and in each cycle of a crossing transaction (its
-``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_sweep`` runs)
-to the RTL, the synthesized netlist and the routed netlist, and every run
-passed. The own four-state reset check of the same call found no control
-output unknown after reset.
+In run 30b the testbench ran its 12 tests on the RTL under each
+configuration, among them the resets of the minimum length alone, together,
+in mid-traffic and in each cycle of a crossing transaction (its
+``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_sweep`` runs),
+and every run passed. Those runs apply 714 ps in both calls, and the
+1.5 GHz call ran its workload at 666 ps for the power analysis only. The
+same 12 tests passed on the synthesized and the routed netlist under each
+configuration. The own four-state reset check found no unknown output
+after reset, and the own reset sweep passed all 1,200 of its runs
+(``runs/release30/reset_sweep.rpt``).
 
 Since release 2.1 the testbench drives every reset edge after power-up
 outside the time steps in which either clock is sampled or rises, at most
 2 ps after the time that the test asks for. Outside test mode it checks that
 ``load_ready`` is 0 at the first two core samples after ``rst_core_n``
 rises, and ``reset_both`` ends by asserting each reset with ``test_mode``
-at 1. The own reset sweep of run 21a ran ``reset_core``, ``reset_sweep``
-and ``reset_test_mode`` with seeds 1 to 200 in the event and the compiled
-simulator, and all 1,200 runs passed (``runs/release21/reset_sweep.rpt``).
+at 1. The own reset sweep runs ``reset_core``, ``reset_sweep`` and
+``reset_test_mode`` with seeds 1 to 200 in the event and the compiled
+simulator.
+
+Each synchronizer's first stage has one core or fabric period, less setup,
+clock-to-output and uncertainty, to resolve, so the MTBF falls with the
+core period. ``make mtbf-grades`` computes it at SS with the end-of-life
+derate and the resolution time constant (tau) raised by 11%, from tau and
+T0 of the kit's cells in circuit simulation. It assumes 1.167e8
+handshake level changes a second and 1,000 reset edges a second. The
+results of run 30b are listed below against the goal of 1e6 years
+(``runs/release30/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
+
+=======  ===========  =============  ==========================================
+Grade    Core period  Block MTBF     Weakest synchronizers
+=======  ===========  =============  ==========================================
+1.4 GHz  714 ps       2.1e8 years    ``u_core_rst_async.g_async`` 3.96e8 years,
+                                     ``u_cdc.u_req_sync`` 4.47e8 years
+1.5 GHz  666 ps       6.02e6 years   ``u_cdc.u_req_sync`` 8.74e6 years,
+                                     ``u_core_rst_async.g_async`` 1.94e7 years
+=======  ===========  =============  ==========================================
+
+At 666 ps, 100 blocks over 15 years expect 2.49e-4 failures. No sign-off
+check judges the MTBF.
 
 5 Scan
 ======
@@ -439,9 +549,9 @@ stitched by location within each clock and reordered by leaf buffer after
 the clock tree (the specification, section 9). The flow writes the order as
 ``scan_order.txt`` (chain, position from ``scan_in``, instance, cell,
 clock) and the summary as ``scan_chains.txt``, both part of the hand-off.
-The chains of release 2.1 are listed below from those files of its layout
-flow. Both files equal those of release 2.0, because the placement and the
-tree stage are unchanged, and the lengths are those of releases 1.1 to 2.0.
+The chains of release 3.0 are listed below from those files of its layout
+flow. The order follows the new placement, and the lengths and polarities
+are those of releases 1.1 to 2.1.
 
 =====  ======  ===================================================  ===============
 Chain  Flops   Clocks from ``scan_in[n]`` to ``scan_out[n]``        Output inverted
@@ -459,9 +569,10 @@ Each scan flop passes its QN output to the next scan input, so the chains
 invert. A bit shifted in reaches ``scan_out`` after as many shift clocks as
 the chain has flops, inverted when that number is odd, and the bit held by
 a flop leaves inverted when the flops from it to ``scan_out``, itself
-included, are odd in number. The project's scan shift check of run 21a
-passed through all 8 chains of the release 2.1 layout with these lengths
-and polarities.
+included, are odd in number. The project's scan shift check simulated
+the routed netlist through all 8 chains in run 30b, and every chain gave
+its bits back after its length in shift clocks with the expected
+inversion.
 
 Chain 7 changes clock once. A latch on ``clk_core``, transparent while
 ``clk_core`` is low, stands between its last core flop and its first fabric
@@ -485,38 +596,41 @@ Case analysis holds both controls in each mode, so a change of ``scan_en``
 between shift and capture is not timed by the constraints. Capture is not a
 mode of the constraints. Paths between the two clocks are not hold-checked
 in any mode, so a capture must not pulse both clocks together. The worst
-setup slack in ``shift`` is +2,147.3 ps at SS
-(``runs/release21/SS_shift.rpt``).
+setup slack in ``shift`` is +2,266.0 ps at SS at both grades
+(``runs/release30/1g4/SS_shift.rpt``).
 
 5.3 Scan enable
 ---------------
 
-``scan_en`` has a buffer tree of its own. On the release layout it drives
-11,622 pins, the SE pins of 11,394 scan flops and 228 clock gates, through
-1,217 buffers and 309 inverters, up to 35 cells deep. 546 of the buffers are
-those that the scan insertion placed, and the rest come from repair. Its
-delay is measured apart from the constraints, from a change at the pin
+``scan_en`` has a network of its own, designed by the layout flow and held
+from placement to the routed repair (the specification, section 12.4). On
+the release 3.0 layout it drives 11,622 pins, the SE pins of 11,394 scan
+flops and 228 clock gates, through 658 buffers and no inverters, up to 17
+cells deep. 545 of the buffers are those that the scan insertion placed.
+Its delay is measured apart from the constraints, from a change at the pin
 through the driving cell of section 2.3 to every SE pin, on the sign-off
-parasitics of run 21a (``make check-scan-enable``,
-``runs/release21/scan_enable_SS.rpt`` and
-``runs/release21/scan_enable_FF.rpt``). The results are listed below.
+parasitics (``make check-scan-enable`` in run 30b,
+``runs/release30/scan_enable_SS.rpt`` and
+``runs/release30/scan_enable_FF.rpt``). The results are listed below.
 
 ======  ===============  =====================================================================  ==============
 Corner  Latest (ps)      Pin                                                                    Worst slew (ps)
 ======  ===============  =====================================================================  ==============
-SS      1,425.4          ``g_channel[3].u_channel.u_sequencer.fetch_queue_q[35]$_DFFE_PP_/SE``  53.15
-FF      696.9            the same pin                                                           27.51
+SS      860.3            ``g_channel[0].u_channel.u_window.g_fifo[1].u_clock_gate.u_cell``      79.61
+                         ``/SE``
+FF      426.8            ``g_channel[2].u_channel.u_sequencer.g_queue[1].u_clock_gate.u_cell``  48.62
+                         ``/SE``
 ======  ===============  =====================================================================  ==============
 
-SS includes the end-of-life derate. The latest clock gate pin is reached
-after 1,310.3 ps at SS. The test program must change ``scan_en`` at least
-2 ns before the next active edge of either clock, on the way into capture
-and on the way back to shift. That allows for the measured delay, an SE
-setup time of up to 0.21 ns in the SS libraries and a margin, and is a fifth
-of the 10 ns shift period, so a change at the falling edge of the shift
-clock meets it. The 2 ns of release 2.0 still holds, because the latest pin
-plus that setup time comes to 1.64 ns and leaves 0.36 ns of margin. The hold
-side, a change of ``scan_en`` just after an active edge, is not measured.
+SS includes the end-of-life derate, and the figures do not depend on the
+grade. The test program must change ``scan_en`` at least 2 ns before the
+next active edge of either clock, on the way into capture and on the way
+back to shift. That allows for the measured delay, an SE setup time of up
+to 0.21 ns in the SS libraries and a margin, and is a fifth of the 10 ns
+shift period, so a change at the falling edge of the shift clock meets it.
+The latest pin plus that setup time comes to 1.07 ns and leaves 0.93 ns of
+margin, against 0.36 ns in release 2.1. The hold side, a change of
+``scan_en`` just after an active edge, is not measured.
 
 6 Power
 =======
@@ -549,59 +663,77 @@ no power ring.
 6.2 Power figures
 -----------------
 
-The drop analysis adds a stated macro power of 3 mW for each bank, 1 mW for
-each tap memory and 0.5 mW for each descriptor memory (54 mW in all) to the
-cells' power from the sustained workload of the testbench. Run 21a measured
-89.27 mW at TT (0.70 V) over that workload (7,064.7 ns, 630.7 nJ). The
-power tables of that analysis (``runs/release21/power_units.rst``, made by
-``make tables`` from the instance power of run 21a and the routed netlist)
-split it by kind as below.
+The power analysis adds a stated macro power to the cells' power from the
+sustained workload of the testbench at TT (0.70 V). At 1.4 GHz the limits
+state 3 mW for each bank, 1 mW for each tap memory and 0.5 mW for each
+descriptor memory (54 mW in all), and the 1.5 GHz limits scale them with
+the clock to 58 mW. Run 30b measured 90.03 mW at 1.4 GHz over that workload
+(7,064.7 ns, 636.0 nJ) and 95.80 mW at 1.5 GHz (6,737.6 ns, 645.5 nJ). The power tables of each
+analysis, made by ``flow/power_units.py`` from the instance power of run
+30b and the routed netlist (``runs/release30/power_units.rst`` and
+``power_units_1g5.rst``), split it by kind as below.
 
-=======================================================  ==========
-Item                                                     Power (mW)
-=======================================================  ==========
-Cells, clock network                                     6.38
-Cells, register internal                                 10.40
-Cells, combinational                                     10.27
-Memories, from the kit's Liberty at the same activity    4.84
-Memories, stated power                                   54.00
-Leakage                                                  3.37
-Total                                                    89.27
-=======================================================  ==========
+=======================================================  ===========  ===========
+Item                                                     1.4 GHz      1.5 GHz
+                                                         (mW)         (mW)
+=======================================================  ===========  ===========
+Cells, clock network                                     6.40         6.81
+Cells, register internal                                 10.50        11.13
+Cells, combinational                                     10.94        11.43
+Memories, from the kit's Liberty at the same activity    4.79         5.03
+Memories, stated power                                   54.00        58.00
+Leakage                                                  3.41         3.41
+Total                                                    90.03        95.80
+=======================================================  ===========  ===========
 
 The same tables give each design unit's power, summed over the four
 channels, as below.
 
-==============  ==========  =====================================
-Unit            Power (mW)  Main part
-==============  ==========  =====================================
-Bank array      55.98       Stated memory power, 48.00 mW
-FIR             5.93        Combinational, 2.97 mW
-Gain            4.83        Combinational, 2.99 mW
-Tap RAM         4.59        Stated memory power, 4.00 mW
-Clock tree      4.42        Clock network, 4.42 mW
-Sequencer       4.34        Register internal, 4.00 mW
-Window          3.48        Combinational, 1.57 mW
-Descriptor RAM  2.74        Stated memory power, 2.00 mW
-Crossbar        1.36        Register internal, 0.73 mW
-Loader          0.77        Combinational, 0.46 mW
-AHB and CDC     0.44        Register internal, 0.39 mW
-Channel output  0.40        Register internal, 0.26 mW
-Total           89.27
-==============  ==========  =====================================
+==============  ===========  ===========  =====================================
+Unit            1.4 GHz      1.5 GHz      Main part at 1.4 GHz
+                (mW)         (mW)
+==============  ===========  ===========  =====================================
+Bank array      55.86        59.65        Stated memory power, 48.00 mW
+FIR             5.65         5.88         Combinational, 2.99 mW
+Clock tree      4.92         5.25         Clock network, 4.92 mW
+Gain            4.89         5.10         Combinational, 3.09 mW
+Tap RAM         4.59         4.92         Stated memory power, 4.00 mW
+Sequencer       4.38         4.69         Register internal, 4.02 mW
+Window          3.29         3.45         Combinational, 1.50 mW
+Descriptor RAM  2.74         2.92         Stated memory power, 2.00 mW
+Loader          1.30         1.40         Combinational, 0.93 mW
+Crossbar        1.27         1.35         Register internal, 0.72 mW
+AHB and CDC     0.42         0.44         Register internal, 0.38 mW
+Channel output  0.38         0.40         Register internal, 0.26 mW
+Other           0.35         0.37         Combinational, 0.29 mW
+Total           90.03        95.80
+==============  ===========  ===========  =====================================
 
-The 1,593 spare cells reach no unit and together draw less than 0.01 mW.
-The memories' Liberty power is placeholder internal power, which the
-sign-off counts on top of the stated power, so the total is high by up to
-4.84 mW.
+The row ``Other`` holds the cells that reach no unit: the 1,595 spare cells
+and 344 clock buffers, 271 of them balance buffers. The memories' Liberty
+power is placeholder internal power, which the sign-off counts on top of
+the stated power, so the total is high by up to 4.79 mW
+at 1.4 GHz and 5.03 mW at 1.5 GHz. Of the 5.77 mW that the 1.5 GHz grade
+adds, 4.24 mW is memory power, stated and from Liberty.
 
-Fed at the bump array of section 6.3, the static drop in run 21a was
-8.40 mV (1.20%) on VDD, the worse rail, and 7.62 mV (1.09%) on VSS, against
-3% per rail. The sign-off and the own drop check
-(``runs/release21/ir_bumps.rpt``) gave the same figures, on both rails
-worst at the clock buffer ``clkbuf_7_1__f_clk_core`` (x = 78.4 um,
-y = 111.5 um). The 3% limit is the block's share, and the drop of the
-parent's grid and package adds to it.
+The static drop was computed by the drop checks of run 30b (``make
+check-ir-bumps`` at 1.4 GHz and ``make check-ir-bumps-1g5`` at 1.5 GHz, each
+with the instance power of its own configuration), fed at the bump array of
+section 6.3. At both grades the worst VDD drop is at
+``clkbuf_leaf_3_clk_core`` and the worst VSS drop at
+``clkbuf_5_1_0_clk_core``, and every rail passes
+(``runs/release30/ir_bumps.rpt`` and ``ir_bumps_1g5.rpt``). The figures
+are listed below against 3% per rail.
+
+=====  ====================  ====================
+Rail   1.4 GHz               1.5 GHz
+=====  ====================  ====================
+VDD    7.56 mV (1.08%)       8.09 mV (1.16%)
+VSS    8.32 mV (1.19%)       8.89 mV (1.27%)
+=====  ====================  ====================
+
+The 3% limit is the block's share, and the drop of the parent's grid and
+package adds to it.
 
 6.3 Supply feed
 ---------------
@@ -615,17 +747,18 @@ is thin, at about 0.4 ohm a square. Each bump lands on a 20 um square pad of
 the redistribution layer, which is joined to every M9 strap of the pad's
 net whose centre line passes under it. The block is placed with a VDD bump
 centred 20 um in from the lower-left corner of its die, which puts 12 bumps
-of each rail on the outline of releases 2.0 and 2.1 (the own drop check of
-run 21a). At the power of run 21a (89.27 mW at 0.70 V) each bump carries
-about 10.6 mA.
+of each rail on the outline of releases 2.0 to 3.0 (the own drop check of
+run 21a, on the same outline). At the power of run 30b (90.03 mW and
+95.80 mW at 0.70 V) each bump carries about 10.7 mA at 1.4 GHz and 11.4 mA
+at 1.5 GHz.
 
 The block's 3% covers the drop from these pads to the cells. The drop in the
 package, the bumps and the redistribution layer is the chip's share and
-comes on top. The sign-off configuration feeds each rail at the M9 points
+comes on top. Both sign-off configurations feed each rail at the M9 points
 under the pads (156 for VDD and 152 for VSS), and the project's own check
-(``make check-ir-bumps``) recomputes the drop with the same feed. A parent
-that places bumps elsewhere must run that check again with its own
-positions.
+(``make check-ir-bumps`` and ``make check-ir-bumps-1g5``) recomputes the
+drop with the same feed. A parent that places bumps elsewhere must run that
+check again with its own positions.
 
 7 Limits of the models
 ======================
@@ -635,19 +768,19 @@ positions.
 
 The Liberty models are extracted from the routed block in ``func``, with
 ``scan_en`` and ``test_mode`` at 0, the sign-off derates and propagated
-clocks. The insertion delay is inside their arcs, so a parent that times
-with them adds no latency at the block's clock pins. They leave out the
-following.
+clocks. They hold no period, so one set serves both grades. The insertion
+delay is inside their arcs, so a parent that times with them adds no
+latency at the block's clock pins. They leave out the following.
 
 - Crossings between the two clocks, which the block bounds by one core
-  period and checked in its sign-off. Each port is modelled against its
-  clock only.
+  period (714 ps or 666 ps) and checked in its sign-off. Each port is
+  modelled against its clock only.
 - Scan shift, which the parent times with the netlist, the SPEF and the
   ``shift`` constraints.
 - Power (section 6.2).
 - Corner spread of the wires. The kit has one set of extraction rules, so
-  the SPEF of the three corners hold the same parasitics (109.4 pF of wire
-  in run 21a) and the corners differ only in their cell libraries.
+  the SPEF of the three corners hold the same parasitics (104.1 pF of wire
+  in run 30b) and the corners differ only in their cell libraries.
 
 7.2 Memory models
 -----------------
@@ -665,33 +798,36 @@ uses the project's models of all three.
 
 A real memory must deliver its read data within 253 ps at the slow corner,
 derate included (218 ps x 1.16), and take its inputs with 50 ps of setup
-(the specification, section 8.1). The busy bit of each channel keeps a
-write and a read of the register file apart (the specification, section
-7.4), not timing. The GDS must be completed with real memory layouts before
-the chip's DRC and LVS.
+(the specification, section 8.1). At 666 ps the worst bank read keeps
+32.8 ps of setup slack at SS (``runs/release30/1g5/SS_func.rpt``), against
+80.8 ps at 714 ps (``runs/release30/1g4/SS_func.rpt``), so a real memory that is slower than the derated 253 ps
+by more than that fails the 1.5 GHz grade first. The busy bit of each
+channel keeps a write and a read of the register file apart (the
+specification, section 7.4), not timing. The GDS must be completed with
+real memory layouts before the chip's DRC and LVS.
 
 8 Open items
 ============
 
-Run 21b, the release call, rebuilt the layout of run 21a with the same DEF
-SHA-256 (008e71ef...) and passed sign-off with the release bars. The items
-below remain, with their figures.
+The items below remain open on the release 3.0 layout, with their figures.
 
 =========================  ==================================================  ======================
 Item                       Figure                                              Source
 =========================  ==================================================  ======================
+Spare reach                46 registers of the channel 0 sequencer, beside     ``runs/release30/``
+                           descriptor memory 0, lie 12 to 16.0 um from the     ``spare_reach.rpt``
+                           nearest spare buffer, over the specification's
+                           12 um, so the own spare reach check fails
+Synchronizer MTBF          6.02e6 years at 666 ps against the goal of 1e6      section 4
+                           years, from circuit simulation of the kit's
+                           models and judged by no sign-off check
 Memory views               typical-only timing, placeholder power              section 7.2
-Clock slew at SS           48.7 ps at the root buffer inputs of both clocks,   section 3.3
-                           set by the assumed pin driver, and 44.5 ps at
-                           most inside the tree, against 50 ps
-Clock skew at SS           46.8 ps on ``clk_core`` late over all sinks,        section 3.2
-                           over the goal of 45 ps and within the 60 ps limit
-Surviving mutants          2 of 30 in run 21a (as in releases 1.3 and 2.0),    the specification,
-                           none visible at a port under the AHB-Lite           section 9
-                           wait-state rule
+Surviving mutants          2 of 30 under each configuration of run 30b, the    the specification,
+                           same two kinds as in release 2.1, neither visible   section 9
+                           at a port under the AHB-Lite wait-state rule
 Refused load beat          a loader that writes a beat refused during a core   design review,
-                           reset passes every test of the testbench, because   section 7, row V5
-                           the bench offers the same beat again after the
+                           reset passes every test of the testbench, because   section 7, row V5,
+                           the bench offers the same beat again after the      and section 8, row W3
                            reset
 Scan capture               not constrained or timed, no ATPG                   section 5
 =========================  ==================================================  ======================
@@ -701,6 +837,15 @@ Scan capture               not constrained or timed, no ATPG                   s
 
 9.1 Release 2.1
 ---------------
+
+Release 2.1 has the DEF SHA-256 008e71ef... Its figures come from run 21a,
+the record call, which ran ``make signoff SIGNOFF_FLAGS=--record`` in the
+development checkout and gave SIGNOFF PASS with 30 checks passed and every
+own check passed. Run 21b, the release call, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit 9dbe0c2 from an
+empty build folder, rebuilt the same DEF and gave SIGNOFF PASS with 31
+checks passed and every own check passed. Its own check reports and
+end-of-life timing reports are kept in ``runs/release21/``.
 
 Release 2.1 keeps the outline, pins, pin order, RTL and synthesized netlist
 of release 2.0, and its placement and clock tree stage are those of release
@@ -770,6 +915,39 @@ The bench of release 2.1 steps every reset edge off those steps, checks
 that ``load_ready`` is 0 at the first two core samples after a core reset
 ends, and ends its ``reset_both`` run with the resets in test mode. The
 RTL is unchanged, so the function at the ports is that of release 2.0.
+
+The figures of release 2.1 that the table above leaves out are listed below
+from run 21a and ``runs/release21/``, at 714 ps.
+
+==============================  ======================================================================  ==========================
+Item                            Release 2.1                                                             Source
+==============================  ======================================================================  ==========================
+Reference registers, hand-off   ``g_channel[1].u_channel.u_window.g_fifo[31].place_q[7]$_DFF_P_``       hand-off SDC
+``func``                        and ``u_ahb_slave.req_op_q[0]$_DFFE_PP_``
+Port slack, ``func``            output setup +138.5 ps at SS, input hold +44.1 ps at SS                 run 21a, ``SS_func.rpt``,
+                                and +11.2 ps at FF, output hold +111.1 ps at SS                         ``FF_func.rpt``
+Liberty views                   load port setup -4.9 ps, hold 231.0 ps at SS and 151.5 ps               hand-off Liberty
+                                at FF, clock to output at SS 574.1 ps on ``load_ready``
+                                and 923.6 ps on AHB-Lite
+Clock insertion delay, mean at  251.2 and 201.6 ps ``clk_core``, 262.3 and 205.9 ps                     run 21a
+TT and FF                       ``clk_fabric``
+Skew over all sinks, SS         46.8 / 39.9 ps ``clk_core``, 13.8 / 15.1 ps ``clk_fabric``,             ``clock_skew.rpt``
+                                late / early
+Fabric tree                     6 delay buffers, mean 21.3 ps past the core mean at SS                  layout log, run 21a
+Clock slew inside the tree, SS  44.5 ps at ``clkbuf_leaf_2__013149_``, none over 50 ps                  ``clock_slew_func_SS.rpt``
+Shift mode                      setup +2,147.3 ps at SS, hold +18.2 ps at SS and +6.9 ps                ``SS_shift.rpt``, run 21a
+                                at FF
+Reset recovery, SS              +474.0 ps                                                               run 21a
+Reset sweep                     1,200 of 1,200 runs passed                                              ``reset_sweep.rpt``
+``scan_en`` network             1,217 buffers and 309 inverters, 35 deep, latest SE pin                 ``scan_enable_SS.rpt``,
+                                696.9 ps at FF, latest clock gate 1,310.3 ps at SS                      ``scan_enable_FF.rpt``
+Power by kind                   6.38 mW clock network, 10.40 register internal, 10.27                   ``power_units.rst``
+                                combinational, 4.84 memory Liberty, 54.00 stated, 3.37
+                                leakage, over 7,064.7 ns (630.7 nJ)
+Static drop, VSS                7.62 mV (1.09%), worst at ``clkbuf_7_1__f_clk_core``                    ``ir_bumps.rpt``
+Wire capacitance                109.4 pF                                                                run 21a
+Synchronizer MTBF, SS           2.1e8 years                                                             ``make mtbf``
+==============================  ======================================================================  ==========================
 
 9.2 Release 2.0
 ---------------
