@@ -26,8 +26,87 @@ set clock_resized {}
 # buffer among the far loads mended the slew but put 20 ps on their
 # branches and took the skew over all sinks to 68 ps, and a rule of twice
 # the width and spacing read 77 ps after a detour.
-set clock_pull_distance [expr {25.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set ::clock_pull_distance [expr {25.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set clock_pull_distance $::clock_pull_distance
 set clock_pulled {}
+
+# A far buffer that a memory separates from its driver cannot always be
+# pulled: on the first 3.1 layout, legalization put a level-8 buffer back
+# 36 um from its BUFx24 driver, beyond bank 8 and descriptor memory 2, whose
+# pin wires fill M6 there, and the global router took its branch 150 um
+# around the memory band (74.6 ps at SS). A buffer that a pull left far is
+# moved in the next round to the nearest ungated net of the same clock
+# whose driver is at least 5 um nearer to it and whose arrival is within
+# 5 ps of the old driver's, so that its branch keeps its arrival.
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/query.tcl
+source $flow_dir/clock_query.tcl
+set clock_moved {}
+set ::clock_arrival_window 5.0
+
+proc output_arrival {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  return ""
+}
+
+# Nearest ungated net of the clock that serves the load instead
+proc nearer_parent {net load} {
+  set clock ""
+  set candidates {}
+  foreach item [clock_network] {
+    lassign $item other other_clock gated
+    if {$other eq $net} {
+      if {$gated} {
+        return ""
+      }
+      set clock $other_clock
+    }
+    if {!$gated} {
+      lappend candidates [list $other $other_clock]
+    }
+  }
+  set driver [lindex [driver_inst $net] 0]
+  set target [output_arrival $driver]
+  if {$clock eq "" || $target eq ""} {
+    return ""
+  }
+  lassign [$load getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set best ""
+  set best_distance [expr {abs($driver_x - $x) + abs($driver_y - $y) - $::clock_pull_distance / 5}]
+  foreach item $candidates {
+    lassign $item other other_clock
+    set other_driver [lindex [driver_inst $other] 0]
+    if {$other_clock ne $clock || $other_driver eq "" || $other_driver eq $load ||
+        ![string match BUF* [[$other_driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$other_driver getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set arrival [output_arrival $other_driver]
+    if {$arrival ne "" && abs($arrival - $target) <= $::clock_arrival_window} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [$iterm getInst]]
+    }
+  }
+  return ""
+}
 
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -global_routing
@@ -88,6 +167,28 @@ for {set round 0} {$round < 3} {incr round} {
     lassign $item net driver_x driver_y far worst
     foreach entry $far {
       lassign $entry load x y distance
+      set parent ""
+      if {[lsearch -exact $clock_pulled [$load getName]] >= 0} {
+        set parent [nearer_parent $net $load]
+      }
+      if {$parent ne ""} {
+        foreach iterm [$load getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
+            $iterm disconnect
+            $iterm connect $parent
+          }
+        }
+        lappend clock_moved [$load getName]
+        utl::info FLW 906 [format "%s at %.1f ps: %s moved to %s" \
+          [$net getName] $worst [$load getName] [$parent getName]]
+        lassign [$load getLocation] x y
+        set new_driver [lindex [driver_inst $parent] 0]
+        lassign [$new_driver getLocation] new_x new_y
+        utl::info FLW 907 [format "  new driver %s %.1f um away, arrival %.1f ps against %.1f ps" \
+          [$new_driver getName] [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+          [output_arrival $new_driver] [output_arrival [lindex [driver_inst $net] 0]]]
+        continue
+      }
       set share [expr {double($clock_pull_distance) / $distance}]
       $load setLocation [expr {round($driver_x + ($x - $driver_x) * $share)}] \
                         [expr {round($driver_y + ($y - $driver_y) * $share)}]
@@ -107,8 +208,9 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # The guides were written before this hook
-if {[llength $clock_resized] || [llength $clock_pulled]} {
+if {[llength $clock_resized] || [llength $clock_pulled] || [llength $clock_moved]} {
   estimate_parasitics -global_routing
   write_guides $::env(RESULTS_DIR)/route.guide
 }
-utl::info FLW 898 "[llength $clock_resized] clock drivers sized and [llength $clock_pulled] tree buffers moved on the global-route estimate"
+utl::info FLW 898 "[llength $clock_resized] clock drivers sized, [llength $clock_pulled] tree buffers pulled and\
+  [llength $clock_moved] moved to another net on the global-route estimate"

@@ -27,8 +27,14 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 
+# Spare repeaters in full gaps
+set ::repeater_stage reserve
+source $flow_dir/spare_repeaters.tcl
 detailed_placement
 check_placement
+set ::repeater_stage check
+source $flow_dir/spare_repeaters.tcl
+write_def $::env(RESULTS_DIR)/4_cts_placed.def
 estimate_parasitics -placement
 
 set report_stage 4_cts

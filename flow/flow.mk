@@ -97,7 +97,7 @@ $(eval $(call layout-stamp,detail_place,3_5_place_dp.odb,\
   SETUP_SLACK_MARGIN TNS_END_PERCENT SKIP_LAST_GASP))
 $(eval $(call layout-stamp,cts,4_1_cts.odb,\
   clock_tree.tcl clock_balance.tcl clock_query.tcl clock_layers.tcl clock_timing.tcl clock_report.tcl shift.sdc \
-  scan_reorder.tcl synchronizers.tcl \
+  scan_reorder.tcl synchronizers.tcl spare_repeaters.tcl \
   stage_report.tcl query.tcl $(abspath $(LAYOUT_SDC)),\
   CTS_ARGS SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_LAST_GASP))
 $(eval $(call layout-stamp,global_route,5_1_grt.odb,\
@@ -105,7 +105,7 @@ $(eval $(call layout-stamp,global_route,5_1_grt.odb,\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_LAST_GASP SKIP_INCREMENTAL_REPAIR))
 $(eval $(call layout-stamp,detail_route,5_2_route.odb,\
-  route_timing.tcl scan_enable_lock.tcl threshold_recovery.tcl query.tcl clock_report.tcl stage_report.tcl,DETAILED_ROUTE_ARGS ROUTED_HOLD_SLACK_MARGIN ROUTED_SETUP_SLACK_MARGIN))
+  route_timing.tcl scan_enable_lock.tcl clock_late_sinks.tcl threshold_recovery.tcl query.tcl clock_report.tcl stage_report.tcl,DETAILED_ROUTE_ARGS ROUTED_HOLD_SLACK_MARGIN ROUTED_SETUP_SLACK_MARGIN))
 $(eval $(call layout-stamp,fill,5_3_fillcell.odb,,FILL_CELLS))
 $(eval $(call layout-stamp,final,6_1_fill.odb,\
   top_layers.tcl final_timing.tcl clock_report.tcl stage_report.tcl,GDS_ALLOW_EMPTY))

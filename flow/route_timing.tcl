@@ -9,6 +9,10 @@ set flow_dir [file dirname [file normalize [info script]]]
 set ::scan_enable_hold 0
 source $flow_dir/scan_enable_lock.tcl
 
+# Late clock branches
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source $flow_dir/clock_late_sinks.tcl
+
 # Each round extracts, repairs setup, hold and limits, routes the changes
 # and keeps the round only if it gained. Slew is repaired to 81 ps, 10%
 # under the limit: with the stock margin four clock gate SE pins on the

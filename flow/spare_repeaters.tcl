@@ -7,7 +7,19 @@
 # 13 um at SS (specification, section 11.2), against the 24 um of the
 # clusters. Where a placed register has no spare buffer within 11 um, a
 # BUFx4f and its tie go into the nearest free sites, fixed and dont_touch.
-set ::repeater_reach 11.0
+#
+# After detailed placement (stage free) only free sites are taken. In a
+# full gap, such as the one beside descriptor memory 0, none is left, so
+# before the clock tree stage's legalization (stage reserve) the sites
+# nearest such a register are taken whether or not a movable cell stands
+# there, within 9.5 um, and legalization moves those cells aside. After it
+# (stage check), free sites serve any register that legalization moved
+# beyond 11.5 um.
+if {![info exists ::repeater_stage]} {
+  set ::repeater_stage free
+}
+lassign [dict get {free {11.0 10.0} reserve {11.0 9.5} check {11.5 10.5}} $::repeater_stage] \
+  ::repeater_reach ::repeater_limit
 set repeater_kinds {buf BUFx4f_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R}
 
 source [file join [file dirname [file normalize [info script]]] query.tcl]
@@ -76,6 +88,9 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
     continue
   }
+  if {$::repeater_stage eq "reserve" && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+    continue
+  }
   set box [$inst getBBox]
   dict lappend ::taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
@@ -128,6 +143,12 @@ proc free_run {y x} {
 
 set core_y [[$block getCoreArea] yMin]
 set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_r(\d+)_buf_} [$inst getName] -> number] && $number >= $count} {
+    set count [expr {$number + 1}]
+  }
+}
+set first $count
 set placed {}
 while {[llength $open] > 0} {
   lassign [lindex $open 0] x y
@@ -136,7 +157,7 @@ while {[llength $open] > 0} {
   foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16} {
     set try_y [expr {$row_y + $step * $row_height}]
     set try_x [free_run $try_y [expr {round($x * $dbu)}]]
-    if {$try_x ne "" && abs($try_x / double($dbu) - $x) + abs($try_y / double($dbu) - $y) <= $::repeater_reach - 1.0} {
+    if {$try_x ne "" && abs($try_x / double($dbu) - $x) + abs($try_y / double($dbu) - $y) <= $::repeater_limit} {
       set spot [list $try_x $try_y]
       break
     }
@@ -185,4 +206,4 @@ while {[llength $open] > 0} {
   set open $still
 }
 global_connect
-utl::info FLW 895 "$count spare repeaters placed"
+utl::info FLW 895 "[expr {$count - $first}] spare repeaters placed ($::repeater_stage)"

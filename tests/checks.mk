@@ -22,7 +22,8 @@ CHECKS_STA     ?= sta
 CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
 
 .PHONY: own-checks check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
-        check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins check-spare-reach
+        check-clock-layers check-cell-mix check-derates check-ir-bumps check-lef-pins check-spare-reach \
+        check-spare-reach-placed
 
 # Every check runs on the final layout, then on its bad input, which it must
 # be seen to fail. All but the drop check run without the sign-off command's
@@ -53,11 +54,17 @@ check-lef-pins:
 
 SPARE_LEF = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
-check-spare-reach:
+check-spare-reach: check-spare-reach-placed
 	mkdir -p $(CHECKS_OUT)
 	python3 tests/spare_reach.py --def $(CHECKS_DEF) --lef $(SPARE_LEF) --clusters 75 \
 	  --report $(CHECKS_OUT)/spare_reach.rpt
 	bash tests/spare_reach_bad.sh $(CHECKS_DEF) $(CHECKS_OUT)/spare_reach_bad $(SPARE_LEF)
+
+# The same bounds on the legal placement after the clock tree, before routing
+check-spare-reach-placed:
+	mkdir -p $(CHECKS_OUT)
+	python3 tests/spare_reach.py --def $(CHECKS_RESULTS)/4_cts_placed.def --lef $(SPARE_LEF) --clusters 75 \
+	  --report $(CHECKS_OUT)/spare_reach_placed.rpt
 
 # ---------------------------------------------------------------------------
 # Parasitics

@@ -39,3 +39,27 @@ if ! grep -q "registers beyond 24 um of a cluster" "$work/thinned.log"; then
   exit 1
 fi
 echo "bad input caught: south-west spare clusters taken out ($(tail -n 1 "$work/thinned.log"))"
+
+# Without the repeaters, registers between clusters lose their spare buffer
+python3 - "$def" "$work/no_repeaters.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index("\nCOMPONENTS ")
+end = text.index("\nEND COMPONENTS")
+entries = text[start:end].split(";")[:-1]
+kept = [entry for entry in entries if not re.search(r"- spare_r\d+_", entry)]
+if len(kept) == len(entries):
+    sys.exit("bad input not made: no spare repeaters")
+open(sys.argv[2], "w").write(text[:start] + ";".join(kept) + ";" + text[end:])
+PYTHON
+[ $? -eq 0 ] || exit 1
+
+if python3 tests/spare_reach.py --def "$work/no_repeaters.def" --lef "$@" > "$work/no_repeaters.log" 2>&1; then
+  echo "bad input not caught: spare repeaters taken out"
+  exit 1
+fi
+if ! grep -q "registers beyond 12 um of a spare buffer" "$work/no_repeaters.log"; then
+  echo "bad input failed without its message: $(tail -n 3 "$work/no_repeaters.log")"
+  exit 1
+fi
+echo "bad input caught: spare repeaters taken out ($(tail -n 1 "$work/no_repeaters.log"))"
