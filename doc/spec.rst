@@ -1028,8 +1028,8 @@ The base layers carry spare cells, so that a logic change after the base
 masks are cut needs only new metal. The spares stand in clusters, and as
 single repeaters near registers, with inputs tied, outputs open and no scan
 connection. The clusters are placed after the well taps and before global
-placement, and the repeaters into free sites after detailed placement. All
-are fixed and marked ``dont_touch``, so that no repair, legalization or
+placement, and the repeaters after detailed placement and before the clock
+tree stage's legalization. All are fixed and marked ``dont_touch``, so that no repair, legalization or
 tree step moves, resizes or removes them (``flow/spares.tcl``).
 
 11.1 Cluster
@@ -1097,11 +1097,21 @@ to 24 um from a cluster.
 A register's own output reaches less than a spare's, because it already
 drives its loads. An SDFHx1 with two loads reached 90.7 ps at 13.9 um of
 new wire. Every register therefore also has a spare buffer within 12 um.
-After detailed placement, each register without one gets a spare repeater,
-a BUFx4f and its tie, in the nearest free sites within 10 um, and the
-repeater then serves every register within 11 um of it
-(``flow/spare_repeaters.tcl``). A change that taps a register takes its
-first spare buffer within 12 um of it.
+After detailed placement, each register without one within 11 um gets a
+spare repeater, a BUFx4f and its tie, in the nearest free sites within
+10 um (``flow/spare_repeaters.tcl``). In a full gap no free site is left.
+Up to release 3.0, the 46 registers in the gap beside descriptor memory 0
+were left 12 to 16 um from a spare buffer (run 30b). Before the clock tree
+stage's last legalization, every register still without a buffer within
+11 um therefore gets a repeater on the nearest sites within 9.5 um whether
+or not a cell stands there, and legalization moves those cells aside.
+After it, free sites serve any register that legalization moved beyond
+11.5 um. The spare reach check reads the placed layout after this step
+(``make check-spare-reach-placed``) as well as the routed one. The
+placement stage itself is unchanged, because a reserve before its
+legalization moved the registers, and the clock tree built on them routed
+a trunk 150 um around the memory band. A change
+that taps a register takes its first spare buffer within 12 um of it.
 
 11.3 Count
 ----------
@@ -1292,13 +1302,13 @@ The layout keeps the outline, the rows, the pins and the floorplan of
 release 2.1. The changes below were judged on the routed estimate of the
 flow and, where they moved a bound, on sign-off's own runs.
 
-- Clock tree. The insertion delay at SS is about 340 ps, half the period,
-  and the late derate of 1.11 against the early 0.95 acts on the part that
-  launch and capture do not share (about 110 ps past a channel's gate, or
-  18 ps). The tree and its layers stay as in release 2.1. The leaves are
-  evened out into a window of 24 ps (was 30 ps), and the memory chains aim
-  16 ps inside it (was 12 ps): with the old values the first 666 ps layout
-  read 48.6 ps of skew over all sinks at SS, over the 45 ps goal.
+- Clock tree. The tree script, its layers and its settings stay as in
+  release 2.1, except that the leaves are evened out into a window of
+  24 ps (was 30 ps) and the memory chains aim 16 ps inside it (was 12 ps).
+  With the old values the first 666 ps layout read 48.6 ps of skew over
+  all sinks at SS, over the 45 ps goal. The late derate of 1.11 against
+  the early 0.95 acts on the part that launch and capture do not share,
+  125 to 144 ps past a channel's gate. The insertion delay is given below.
 - Repair stages. Setup is repaired to 15 ps at placement and after the
   tree, and to 20 ps on the routed extraction, because the bank read paths
   read 5 to 6 ps less at sign-off than there. Slew is repaired on the
@@ -1336,6 +1346,58 @@ flow and, where they moved a bound, on sign-off's own runs.
   the placement's slew repair to the routed repair the network is held
   (``flow/scan_enable_lock.tcl``). The routed repair may then mend the
   leaves whose clock gates the tree stage moved away.
+
+The mean arrival of ``clk_core`` at SS, midway between early and late as
+the port budgets count it, rose from 340.1 ps in release 2.1 to 370.6 ps in
+release 3.0 (sign-off clock check of runs 21a and 30b). Every sink moved by
+about the same amount, and the mean rose by about 9% at each corner
+(22.5 ps at TT, 17.2 ps at FF). The root is not the cause: both layouts
+drive the tree through the same two root buffers, and 3.0 has less root
+wire. The paths have more stages. From the same script the tree builder
+made two more levels above the ungated leaves, and the leaf balance put a
+BUFx2 ahead of 301 leaves, where 2.1 has none. A register sees 11.48 cells
+from the pin on average in 3.0 and 9.94 in 2.1 (own clock layer reports of
+runs 21a and 30b). A trace of every register's clock path on the 3.0
+layout with the SS parasitics of run 30b (``tests/clock_stages.tcl``,
+``runs/release30/clock_stages.rpt``), which gives the same register
+arrivals as the end-of-life report, puts 10.6 ps of the 30.5 ps rise on
+the balance buffers and the rest on the deeper tree. The balance buffers
+also set the late end: 363 of the 390 registers at 420 ps or later sit
+behind one. The clock slew step changed two nets that carry 936 of the
+11,128 registers, too few to move the mean by more than 3 ps, and the
+memory target moves only the memory chains, which the mean does not count.
+The records do not show why the builder made two more levels, because the
+tree stage log of release 2.1 was not kept, and neither the cell count
+(80,499 against 82,062) nor the clock wire (30,744 against 31,215 um)
+points to a cause.
+
+The table below sets the two releases side by side at SS.
+
+==========================================  =================  =================  ==========================================
+Figure                                      2.1                3.0                Read from
+==========================================  =================  =================  ==========================================
+Mean arrival, midway early and late         340.1 ps           370.6 ps           sign-off clock check, runs 21a and 30b
+Registers, late, min, mean and max          350.2, 372.6,      386.2, 405.6,      end-of-life SS report of each release
+                                            397.0 ps           430.4 ps
+Latest register in the core period          56% of 714 ps      65% of 666 ps      the same
+Root buffers and root wire                  BUFx4, BUFx12f,    BUFx4, BUFx12f,    own clock layer report, runs 21a and 30b
+                                            85.3 um            76.1 um
+Cells from the pin to a register, mean      9.94               11.48              the same
+Builder levels above the ungated leaves     8                  10                 the same
+Balance buffers, registers behind one       none               301, 4,948         the same, and the trace
+Balance buffers' share of the mean          none               10.6 ps            trace on run 30b's parasitics
+Port register farthest from the mean        -12.0 ps           -16.3 ps           sign-off clock check, runs 21a and 30b
+==========================================  =================  =================  ==========================================
+
+The later tree costs little inside the block, because the port budgets
+count from the mean and move with it. The farthest port register stays
+inside the 33.3 ps that sign-off allows at 666 ps, the skew over all sinks
+fell from 46.8 to 44.2 ps, and the clock network draws 6.40 mW at the
+workload (6.38 mW in 2.1). The parent must bring its registers to a clock
+pin that is 30.5 ps later at SS, and the Liberty views carry the later
+clock in their arcs. The fabric tree is delayed at its root to meet the
+core mean, so it now takes 7 delay buffers (6 in 2.1), and its mean moved
+from 361.4 to 373.7 ps.
 
 12.5 Result
 -----------
