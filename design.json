@@ -61,9 +61,9 @@
       "+test=conflict +seed=3",
       "+test=load +seed=4",
       "+test=ahb +seed=5",
-      "+test=reset_core +seed=6",
-      "+test=reset_fabric +seed=7",
-      "+test=reset_both +seed=8",
+      "+test=reset_core +seed=6 +then=reset_load",
+      "+test=reset_fabric +seed=7 +then=reset_load",
+      "+test=reset_both +seed=8 +then=reset_load",
       "+test=reset_sweep +seed=9",
       "+test=random +seed=10",
       "+test=stop +seed=11",

@@ -158,7 +158,12 @@ Stop against the natural end of a program          Both end in IDLE; done is set
 Trigger event while ARMING                         Ignored
 W1C write against a set event on IRQ_STATUS        Bit stays set
 Core reset with a crossing access pending          Access ends with ERROR; not replayed
+Load beat offered during a core reset              Not taken, ``load_ready`` is 0; the word is unchanged
+Load beat taken at the edge before a core reset    Written
 Fabric reset with a transaction in the core        Its reply is discarded; it is not replayed
+Load beat offered during a fabric reset alone      Written if taken, at an edge with ``load_ready`` at 1
 Both resets together                               As each alone; the crossing is ready after both end
 Access in the first cycle after a reset ends       CSR access served; crossing access ERROR until ready
+Load beat in the first cycle after a core reset    Not taken before ``load_ready`` is 1; then written once
+Load beat in the first cycle after a fabric reset  Written if taken, at an edge with ``load_ready`` at 1
 =================================================  ==========================================================

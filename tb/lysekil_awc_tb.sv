@@ -201,6 +201,7 @@ module lysekil_awc_tb;
   awc_random rng;
   awc_random load_rng;
   string     test_name;
+  string     then_name;
   int        seed;
   int        errors;
   real       watchdog_ns;
@@ -258,6 +259,7 @@ module lysekil_awc_tb;
   bit          load_showing;
   longint      load_taken;
   longint      load_taken_edge;
+  bit          load_direct;
 
   always @(core_pre) begin
     longint      k;
@@ -350,7 +352,12 @@ module lysekil_awc_tb;
     if (!rst_core_n) core_samples_released = 0;
     else if (core_samples_released < 2) core_samples_released++;
 
-    if (load_valid && load_ready) begin
+    // Beats driven straight from a test are read from the pins
+    if (load_valid && load_ready && load_direct) begin
+      model.load_word(int'(load_addr[11:8]), int'(load_addr[7:0]), load_data);
+      load_taken++;
+      load_taken_edge = k + 1;
+    end else if (load_valid && load_ready) begin
       if (!load_showing || load_queue.size() == 0) begin
         fail("load beat taken that the bench did not offer");
       end else begin
@@ -374,7 +381,7 @@ module lysekil_awc_tb;
 
   // Load beats are held until taken, with random idle cycles between them
   always @(negedge clk_core) begin
-    if (!load_showing) begin
+    if (!load_direct && !load_showing) begin
       if (load_queue.size() > 0 && !load_rng.chance(load_gap)) begin
         load_valid   = 1'b1;
         load_addr    = {4'(load_queue[0].bank), 8'(load_queue[0].word)};
@@ -2569,6 +2576,430 @@ module lysekil_awc_tb;
   endtask
 
   // ==========================================================================
+  // Run: load beats across resets
+  // ==========================================================================
+
+  localparam int WINDOW_WORDS = 64;
+  localparam int AFTER_WORDS  = 8;
+  localparam int HOLD_LIMIT   = 200;
+
+  typedef enum int {
+    KIND_CORE,
+    KIND_FABRIC,
+    KIND_BOTH
+  } reset_kind_t;
+
+  typedef int index_list_t[$];
+
+  typedef struct {
+    int          word;
+    logic [63:0] data;
+    longint      sampled;
+    bit          taken;
+    bit          in_reset;
+    int          round;
+  } offer_t;
+
+  typedef struct {
+    reset_kind_t kind;
+    longint      released;
+    longint      first_taken;
+  } load_round_t;
+
+  offer_t      offers[$];
+  bit          offer_pending;
+  load_round_t load_rounds[$];
+  int          readback_base[CHANNELS];
+  longint      readback_after[CHANNELS];
+  logic [63:0] readback_word[CHANNELS][WINDOW_WORDS];
+  bit [1:0]    readback_seen[CHANNELS][WINDOW_WORDS];
+
+  // Lane words of the read-back programs, two to a store word
+  always @(core_pre) begin
+    awc_playback p;
+    longint      g;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (readback_base[c] >= 0) begin
+        p = model.latest(c);
+        if (p != null && p.e0 > readback_after[c]) begin
+          g = core_edge - p.e0 - LATENCY;
+          if (g >= 0 && g < 2 * WINDOW_WORDS) begin
+            readback_word[c][g / 2][32 * (g % 2) +: 32] = lane(c);
+            readback_seen[c][g / 2][g % 2]             = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic index_list_t shuffled(int count);
+    index_list_t list;
+    int          index;
+    int          swap;
+    for (int i = 0; i < count; i++) list.push_back(i);
+    for (int i = count - 1; i > 0; i--) begin
+      index       = rng.range(0, i);
+      swap        = list[i];
+      list[i]     = list[index];
+      list[index] = swap;
+    end
+    return list;
+  endfunction
+
+  function automatic string kind_name(reset_kind_t kind);
+    case (kind)
+      KIND_CORE:   return "core reset";
+      KIND_FABRIC: return "fabric reset";
+      default:     return "core and fabric reset";
+    endcase
+  endfunction
+
+  function automatic bit reset_held(reset_kind_t kind);
+    case (kind)
+      KIND_CORE:   return !rst_core_n;
+      KIND_FABRIC: return !rst_fabric_n;
+      default:     return !rst_core_n || !rst_fabric_n;
+    endcase
+  endfunction
+
+  // The load pins change at the falling edge of clk_core. A reset edge in
+  // that step would race the driver, whose next beat depends on the reset.
+  function automatic bit in_falling_step();
+    realtime falling;
+    falling = core_edge_time[core_edge % EDGE_RING] + core_period / 2.0;
+    return $realtime > falling - 0.0005 && $realtime < falling + 0.0005;
+  endfunction
+
+  task automatic step_off_falling();
+    while (in_falling_step()) #0.001;
+  endtask
+
+  // Data that differs from what the word holds, so a write of it shows
+  function automatic logic [63:0] fresh_data(int word);
+    logic [63:0] data;
+    data = rng.word64();
+    if (data === model.store[word]) data = ~data;
+    return data;
+  endfunction
+
+  // Driven at a falling edge, so the next rising edge samples it
+  function automatic void show_beat(int word, logic [63:0] data, bit in_reset, int round);
+    offer_t o;
+    o.word        = word;
+    o.data        = data;
+    o.sampled     = -1;
+    o.taken       = 0;
+    o.in_reset    = in_reset;
+    o.round       = round;
+    offers.push_back(o);
+    offer_pending = 1;
+    load_valid    = 1'b1;
+    load_addr     = 12'(word);
+    load_data     = data;
+  endfunction
+
+  // At a falling edge: whether the edge just passed took the beat on the pins
+  function automatic bit beat_taken();
+    bit taken;
+    taken = load_taken_edge == core_edge;
+    if (offer_pending) begin
+      offers[offers.size() - 1].sampled = core_edge;
+      offers[offers.size() - 1].taken   = taken;
+      if (taken) offer_pending = 0;
+    end
+    return taken;
+  endfunction
+
+  task automatic hold_until_taken(string what);
+    int waits;
+    waits = 0;
+    forever begin
+      @(negedge clk_core);
+      if (beat_taken()) break;
+      waits++;
+      if (waits > HOLD_LIMIT) begin
+        fail($sformatf("%s not taken within %0d core cycles", what, HOLD_LIMIT));
+        break;
+      end
+    end
+  endtask
+
+  // While the reset holds, a new beat at every falling edge, the first one
+  // on the word of the last beat taken before it. From the first cycle after
+  // the reset ends each beat is held until taken. In half the rounds the
+  // second one goes to the first one's word, so that a late second write of
+  // the first beat would show.
+  task automatic offer_across_reset(int round, reset_kind_t kind, index_list_t during, index_list_t after,
+                                    index_list_t recent, output longint first_taken);
+    int word;
+    int count;
+    int extra;
+    bit same_word;
+
+    count = 0;
+    forever begin
+      @(negedge clk_core);
+      void'(beat_taken());
+      if (!reset_held(kind)) break;
+      if (recent.size() > 0 && count == 0) word = recent[recent.size() - 1];
+      else if (recent.size() > 0 && rng.chance(50)) word = recent[rng.range(0, recent.size() - 1)];
+      else word = during[rng.range(0, during.size() - 1)];
+      show_beat(word, fresh_data(word), 1, round);
+      count++;
+    end
+
+    show_beat(after[0], fresh_data(after[0]), 0, round);
+    hold_until_taken($sformatf("first load beat after the %s", kind_name(kind)));
+    first_taken = core_edge;
+
+    same_word = rng.chance(50);
+    extra     = rng.range(1, AFTER_WORDS - 1);
+    for (int i = 1; i <= extra; i++) begin
+      word = (i == 1 && same_word) ? after[0] : after[i];
+      show_beat(word, fresh_data(word), 0, round);
+      hold_until_taken($sformatf("load beat %0d after the %s", i + 1, kind_name(kind)));
+    end
+    load_valid    = 1'b0;
+    offer_pending = 0;
+  endtask
+
+  // One minimum-length reset cutting a burst into a window of one bank. The
+  // assertion falls just after an edge that took a beat, just before an edge
+  // that would take one, or at random, and the release just before an edge,
+  // just after one, or at random.
+  task automatic reset_load_round(reset_kind_t kind, int start, int finish, int base);
+    index_list_t order;
+    index_list_t during;
+    index_list_t after;
+    index_list_t recent;
+    bit          is_after[WINDOW_WORDS];
+    int          round;
+    longint      burst_start;
+    int          goal;
+    int          tries;
+    real         lead;
+    realtime     release_at;
+    longint      first_taken;
+    load_round_t r;
+
+    round = load_rounds.size();
+
+    // eight words for the beats after the reset, the rest for those during it
+    order = shuffled(WINDOW_WORDS);
+    foreach (order[i]) begin
+      is_after[order[i]] = i < AFTER_WORDS;
+      if (i < AFTER_WORDS) after.push_back(base + order[i]);
+      else during.push_back(base + order[i]);
+    end
+
+    // burst over the whole window
+    order    = shuffled(WINDOW_WORDS);
+    load_gap = rng.range(0, 30);
+    foreach (order[i]) queue_beat((base + order[i]) / 256, (base + order[i]) % 256, rng.word64());
+    burst_start = load_taken;
+    goal        = rng.range(8, 40);
+    while (load_taken < burst_start + goal) @(posedge clk_core);
+
+    // assertion
+    tries = 0;
+    case (start)
+      0: begin
+        @(posedge clk_core);
+        while (load_taken_edge != core_edge && tries < HOLD_LIMIT) begin
+          @(posedge clk_core);
+          tries++;
+        end
+        #0.002;
+      end
+      1: begin
+        before_core_edge(0.003);
+        while (!(load_valid && load_ready) && tries < HOLD_LIMIT) begin
+          before_core_edge(0.003);
+          tries++;
+        end
+      end
+      default: #(real'(rng.range(0, 1400)) / 1000.0);
+    endcase
+    if (tries >= HOLD_LIMIT) model.plan(0, "no load beat near the reset");
+
+    // drawn here, because the driver draws while the reset holds
+    lead = real'(rng.range(0, 1400)) / 1000.0;
+
+    step_off_falling();
+    r.kind = kind;
+    if (kind != KIND_FABRIC) assert_core_reset();
+    if (kind != KIND_CORE) assert_fabric_reset();
+
+    // The sender drops the rest of the burst. A beat on the pins while the
+    // clock is low meets the next edge inside the reset.
+    load_direct = 1'b1;
+    for (longint i = 0; i < load_taken - burst_start; i++) if (!is_after[order[i]]) recent.push_back(base + order[i]);
+    if (load_valid && !clk_core) show_beat(int'(load_addr), load_data, 1, round);
+    load_queue.delete();
+    load_showing = 0;
+
+    fork
+      offer_across_reset(round, kind, during, after, recent, first_taken);
+      begin
+        #(RESET_MIN);
+        case (finish)
+          0: begin
+            release_at = core_pre_next + 0.001;
+            while (release_at - 0.003 < $realtime) release_at += core_period;
+            #(release_at - 0.003 - $realtime);
+          end
+          1: begin
+            @(posedge clk_core);
+            #0.002;
+          end
+          default: #(lead);
+        endcase
+        step_off_falling();
+        if (kind != KIND_FABRIC) drive_core_reset(1'b1);
+        r.released    = core_edge;
+        ahb_free_time = -1.0;
+        if (kind != KIND_CORE) release_fabric_reset();
+      end
+    join
+
+    // handed back to the queue away from the falling edge
+    @(posedge clk_core);
+    load_direct   = 1'b0;
+    r.first_taken = first_taken;
+    load_rounds.push_back(r);
+
+    if (kind != KIND_FABRIC) begin
+      foreach (offers[i]) begin
+        if (offers[i].round == round && offers[i].in_reset && offers[i].taken)
+          fail($sformatf("load beat taken at edge %0d during the %s", offers[i].sampled, kind_name(kind)));
+      end
+    end
+    wait_ready(300);
+  endtask
+
+  // A word that reads wrong is traced to the beat whose data it holds
+  function automatic void explain_word(int word, logic [63:0] got);
+    string how;
+    how = "";
+    for (int i = offers.size() - 1; i >= 0 && how == ""; i--) begin
+      if (offers[i].word == word && offers[i].data === got) begin
+        if (!offers[i].taken)
+          how = $sformatf(", the data of the beat refused at edge %0d %s the %s of round %0d", offers[i].sampled,
+                          offers[i].in_reset ? "during" : "after", kind_name(load_rounds[offers[i].round].kind), offers[i].round);
+        else
+          how = $sformatf(", the data of the beat taken at edge %0d and not of a later one", offers[i].sampled);
+      end
+    end
+    fail($sformatf("bank %0d word %0d reads %016h, expected %016h%s", word / 256, word % 256, got, model.store[word], how));
+  endfunction
+
+  // Each window is played on its own channel with identity taps and unit
+  // gain, so that every lane word is half a store word
+  task automatic read_back_windows(int count, int bases[CHANNELS]);
+    awc_playback       p;
+    bit [CHANNELS-1:0] mask;
+    bit                known;
+    logic [31:0]       low;
+    logic [31:0]       high;
+    int                word;
+
+    mask = '0;
+    for (int c = 0; c < count; c++) begin
+      if (!model.tap_known[c][0] || model.taps[c][0] !== identity_taps()) must_tap_write(c, 0, identity_taps());
+      segments[c] = '{make_segment(8 * bases[c], 2 * WINDOW_WORDS, 0, 0, 2048, 4095)};
+      seg_last[c] = 0;
+      write_program(c, segments[c]);
+      for (int i = 0; i < WINDOW_WORDS; i++) readback_seen[c][i] = 2'b00;
+      readback_after[c] = core_edge;
+      readback_base[c]  = bases[c];
+      mask[c]           = 1'b1;
+    end
+    play(mask, seg_last, "load beats across resets, read back");
+
+    for (int c = 0; c < count; c++) begin
+      readback_base[c] = -1;
+      p = model.latest(c);
+      for (int i = 0; i < WINDOW_WORDS; i++) begin
+        word = bases[c] + i;
+        low  = p.group_word(2 * i, known);
+        high = p.group_word(2 * i + 1, known);
+        if ({high, low} !== model.store[word])
+          model.plan(c, $sformatf("read-back lanes of bank %0d word %0d are not the stored word", word / 256, word % 256));
+        else if (readback_seen[c][i] != 2'b11)
+          fail($sformatf("bank %0d word %0d not read back", word / 256, word % 256));
+        else if (readback_word[c][i] !== model.store[word])
+          explain_word(word, readback_word[c][i]);
+      end
+    end
+  endtask
+
+  // Every kind of reset with every placement of its edges, in a drawn order,
+  // four rounds to a read-back on four banks
+  task automatic reset_load_phase();
+    index_list_t rounds;
+    index_list_t banks;
+    int          bases[CHANNELS];
+    int          count;
+    int          item;
+    int          kind;
+    int          offered[3];
+    int          taken[3];
+    longint      soonest[3];
+    longint      slowest[3];
+
+    rng         = new(longint'(seed) + 2000);
+    load_rng    = new(longint'(seed) + 3000);
+    watchdog_ns = $realtime + 60000.0;
+    load_drain();
+
+    rounds = shuffled(27);
+    for (int n = 0; n < rounds.size(); n += CHANNELS) begin
+      banks = shuffled(BANKS);
+      count = (rounds.size() - n < CHANNELS) ? rounds.size() - n : CHANNELS;
+      for (int c = 0; c < count; c++) begin
+        item     = rounds[n + c];
+        bases[c] = 256 * banks[c] + rng.range(0, 256 - WINDOW_WORDS);
+        reset_load_round(reset_kind_t'(item / 9), (item / 3) % 3, item % 3, bases[c]);
+      end
+      read_back_windows(count, bases);
+    end
+
+    // summary by kind
+    for (int k = 0; k < 3; k++) begin
+      offered[k] = 0;
+      taken[k]   = 0;
+      soonest[k] = -1;
+      slowest[k] = -1;
+    end
+    foreach (offers[i]) begin
+      if (offers[i].in_reset) begin
+        kind = int'(load_rounds[offers[i].round].kind);
+        offered[kind]++;
+        if (offers[i].taken) taken[kind]++;
+      end
+    end
+    foreach (load_rounds[i]) begin
+      kind = int'(load_rounds[i].kind);
+      if (soonest[kind] < 0 || load_rounds[i].first_taken - load_rounds[i].released < soonest[kind])
+        soonest[kind] = load_rounds[i].first_taken - load_rounds[i].released;
+      if (load_rounds[i].first_taken - load_rounds[i].released > slowest[kind])
+        slowest[kind] = load_rounds[i].first_taken - load_rounds[i].released;
+    end
+    for (int k = 0; k < 3; k++)
+      $display("RESET_LOAD %s: %0d beats offered during it, %0d taken, first beat after it taken at release + %0d to %0d edges",
+               kind_name(reset_kind_t'(k)), offered[k], taken[k], soonest[k], slowest[k]);
+  endtask
+
+  task automatic test_reset_load();
+    watchdog_ns = 60000.0;
+    fork
+      load_all_banks(0);
+      setup_taps(2);
+    join
+    reset_load_phase();
+  endtask
+
+  // ==========================================================================
   // Run: random programs
   // ==========================================================================
 
@@ -2957,6 +3388,9 @@ module lysekil_awc_tb;
     load_showing        = 0;
     load_taken          = 0;
     load_taken_edge     = 0;
+    load_direct         = 0;
+    offer_pending       = 0;
+    for (int c = 0; c < CHANNELS; c++) readback_base[c] = -1;
     fabric_low_edges    = 0;
     fabric_high_edges   = 0;
     data_phase          = 0;
@@ -3020,11 +3454,18 @@ module lysekil_awc_tb;
       "reset_both":   test_reset_both();
       "reset_sweep":  test_reset_sweep();
       "reset_test_mode": test_reset_test_mode();
+      "reset_load":   test_reset_load();
       "random":       test_random();
       "stop":         test_stop();
       "underrun":     test_underrun();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // A phase appended to a run draws from its own seed stream
+    if ($value$plusargs("then=%s", then_name)) begin
+      if (then_name == "reset_load") reset_load_phase();
+      else fail($sformatf("unknown phase %s", then_name));
+    end
 
     wait_core(40);
     finish_bench();

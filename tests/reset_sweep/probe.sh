@@ -13,9 +13,10 @@ compiled=$4
 jobs=$5
 
 table=tests/reset_sweep/README.rst
-# The fixed bench adds the run with test_mode at 1
+# The fixed bench adds the run with test_mode at 1 and the run that changes
+# the offered load beat during a reset
 tests_old=reset_core,reset_sweep,reset_fabric,reset_both
-tests_fixed=$tests_old,reset_test_mode
+tests_fixed=$tests_old,reset_test_mode,reset_load
 
 stop() {
   echo "reset probe: FAIL $1"

@@ -105,7 +105,7 @@ def main():
     parser.add_argument("--bench", help="bench file in place of the checkout's")
     parser.add_argument("--replace", action="append", default=[], metavar="DESIGN_FILE=COPY",
                         help="a design file replaced by a copy")
-    parser.add_argument("--tests", default="reset_core,reset_sweep,reset_test_mode")
+    parser.add_argument("--tests", default="reset_core,reset_sweep,reset_test_mode,reset_load")
     parser.add_argument("--seeds", required=True, help="for example 1-200")
     parser.add_argument("--require", default="9,17,18", help="seeds that the list must hold")
     parser.add_argument("--simulator", required=True, help="event simulator, compiles and runs at once")
