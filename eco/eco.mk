@@ -41,8 +41,8 @@ $(ECO_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
 # ---------------------------------------------------------------------------
 
 # A change starts from the signed-off base, which the unchanged flow
-# rebuilds; its final DEF must be that base's (release 3.0).
-ECO_BASE_SHA256 = 7a508a8aefc9d599277d18be634d8e0ae4885b77ab16373d3be8642f4c41c040
+# rebuilds; its final DEF must be that base's (release 3.1).
+ECO_BASE_SHA256 = 187ae89cf1a451779bbd1ff0020823a080fb7effdf0b0ea27361c4a7e8c88974
 
 eco-check-base:
 	echo "$(ECO_BASE_SHA256)  $(LAYOUT_FINAL)/lysekil_awc.def" | sha256sum --check --status \
