@@ -2602,6 +2602,7 @@ module lysekil_awc_tb;
 
   typedef struct {
     reset_kind_t kind;
+    bit          test_mode;
     longint      released;
     longint      first_taken;
   } load_round_t;
@@ -2725,37 +2726,44 @@ module lysekil_awc_tb;
   endtask
 
   // While the reset holds, a new beat at every falling edge, the first one
-  // on the word of the last beat taken before it. From the first cycle after
-  // the reset ends each beat is held until taken. In half the rounds the
-  // second one goes to the first one's word, so that a late second write of
-  // the first beat would show.
+  // on the word of the last beat taken before it. In half the rounds the
+  // beats keep changing after the release until load_ready is 1, so that a
+  // beat refused at the release and written would show. From then on each
+  // beat is held until taken. In half the rounds the first one goes to the
+  // word of the last beat taken before the reset, which the write register
+  // still holds, and in half the second one goes to the first one's word, so
+  // that a late second write of the first beat would show.
   task automatic offer_across_reset(int round, reset_kind_t kind, index_list_t during, index_list_t after,
-                                    index_list_t recent, output longint first_taken);
+                                    index_list_t recent, int last_word, output longint first_taken);
     int word;
+    int first;
     int count;
     int extra;
     bit same_word;
+    bit change_after;
 
-    count = 0;
+    count        = 0;
+    change_after = rng.chance(50);
     forever begin
       @(negedge clk_core);
       void'(beat_taken());
-      if (!reset_held(kind)) break;
+      if (!reset_held(kind) && (load_ready || !change_after)) break;
       if (recent.size() > 0 && count == 0) word = recent[recent.size() - 1];
       else if (recent.size() > 0 && rng.chance(50)) word = recent[rng.range(0, recent.size() - 1)];
       else word = during[rng.range(0, during.size() - 1)];
-      show_beat(word, fresh_data(word), 1, round);
+      show_beat(word, fresh_data(word), reset_held(kind), round);
       count++;
     end
 
-    show_beat(after[0], fresh_data(after[0]), 0, round);
+    first = rng.chance(50) ? last_word : after[0];
+    show_beat(first, fresh_data(first), 0, round);
     hold_until_taken($sformatf("first load beat after the %s", kind_name(kind)));
     first_taken = core_edge;
 
     same_word = rng.chance(50);
     extra     = rng.range(1, AFTER_WORDS - 1);
     for (int i = 1; i <= extra; i++) begin
-      word = (i == 1 && same_word) ? after[0] : after[i];
+      word = (i == 1 && same_word) ? first : after[i];
       show_beat(word, fresh_data(word), 0, round);
       hold_until_taken($sformatf("load beat %0d after the %s", i + 1, kind_name(kind)));
     end
@@ -2767,6 +2775,12 @@ module lysekil_awc_tb;
   // assertion falls just after an edge that took a beat, just before an edge
   // that would take one, or at random, and the release just before an edge,
   // just after one, or at random.
+  //
+  // Nine of the 27 rounds hold test_mode at 1 across the reset, one for each
+  // pair of kind and placement, so that the reset acts at the edge after the
+  // pin falls and ends at the edge after it rises. test_mode returns to 0
+  // only after wait_ready, when every synchronizer has shifted the reset out,
+  // because an earlier return would assert the reset again.
   task automatic reset_load_round(reset_kind_t kind, int start, int finish, int base);
     index_list_t order;
     index_list_t during;
@@ -2782,7 +2796,8 @@ module lysekil_awc_tb;
     longint      first_taken;
     load_round_t r;
 
-    round = load_rounds.size();
+    round       = load_rounds.size();
+    r.test_mode = (start + finish) % 3 == int'(kind);
 
     // eight words for the beats after the reset, the rest for those during it
     order = shuffled(WINDOW_WORDS);
@@ -2825,6 +2840,10 @@ module lysekil_awc_tb;
     // drawn here, because the driver draws while the reset holds
     lead = real'(rng.range(0, 1400)) / 1000.0;
 
+    if (r.test_mode) begin
+      step_off_sampling();
+      test_mode = 1'b1;
+    end
     step_off_falling();
     r.kind = kind;
     if (kind != KIND_FABRIC) assert_core_reset();
@@ -2839,7 +2858,7 @@ module lysekil_awc_tb;
     load_showing = 0;
 
     fork
-      offer_across_reset(round, kind, during, after, recent, first_taken);
+      offer_across_reset(round, kind, during, after, recent, base + order[load_taken - burst_start - 1], first_taken);
       begin
         #(RESET_MIN);
         case (finish)
@@ -2875,17 +2894,23 @@ module lysekil_awc_tb;
       end
     end
     wait_ready(300);
+    step_off_sampling();
+    test_mode = 1'b0;
   endtask
 
   // A word that reads wrong is traced to the beat whose data it holds
   function automatic void explain_word(int word, logic [63:0] got);
     string how;
+    string when;
+    string mode;
     how = "";
     for (int i = offers.size() - 1; i >= 0 && how == ""; i--) begin
       if (offers[i].word == word && offers[i].data === got) begin
+        when = offers[i].in_reset ? "during" : "after";
+        mode = load_rounds[offers[i].round].test_mode ? " in test mode" : "";
         if (!offers[i].taken)
-          how = $sformatf(", the data of the beat refused at edge %0d %s the %s of round %0d", offers[i].sampled,
-                          offers[i].in_reset ? "during" : "after", kind_name(load_rounds[offers[i].round].kind), offers[i].round);
+          how = $sformatf(", the data of the beat refused at edge %0d %s the %s of round %0d%s", offers[i].sampled,
+                          when, kind_name(load_rounds[offers[i].round].kind), offers[i].round, mode);
         else
           how = $sformatf(", the data of the beat taken at edge %0d and not of a later one", offers[i].sampled);
       end

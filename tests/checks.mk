@@ -30,7 +30,8 @@ CHECKS_LAYOUT_ENV = CHECK_DEF=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF)
 # results.
 LAYOUT_CHECKS = check-scan-shift check-reset-x check-gate-idle check-clock-slew check-clock-skew \
                 check-clock-layers check-cell-mix check-derates check-lef-pins check-spare-reach \
-                check-formal-survivor check-reset-sweep probe-reset check-scan-enable
+                check-formal-survivor check-reset-sweep probe-reset probe-reset-load check-scan-enable \
+                check-spare-reach-placed
 
 .PHONY: layout-checks
 layout-checks: $(LAYOUT_CHECKS)
