@@ -297,9 +297,9 @@ V4   A top level that resets the loader from the pin, past both      medium    `
      synchronizers, and a test bypass that takes the reset pin                 the pin rises, outside test mode, and the run ``reset_both``    fails the first copy in every run
      uninverted both passed the bench of release 2.0 and the first             ends by asserting each reset with ``test_mode`` at 1            and the second in every run of
      fixed bench                                                                                                                               ``reset_both``
-V5   A loader that writes a beat refused during a core reset passes  low       None in this release. The bench holds a refused beat on the     make probe-reset records the miss
-     every bench, because the bench offers the same beat again                 port, and the specification does not require a sender to do
-     after the reset                                                           so. A test must change the offered beat during a reset
+V5   A loader that writes a beat refused during a core reset passes  low       Release 3.1 adds the test ``reset_load``, which changes the     make probe-reset in run 31d: the
+     every bench, because the bench offers the same beat again                 offered beat at every cycle of a reset and offers a new beat    fixed bench catches the copy in every
+     after the reset                                                           in the first cycle after it (section 9, X2)                     run (31d: seeds 1 to 20)
 ===  ==============================================================  ========  ==============================================================  ======================================
 
 
@@ -362,3 +362,79 @@ gap as full). The own spare reach check fails on them, and a metal-only
 change on those registers must take a spare buffer farther away or a
 spare cluster.
 
+
+
+9 Release 3.1 review
+====================
+
+The hand-off of release 3.0 was read against its own reports and the
+README, and the verification gap V5 was taken up again. The faults found
+are listed below with the run that closes each.
+
+===  ==============================================================  ========  ==============================================================  ======================================
+No.  Failing case                                                    Severity  Fix                                                             Covered by
+===  ==============================================================  ========  ==============================================================  ======================================
+X1   46 registers in the gap beside descriptor memory 0 lie 12 to    medium    Before the clock tree stage's last legalization, each register  make check-spare-reach-placed and
+     16 um from a spare buffer on the 3.0 layout, because the                  still without a spare buffer within 11 um gets a repeater on    check-spare-reach in the release call
+     repeater step after detailed placement found no free site                 the nearest sites whether or not a cell stands there, and       (run 31d); the 3.0 layout of run 30b
+     there                                                                     legalization moves those cells aside (specification, section    is the check's bad input (16.0 um)
+                                                                               11.2)
+X2   A loader that writes a beat refused during a core reset passes  medium    The test ``reset_load`` changes the offered beat at every       make probe-reset in run 31d records
+     every bench (V5), because the bench offers the same beat again            cycle of a reset, offers a new beat in the first cycle after    the load beat case as caught by the
+     after the reset                                                           it, and reads every written word back through the channels      fixed bench; sign-off bench runs
+X3   The record was written on the layout of run 22j, not on the     low       Both configurations are recorded on the release layout (run     Record 20 of 20 in both sign-offs of
+     released one, and holds 21.0 ps of setup at 666 ps where the              31c), whose DEF the release call then rebuilds                  run 31d
+     release reads 30.0 ps
+X4   The README gave a stale ECO base and a stale worst group, and   low       The README is written again for 3.1, and the excerpt generator  README section 1 and
+     each excerpt of run 30b repeated its source line                          drops a source line that its head brings along                  ``runs/excerpts/run30b_signoff.txt``
+X5   The mean ``clk_core`` arrival at SS rose from 340.1 to 370.6    low       Specification section 12.4 gives the cause from a trace of      ``runs/release30/clock_stages.rpt``
+     ps in 3.0 with no stated cause                                            every register's clock path: two more builder levels and the
+                                                                               leaf balance buffers, a uniform shift
+===  ==============================================================  ========  ==============================================================  ======================================
+
+The test of X2 was then probed with faulty copies of the loader, each with
+one fault at a reset (``make probe-reset-load``, the reset sweep's
+description, section 7). The cases that the first version of the test
+missed, or catches only in part, are listed below.
+
+===  ==============================================================  ========  ==============================================================  ======================================
+No.  Failing case                                                    Severity  Fix                                                             Covered by
+===  ==============================================================  ========  ==============================================================  ======================================
+Y1   A loader that writes the beat shown at the release while        medium    In half the rounds the offered beat keeps changing after the    make probe-reset-load in run 31d:
+     ``load_ready`` is still 0 passed, because the first beat after            release until ``load_ready`` rises                              caught in 20 of 20 seeds and 3 of 3
+     the reset was held until taken, so the wrong write carried the                                                                            sign-off runs
+     right word and data
+Y2   A loader that drops the first beat after a core reset to the    medium    In half the rounds the first beat after the reset goes to the   make probe-reset-load in run 31d:
+     word still in its write register passed the sign-off runs and             word of the last beat taken before it                           caught in 19 of 20 seeds and 3 of 3
+     16 of 20 seeds, because that word was seldom offered again                                                                                runs
+Y3   reset_load ran only with ``test_mode`` at 0, where the          medium    9 of the 27 rounds hold ``test_mode`` at 1 through the reset,   make probe-reset-load in run 31d: the
+     synchronized reset reaches the loader after the pipeline has              so that the synchronizer outputs follow the pin                 write valid clear and the write
+     emptied; a write valid bit or write register cleared by the                                                                               register reset caught in 20 of 20
+     reset lost the last beat only in test mode                                                                                                seeds and 3 of 3 runs
+Y4   A write valid bit held while the core reset is asserted loses   low       None in this release. The loss needs a test-mode reset right    make probe-reset-load records the copy
+     the last beat only in test mode and only when the edge before             after a taken beat that follows an idle edge; an idle cycle     caught in 5 of 20 seeds and missed by
+     it moved no beat                                                          before the reset in the test-mode rounds would catch it         the sign-off runs (open)
+===  ==============================================================  ========  ==============================================================  ======================================
+
+Further faults came from the layout runs of this release (``runs/run31_release.rst``).
+A first reserve of repeater sites before the placement stage's own
+legalization moved the registers slightly (run 31a), and the clock tree built on them
+hung a level-8 buffer 36 um from its BUFx24 driver, beyond bank 8 and
+descriptor memory 2. The pin wires of bank 8 fill M6 there, and the global
+router took that trunk 150 um around the memory band. Its far buffer read
+74.6 ps of slew at SS and the skew over all sinks was 73.5 ps. The reserve
+now runs before the tree stage's last legalization, so the tree is built on
+the placement of release 3.0. The clock slew step also moves a far buffer
+that a pull left far to a nearer ungated net whose arrival is within 5 ps.
+On the next layout (run 31b) the window FIFO gates of channel 0 ended 45.9 ps after
+the earliest sink on the routed extraction. A step before the routed repair
+now swaps the clock cells that serve only sinks later than 42 ps after the
+earliest to their SLVT twins, 11 cells, and the own check reads 41.9 ps
+(run 31c).
+
+One weakness was found by reading the routed stage and is left open. The
+extraction ahead of the SLVT rule after the routed repair
+(``flow/route_timing.tcl``) is not made for timing, so the rule reads the
+parasitics that the routed repair left. They equal the final wires only if
+the repair's last round routed nothing new. The rule keeps 30 ps of setup
+slack on every cell it changes, and sign-off times the result.

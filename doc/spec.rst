@@ -345,12 +345,16 @@ transferred beat sets, then in a write register in the middle of the bank
 band, and the bank writes it 2 edges after the beat was taken, so a program that is armed
 after the last beat reads the new data.
 
-``load_ready`` is 1 only while the core is out of reset and every channel is
-IDLE with no arm command pending. An arm command that the core takes at edge
+``load_ready`` is 1 while the core is out of reset and every channel is
+IDLE with no arm command pending, and 0 otherwise. An arm command that the core takes at edge
 e makes ``load_ready`` fall after edge e + 1, so a beat can still be taken at
 that edge. The channel stays in ARMING until that beat is written. During a
 core reset ``load_ready`` falls at once, without waiting for a clock edge,
-so no beat is accepted while the reset is asserted.
+so no beat is accepted while the reset is asserted. A beat taken at an edge
+before the reset is asserted is written. After the reset pin rises,
+``load_ready`` returns to 1 once the synchronized reset ends and every
+channel is IDLE, within 200 core cycles. A fabric reset alone does not
+touch the load port, and ``load_ready`` follows this section throughout it.
 
 7 Clocks, resets and crossings
 ==============================
@@ -1116,22 +1120,25 @@ that taps a register takes its first spare buffer within 12 um of it.
 11.3 Count
 ----------
 
-The release 2.0 layout has the spares below (run 20b, ``runs/run20_release.rst``).
-Release 1.3 is given for comparison (run 13a).
+The release 3.1 layout has the spares below (run 31c,
+``runs/run31_release.rst``). Releases 2.0 and 3.0 are given for comparison
+(runs 20b and 30b).
 
-=======================================  ===========  ===========
-Item                                     Release 1.3  Release 2.0
-=======================================  ===========  ===========
-Clusters on the checkerboard             49           49
-Clusters for rows out of reach           26           28
-Clusters of four rows                    0            1
-Repeaters                                158          142
-Spare cells                              1,591        1,593
-Share of the final cells                 1.9%         1.9%
-Spare cell area                          171.9 um2    173.2 um2
-Farthest register from a cluster         22.1 um      21.9 um
-Farthest register from a spare buffer    11.1 um      10.9 um
-=======================================  ===========  ===========
+=======================================  ===========  ===========  ===========
+Item                                     Release 2.0  Release 3.0  Release 3.1
+=======================================  ===========  ===========  ===========
+Clusters on the checkerboard             49           49           49
+Clusters for rows out of reach           28           28           28
+Clusters of four rows                    1            1            1
+Repeaters after detailed placement       142          143          143
+Repeaters before the tree's              --           --           2
+legalization
+Spare cells                              1,593        1,595        1,599
+Share of the placed cells                1.9%         1.98%        1.99%
+Spare cell area                          173.2 um2    173.4 um2    173.7 um2
+Farthest register from a cluster         21.9 um      21.9 um      21.9 um
+Farthest register from a spare buffer    10.9 um      16.0 um      10.7 um
+=======================================  ===========  ===========  ===========
 
 The area goal keeps the 11,972 um2 of release 1.3, which counted 171.9 um2
 of spares. Distances run between cell centres from release 2.0 on.
@@ -1143,18 +1150,21 @@ clusters stand in the rows just north of them. The bank band region is a
 strip 8.64 um wide in the middle of the band that holds the read data
 registers, and the loader region lies under the load port pins. The
 checkerboard points near them fall beside them, within 22 um of every
-register inside. Every register
-there also has a repeater within 11 um.
+register inside. Every register there also has a spare buffer within
+12 um. The two repeaters that release 3.1 adds before the tree's
+legalization stand at the north ends of the gaps beside descriptor
+memories 0 and 3 and serve the 76 registers there that had no spare buffer
+within 11 um.
 
 ==========================================  ===========  ===========
-Region                                      Release 1.3  Release 2.0
+Region                                      Release 2.0  Release 3.1
 ==========================================  ===========  ===========
 Channel 0 column and gap                    10           10
-Channel 1 column and gap                    11           10
-Channel 2 column and gap                    8            9
+Channel 1 column and gap                    10           10
+Channel 2 column and gap                    9            9
 Channel 3 column and gap                    10           10
-North strip, AHB slave and crossing         3            1
-Outside the regions (spines, edge strips)   33           37
+North strip, AHB slave and crossing         1            1
+Outside the regions (spines, edge strips)   37           37
 Lane register rows, bank band, loader       0            0
 ==========================================  ===========  ===========
 
