@@ -17,8 +17,13 @@ module awc_gate_check;
     int quiet_edges = 0;
     bit gated_edge  = 1'b0;
 
+    // The core reset enables the gate. With test_mode at 1 the reset follows
+    // the pin and can rise between the core edges, so an edge under reset is
+    // not counted.
     always @(posedge lysekil_awc_tb.dut.g_channel[c].u_channel.clk_gated) begin
-      gated_edge = 1'b1;
+      if (lysekil_awc_tb.dut.g_channel[c].u_channel.rst !== 1'b1) begin
+        gated_edge = 1'b1;
+      end
     end
 
     always @(negedge lysekil_awc_tb.clk_core) begin
