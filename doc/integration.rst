@@ -20,68 +20,75 @@ derate, TT and FF, the routed netlists with and without physical cells,
 SPEF at the same corners, the SDC of ``func`` at each grade's period and of
 ``shift``, and the scan order files of the flow.
 
-Release 3.0 is the current release. It adds the 1.5 GHz grade and keeps the
-function, the 14-cycle trigger latency, the outline, the pins, the pin order
-and the LEF abstract of release 2.1, so a parent built around release 2.1
-keeps its floorplan, pin connections, port budgets and supply feed. It must
-take the new Liberty views and constraints and time its side again. The
-loader's beat address and data registers now take the pins at every edge,
-and synthesis and the layout flow run at 666 ps. The layout has a designed
-``scan_en`` network, a leaf balance window of 24 ps, a rule that holds the
-SLVT share, a clock slew step that acts at 45 ps on the route estimate,
-and a slew repair on the routed extraction that works to 10% under the
-limit (the specification, sections 12.3 and 12.4). The layout of release
-3.0 was built by commit 2e33d56 and has the DEF SHA-256 below, as
-``sha256sum build/layout/final/lysekil_awc.def`` gives it.
+Release 3.1 is the current release. It keeps the RTL and its synthesized
+netlist, the function, the 14-cycle trigger latency, the outline, the pins,
+the pin order and the LEF abstract of releases 2.1 and 3.0, and its one
+layout is signed off at 1.4 GHz and at 1.5 GHz as in release 3.0. A parent
+built around release 3.0 keeps its floorplan, pin connections, port
+budgets and supply feed. It must take the new Liberty views, netlists,
+SPEF and constraints, whose reference registers changed (section 2.2), and
+time its side again. The placement stage is that of release 3.0, and three
+steps after it changed (the specification, sections 11.2, 11.3 and 12.4).
+Spare repeaters are reserved before the clock tree stage's last
+legalization, which adds 2 repeaters in the gaps beside descriptor
+memories 0 and 3 and brings every register within 12 um of a spare buffer.
+The clock slew step may move a far tree buffer to a nearer net of the same
+arrival, and on the routed extraction 11 clock cells on the latest
+branches are swapped to their SLVT twins, which lowers the skew over all
+sinks (section 3.2). The testbench has a new test of load beats across the
+resets (section 4). The layout of release 3.1 was built by commit 905d7ee
+and has the DEF SHA-256 below, as ``sha256sum
+build/layout/final/lysekil_awc.def`` gives it.
 
 ::
 
-    7a508a8aefc9d599277d18be634d8e0ae4885b77ab16373d3be8642f4c41c040
+    187ae89cf1a451779bbd1ff0020823a080fb7effdf0b0ea27361c4a7e8c88974
 
 The two grades share every view but the ``func`` constraints. The sign-off
 configuration ``signoff/lysekil_awc.toml`` holds the 1.4 GHz grade and
 ``signoff/lysekil_awc_1g5.toml`` the 1.5 GHz grade, and both include
 ``signoff/lysekil_awc_common.toml``. Their limits differ in the core period
 and in the stated memory power (the specification, section 12). The
-figures below come from run 30b, the release call, which ran ``make
-signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 2e33d56 from
-an empty build folder. It rebuilt the layout to the DEF above, ran the
+figures below come from run 31d, the release call, which ran ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit 905d7ee
+from an empty build folder. It rebuilt the layout to the DEF above, ran the
 sign-off under each configuration, the own checks and the MTBF at both
 periods, and then the drop checks of both grades. Each configuration gave
-SIGNOFF PASS with 31 checks passed and antennas, levels and faults not
-applicable. ``make signoff`` still ended with an error, because the own
-spare reach check failed (section 8). Every other own check, the MTBF at
-both periods and both drop checks passed. The call took 76 min 28 s.
+SIGNOFF PASS with 31 checks passed, the record and the rebuilt views among
+them, and antennas, levels and faults not applicable. ``make signoff``
+ended with status 0. Every own check passed, and each failed on its bad
+inputs. The MTBF at both periods and both drop checks passed. The call took
+89 min 36 s.
 
-The record in ``runs/signoff.csv`` is that of run 30a, which ran
+The record in ``runs/signoff.csv`` is that of run 31c, which ran
 ``signoff run CONFIG --record --only
 bench,size,placement,routing,power,timing`` once for each configuration on
-the layout of run 22j (DEF ae7930cd...). That layout came before the
-final clock slew step and routed slew repair, and its recorded figures lie
-within 2% of those of the release, as the record check of run 30b found
-under both configurations. Its figures are not repeated here.
+the layout of the DEF above in the development build. The record check of
+run 31d found every recorded figure equal to the release's under both
+configurations, so the record's figures are not repeated here.
 
 Each figure below names its source, and every source describes the layout
 of the DEF above. The sources are listed below.
 
-- The sign-off of run 30b under each configuration.
+- The sign-off of run 31d under each configuration.
 - The end-of-life timing reports of ``make -f flow/reports.mk
-  reports-grades`` on the sign-off parasitics of this layout, at 714 ps in
-  ``runs/release30/1g4/`` and at 666 ps in ``runs/release30/1g5/``
+  reports-grades`` on the sign-off parasitics of run 31d, at 714 ps in
+  ``runs/release31/1g4/`` and at 666 ps in ``runs/release31/1g5/``
   (``SS_func.rpt``, ``SS_shift.rpt``, ``TT_func.rpt``, ``FF_func.rpt`` and
   ``FF_shift.rpt``).
-- The own checks of run 30b, with their reports in ``runs/release30/``
+- The own checks of run 31d, with their reports in ``runs/release31/``
   (``clock_skew.rpt``, ``clock_slew_func_SS.rpt``, ``clock_layers.rpt``,
-  ``spare_reach.rpt``, ``scan_enable_SS.rpt``, ``scan_enable_FF.rpt``,
-  ``reset_sweep.rpt``, ``ir_bumps.rpt`` and ``ir_bumps_1g5.rpt``). The
-  clock slew check's runs at TT and FF and in ``shift`` are not kept there.
-- The synchronizer MTBF of ``make mtbf-grades`` in run 30b at both periods
-  (``runs/release30/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
+  ``spare_reach.rpt``, ``spare_reach_placed.rpt``, ``scan_enable_SS.rpt``,
+  ``scan_enable_FF.rpt``, ``reset_sweep.rpt``, ``ir_bumps.rpt`` and
+  ``ir_bumps_1g5.rpt``). The clock slew check's runs at TT and FF and in
+  ``shift`` are not kept there.
+- The synchronizer MTBF of ``make mtbf-grades`` in run 31d at both periods
+  (``runs/release31/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
 - The power tables that ``flow/power_units.py`` made from the instance
-  power of each configuration of run 30b (``runs/release30/power_units.rst``
+  power of each configuration of run 31d (``runs/release31/power_units.rst``
   and ``power_units_1g5.rst``).
-- The hand-off views of release 3.0 in ``views/``.
-- The logs, netlist and scan files of the layout flow in run 30b.
+- The hand-off views of release 3.1 in ``views/``.
+- The logs, netlist and scan files of the layout flow in run 31d.
 
 What each release changed for the chip, with the figures of the earlier
 releases, is kept in section 9. The grade itself, with the causes and fixes
@@ -98,9 +105,9 @@ south-west corner, a rectangle 3:2 wider than tall sized for 63% starting
 utilization of the release 2.1 netlist with its spare cells (the
 specification, section 10.2). The core is 1.08 um inside each edge, 234.36
 by 155.52 um, and holds 576 rows of 4,340 sites, which the netlist fills to
-62.96% by that rule. Release 3.0 keeps this outline and its rows. Releases
-1.1 to 1.3 had a die of 239.76 by 159.84 um. The outline is fixed by the
-layout settings, not by the routed result.
+62.96% by that rule. Releases 3.0 and 3.1 keep this outline and its rows.
+Releases 1.1 to 1.3 had a die of 239.76 by 159.84 um. The outline is fixed
+by the layout settings, not by the routed result.
 
 The abstract blocks M1 to M7 over the core and gives the M8 and M9 supply
 straps as pins. The block was analysed with no wire above M7 but its
@@ -114,7 +121,7 @@ Every signal pin is a 0.024 by 0.240 um shape on M5 at the die edge, from
 y = 0 to 0.240 um on the south edge and from y = 157.44 to 157.68 um on the
 north edge. The east and west edges have no pins. The groups are listed
 below west to east, with the centers of their first and last pins in the
-routed DEF of releases 2.1 and 3.0. The pin script places them from the
+routed DEF of releases 2.1 to 3.1. The pin script places them from the
 outline and the pin order files, so they move only if the outline does; the
 last column gives the first pin's x in releases 1.1 to 1.3.
 
@@ -193,18 +200,18 @@ rising-edge register whose arrival is nearest the mean of its clock at
 every corner that the timer has loaded, and count each port delay from the
 clock's arrival there. A timer that loads one corner therefore chooses for
 that corner. The hand-off constraints were resolved at SS and name the
-registers below, the same in both ``func`` files. The sign-off of run 30b
+registers below, the same in both ``func`` files. The sign-off of run 31d
 timed each corner alone and chose the registers of the last three rows,
 under both configurations and in both modes.
 
 ====================  ======================================================================  ============================================
 Constraints           ``clk_core``                                                            ``clk_fabric``
 ====================  ======================================================================  ============================================
-Hand-off ``func``     ``g_channel[3].u_channel.u_sequencer.g_queue[3].slope_q[10]$_DFF_P_``   ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
-Hand-off ``shift``    ``g_channel[3].u_channel.u_sequencer.x_rdata[25]$_SDFFE_PP0P_``         ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
-Sign-off, SS          ``g_channel[3].u_channel.u_sequencer.g_queue[3].slope_q[10]$_DFF_P_``   ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
-Sign-off, TT          ``g_channel[3].u_channel.u_sequencer.g_queue[15].slope_q[11]$_DFF_P_``  ``u_ahb_slave.desc_wdata_q[16]$_DFFE_PP_``
-Sign-off, FF          ``g_channel[0].u_channel.u_sequencer.g_queue[5].phase_q[2]$_DFF_P_``    ``u_ahb_slave.ctrl_q[6]$_SDFFE_PP0P_``
+Hand-off ``func``     ``g_channel[0].u_channel.u_sequencer.fetch_queue_q[26]$_DFFE_PP_``      ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
+Hand-off ``shift``    ``g_channel[2].u_channel.u_sequencer.raw_q[23]$_DFF_P_``                ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
+Sign-off, SS          ``g_channel[0].u_channel.u_sequencer.fetch_queue_q[26]$_DFFE_PP_``      ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
+Sign-off, TT          ``g_channel[1].u_channel.u_sequencer.g_queue[8].phase_q[5]$_DFF_P_``    ``u_ahb_slave.desc_wdata_q[13]$_DFFE_PP_``
+Sign-off, FF          ``g_channel[3].u_channel.u_sequencer.g_queue[9].slope_q[10]$_DFF_P_``   ``u_ahb_slave.ctrl_q[5]$_SDFFE_PP0P_``
 ====================  ======================================================================  ============================================
 
 The parent must meet the conditions below.
@@ -234,7 +241,7 @@ no more, or buffer at the pin.
 2.4 Timing at the pins
 ----------------------
 
-The worst slack at the ports of release 3.0, in ``func`` against the
+The worst slack at the ports of release 3.1, in ``func`` against the
 budgets of section 2.1, is listed below. Setup is given at each grade. Hold
 does not depend on the core period and is the same at both.
 
@@ -242,29 +249,29 @@ does not depend on the core period and is the same at both.
 Check           Corner  1.4 GHz    1.5 GHz    Worst path                                                Source
                         (ps)       (ps)
 ==============  ======  =========  =========  ========================================================  ====================================
-Input setup     SS      +85.4      +37.4      ``load_data[12]`` to ``u_loader.beat_data_q[12]``         ``runs/release30/1g4/SS_func.rpt``,
+Input setup     SS      +86.6      +38.6      ``load_data[12]`` to ``u_loader.beat_data_q[12]``         ``runs/release31/1g4/SS_func.rpt``,
                                                                                                         ``1g5/SS_func.rpt``
-Output setup    SS      +201.0     +153.0     ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 30b
-Input hold      SS      +33.0      +33.0      ``load_data[54]`` to ``u_loader.beat_data_q[54]``         ``runs/release30/1g4/SS_func.rpt``
-Input hold      FF      +7.2       +7.2       ``trigger`` to ``trigger_q``                              ``runs/release30/1g4/FF_func.rpt``
-Output hold     SS      +98.4      +98.4      channel 0 ``dac_data[5]`` to ``dac0_data[5]``             sign-off, run 30b
-Output hold     FF      +41.6      +41.6      channel 1 ``dac_data[13]`` to ``dac1_data[13]``           sign-off, run 30b
+Output setup    SS      +198.6     +150.6     ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 31d
+Input hold      SS      +36.4      +36.4      ``load_data[54]`` to ``u_loader.beat_data_q[54]``         ``runs/release31/1g4/SS_func.rpt``
+Input hold      FF      +8.2       +8.2       ``ahb_hwdata[17]`` to ``u_cdc.payload_wdata_q[17]``       ``runs/release31/1g4/FF_func.rpt``
+Output hold     SS      +96.7      +96.7      channel 0 ``dac_data[5]`` to ``dac0_data[5]``             sign-off, run 31d
+Output hold     FF      +41.5      +41.5      channel 1 ``dac_data[13]`` to ``dac1_data[13]``           sign-off, run 31d
 ==============  ======  =========  =========  ========================================================  ====================================
 
 The Liberty views model each port against its clock pin, with the
 insertion delay inside the arcs. They hold no period, so one set serves
 both grades. The worst figures of each input group are listed below, read
-from the views of release 3.0 (``views/lysekil_awc_SS.lib`` and
+from the views of release 3.1 (``views/lysekil_awc_SS.lib`` and
 ``views/lysekil_awc_FF.lib``). Setup and hold count from the clock's edge at
 its pin, and a negative setup lets the data arrive after that edge.
 
 ==================  ========================================  ===============  ==============  ==============
 Group               Ports                                     Setup, SS (ps)   Hold, SS (ps)   Hold, FF (ps)
 ==================  ========================================  ===============  ==============  ==============
-Load port           ``load_valid``, ``load_addr``,            -108.4           277.6           177.6
+Load port           ``load_valid``, ``load_addr``,            -108.0           276.7           177.0
                     ``load_data``
-Trigger             ``trigger``                               -185.1           288.7           183.5
-AHB-Lite            inputs ``ahb_h*``                         495.3            289.0           178.3
+Trigger             ``trigger``                               -181.9           285.7           181.7
+AHB-Lite            inputs ``ahb_h*``                         493.8            288.1           177.8
 ==================  ========================================  ===============  ==============  ==============
 
 The clock-to-output delays of the output groups are listed below from the
@@ -275,17 +282,19 @@ edge).
 ==================  ========================================  =================  =================
 Group               Ports                                     Latest, SS (ps)    Earliest, FF (ps)
 ==================  ========================================  =================  =================
-DAC lanes           ``dac0_data`` to ``dac3_data``            559.0              235.4
-Load port           ``load_ready``                            539.6              253.0
-AHB-Lite            ``ahb_hreadyout``, ``ahb_hresp``,         905.6              254.7
+DAC lanes           ``dac0_data`` to ``dac3_data``            559.6              235.7
+Load port           ``load_ready``                            539.8              253.9
+AHB-Lite            ``ahb_hreadyout``, ``ahb_hresp``,         903.2              254.5
                     ``ahb_hrdata``, ``irq``
 ==================  ========================================  =================  =================
 
 The latest DAC lane is ``dac0_data[22]`` and the latest AHB-Lite output is
 ``ahb_hrdata[4]``. The earliest are ``dac1_data[13]`` and ``ahb_hresp``.
-Every hold requirement at SS is larger than in release 2.1, by 18.5 ps on
-AHB-Lite to 79.9 ps on the trigger, so a parent path that met hold against
-release 2.1 with little margin must be checked again.
+Against release 3.0 the worst hold requirement of each group is 0.9 to
+3.0 ps smaller at SS and 0.5 to 1.8 ps smaller at FF. The largest rise at
+a single pin is 2.0 ps at SS and 1.1 ps at FF, on ``load_data[37]``, so a
+parent path that met hold against release 3.0 with less margin than that
+must be checked again.
 
 3 Clocks
 ========
@@ -303,21 +312,21 @@ M6 and M7. ``clk_core`` (pin at x = 117.276 um, 714 ps or 666 ps) reaches
 memories through its root buffer and 7 delay buffers. The counts of sinks
 come from the end-of-life reports, the pin positions from the routed DEF
 and the buffers from the routed netlist. The tree does not depend on the
-grade. The own clock layer check of run 30b finds the 827 ``clk_core``
-nets and the 35 ``clk_fabric`` nets above the leaf buffers on 13,895.4 um
-and 585.1 um of M6 and M7, with no wire below M6 outside pin access and
-none on M8 or M9 (``runs/release30/clock_layers.rpt``).
+grade. The own clock layer check of run 31d finds the 827 ``clk_core``
+nets and the 35 ``clk_fabric`` nets above the leaf buffers on 13,872.8 um
+and 587.4 um of M6 and M7, with no wire below M6 outside pin access and
+none on M8 or M9 (``runs/release31/clock_layers.rpt``).
 
 Every memory clock pin is driven by a clock gate of its own
-(``ICGx8DC_ASAP7_75t_L``) placed beside the pin and enabled by the memory's
-own enable, so the pin sees an edge only in a cycle in which the memory is
-enabled or ``scan_en`` is high. The 28 gates hang on the tree through 60
-``BUFx12f_ASAP7_75t_L``, at least one ahead of each gate. A further 196
-gates clock the segment queue entries, the FIR tap sets and the window FIFO
-places, and 4 clock the channels' window, FIR and gain stages, so the block
-holds 228 clock gates. All but the 4 of the descriptor write clocks are on
-``clk_core``. These counts are those of the routed netlist of release 3.0
-and equal those of release 2.1.
+(``ICGx8DC_ASAP7_75t_L``, on bank 8 its SLVT twin) placed beside the pin
+and enabled by the memory's own enable, so the pin sees an edge only in a
+cycle in which the memory is enabled or ``scan_en`` is high. The 28 gates
+hang on the tree through 60 ``BUFx12f_ASAP7_75t_L``, at least one ahead of
+each gate. A further 196 gates clock the segment queue entries, the FIR tap
+sets and the window FIFO places, and 4 clock the channels' window, FIR and
+gain stages, so the block holds 228 clock gates. All but the 4 of the
+descriptor write clocks are on ``clk_core``. These counts are those of the
+routed netlist of release 3.1 and equal those of releases 2.1 and 3.0.
 
 The delay buffers (``BUFx4_ASAP7_75t_L``, fixed against change) stand next
 to the fabric root buffer. In ``shift`` the scan inputs are budgeted from
@@ -325,56 +334,72 @@ the mean arrival of both clocks and hold is checked against each. In
 release 1.0 the bare fabric tree was 165 ps shorter than the core tree, and
 the scan inputs into core chains missed hold by 78 ps, so the layout flow
 adds buffers until the fabric mean arrival meets the core mean at SS. On
-the release 3.0 layout it took 7, which left the fabric mean 0.4 ps short
-of the core mean in its estimate (the layout flow's log of the tree stage).
-At sign-off the fabric mean at SS is 3.1 ps past the core mean (section
-3.2). In ``func`` the delay buffers only add insertion delay.
+the release 3.1 layout, as on that of release 3.0, it took 7, which left
+the fabric mean 0.4 ps short of the core mean in its estimate (the layout
+flow's log of the tree stage). At sign-off the fabric mean at SS is 2.6 ps
+past the core mean (section 3.2). In ``func`` the delay buffers only add
+insertion delay.
 
 After global routing, the layout flow sizes the driver of every clock net
 whose loads read over 45 ps on the route estimate one size up. Where the
 driver is already a ``BUFx24_ASAP7_75t_L``, the largest buffer, it moves
 the net's tree buffers that lie farther than 25 um from the driver to
-25 um, because the driver cannot be made stronger. Its changes on this
-layout are listed below from the layout flow's log of that step, in the
-order in which they were made.
+25 um, because the driver cannot be made stronger. Since release 3.1, a
+buffer that legalization leaves farther than that moves instead to the
+nearest ungated net of the same clock whose driver is at least 5 um nearer
+and arrives within 5 ps of the old driver. Its changes on this layout are
+listed below from the layout flow's log of that step, in the order in
+which they were made. No buffer moved to another net.
 
 ============================  =============  ==================================================
 Net                           Estimate (ps)  Change
 ============================  =============  ==================================================
-``clknet_leaf_10_clk_core``   49.0           driver ``clkbuf_leaf_10_clk_core`` to BUFx24
-``clknet_leaf_14_clk_core``   54.9           driver ``clkbuf_leaf_14_clk_core`` to BUFx16f
-``clknet_leaf_10_clk_core``   45.0           ``clkbuf_8_5__f_clk_core`` and
+``clknet_leaf_10_clk_core``   48.9           driver ``clkbuf_leaf_10_clk_core`` to BUFx24
+``clknet_leaf_14_clk_core``   55.4           driver ``clkbuf_leaf_14_clk_core`` to BUFx16f
+``clknet_2_2__f__013153_``    45.4           driver ``clkbuf_2_2__f__013153_`` to BUFx16f
+``clknet_leaf_10_clk_core``   45.4           ``clkbuf_8_5__f_clk_core`` and
                                              ``clkbuf_8_6_0_clk_core`` moved to 25 um from
                                              the driver
-``clknet_leaf_14_clk_core``   47.0           driver ``clkbuf_leaf_14_clk_core`` to BUFx24
+``clknet_leaf_14_clk_core``   47.5           driver ``clkbuf_leaf_14_clk_core`` to BUFx24
 ============================  =============  ==================================================
 
-The root net of ``clk_fabric`` read 51.3 ps on the same estimate. The step
+The root net of ``clk_fabric`` read 51.8 ps on the same estimate. The step
 leaves the root buffers at the pins as they are, and their inputs are
 covered in section 3.3.
+
+On the routed extraction, before the routed repair, the layout flow swaps
+every clock cell that serves only sinks later than 42 ps after the
+earliest ``clk_core`` sink at SS to its SLVT twin. The twin has the same
+footprint and pins, so no cell moves and no wire changes. On this layout
+the sinks spread from 386.8 to 432.7 ps (45.9 ps) before the swap and to
+428.6 ps (41.8 ps) after it, and 11 cells were swapped: the clock gate of
+bank 8, the gates of window FIFO places 3 and 14 of channel 0, six BUFx8
+buffers below the gates of places 0, 12, 16 and 20 of the same channel,
+and the leaf drivers ``clkbuf_leaf_58_clk_core`` and
+``clkbuf_leaf_60_clk_core`` (the layout flow's log of the routing stage).
 
 3.2 Insertion delay
 -------------------
 
 The insertion delay from each clock pin to its registers is listed below.
-It is the same at both grades. The mean is the sign-off figure of run 30b,
+It is the same at both grades. The mean is the sign-off figure of run 31d,
 midway between early and late arrival as the budgets count it. The late
 and early arrivals at the registers come from the end-of-life reports
-(``runs/release30/1g4/SS_func.rpt``, ``TT_func.rpt`` and ``FF_func.rpt``).
+(``runs/release31/1g4/SS_func.rpt``, ``TT_func.rpt`` and ``FF_func.rpt``).
 The last column is the port register farthest from the mean in the
-sign-off clock check of run 30b, which holds every port register within 5%
+sign-off clock check of run 31d, which holds every port register within 5%
 of the clock's period of the mean (35.7 ps at 714 ps and 33.3 ps at 666 ps
 on ``clk_core``).
 
 ==============  ======  =========  ===============  ===============  ================  ===============
 Clock           Corner  Mean (ps)  Late, min (ps)   Late, max (ps)   Late skew (ps)    Port regs (ps)
 ==============  ======  =========  ===============  ===============  ================  ===============
-``clk_core``    SS      370.6      386.2            430.4            44.2              -16.3
-``clk_core``    TT      273.7      283.8            316.4            32.6              -13.0
-``clk_core``    FF      218.8      225.6            252.8            27.3              -11.3
-``clk_fabric``  SS      373.7      405.0            417.0            12.1              +6.9
-``clk_fabric``  TT      271.6      293.5            302.4            8.9               +4.9
-``clk_fabric``  FF      213.2      229.6            236.5            7.0               +3.5
+``clk_core``    SS      370.9      386.5            428.4            41.9              -16.2
+``clk_core``    TT      274.0      284.1            315.5            31.4              -13.0
+``clk_core``    FF      219.1      225.8            253.5            27.6              -11.3
+``clk_fabric``  SS      373.5      405.0            417.1            12.1              +7.1
+``clk_fabric``  TT      271.5      293.5            302.4            8.9               +5.0
+``clk_fabric``  FF      213.1      229.6            236.6            7.0               +3.7
 ==============  ======  =========  ===============  ===============  ================  ===============
 
 The memory clock pins arrive through their gates. Their late arrivals in
@@ -384,21 +409,23 @@ arrival of the registers of the same clock.
 ==============  ======  ====  ========  =========  ========  ============================
 Clock           Corner  Pins  Min (ps)  Mean (ps)  Max (ps)  From register late mean (ps)
 ==============  ======  ====  ========  =========  ========  ============================
-``clk_core``    SS      24    386.2     405.4      428.4     -19.4 to +22.8
-``clk_core``    TT      24    283.1     298.0      314.7     -15.9 to +15.7
-``clk_core``    FF      24    224.0     237.2      251.1     -14.7 to +12.4
-``clk_fabric``  SS      4     398.9     419.4      435.8     -10.4 to +26.5
-``clk_fabric``  TT      4     291.4     304.7      318.3     -5.5 to +21.4
-``clk_fabric``  FF      4     229.6     238.8      250.5     -3.0 to +17.9
+``clk_core``    SS      24    387.5     405.6      426.4     -18.4 to +20.5
+``clk_core``    TT      24    283.4     298.3      313.8     -15.9 to +14.5
+``clk_core``    FF      24    224.2     237.6      250.1     -14.7 to +11.2
+``clk_fabric``  SS      4     398.4     419.1      434.5     -10.7 to +25.4
+``clk_fabric``  TT      4     291.1     304.6      317.3     -5.7 to +20.5
+``clk_fabric``  FF      4     229.3     238.7      249.8     -3.2 to +17.3
 ==============  ======  ====  ========  =========  ========  ============================
 
 At SS every memory clock pin of ``clk_core`` lies inside the registers'
-window, with bank 9 level with the earliest register (386.2 ps) and bank 8
-2.0 ps before the latest. The descriptor write clock of channel 3 arrives
-18.7 ps after the latest fabric register and that of channel 0 6.1 ps
-before the earliest (``runs/release30/clock_skew.rpt``).
+window, with the tap memory of channel 2 1.0 ps after the earliest
+register (386.5 ps) and bank 13 2.0 ps before the latest. Bank 8, the
+latest memory in release 3.0, arrives at 423.8 ps behind its SLVT gate.
+The descriptor write clock of channel 3 arrives 17.4 ps after the latest
+fabric register and that of channel 0 6.6 ps before the earliest
+(``runs/release31/clock_skew.rpt``).
 
-The skew limit is 60 ps, and the sign-off figure of run 30b is 40.2 ps
+The skew limit is 60 ps, and the sign-off figure of run 31d is 38.1 ps
 under both configurations. The project measures the skew at SS in two
 further ways, which differ in the sinks they count and in the parasitics
 they read. Their figures are listed below.
@@ -407,23 +434,25 @@ they read. Their figures are listed below.
 Sinks                       Parasitics      ``clk_core``        ``clk_fabric``      Report
                                             late / early (ps)   late / early (ps)
 ==========================  ==============  ==================  ==================  =================================
-Registers                   sign-off        44.2 / 37.3         12.1 / 9.0          ``runs/release30/1g4/SS_func.rpt``
-Registers and memory pins   own extraction  44.2 / 41.1         36.9 / 30.0         ``runs/release30/clock_skew.rpt``
+Registers                   sign-off        41.9 / 35.8         12.1 / 9.0          ``runs/release31/1g4/SS_func.rpt``
+Registers and memory pins   own extraction  41.9 / 37.1         36.1 / 29.3         ``runs/release31/clock_skew.rpt``
 ==========================  ==============  ==================  ==================  =================================
 
 The own extraction takes the via resistance of the platform's RC settings,
 as since release 2.1, and on this layout it gives the same register skew
 as the sign-off parasitics. The late skew of ``clk_core`` over all sinks,
-44.2 ps, meets the goal of 45 ps of the specification (section 8.3), and
-the own check passes. The skew of ``clk_fabric`` over all sinks is set by
-the spread of the four descriptor write clocks.
+41.9 ps, meets the goal of 45 ps of the specification (section 8.3), and
+the own check passes. It was 44.2 ps in release 3.0, and the layout flow
+read 45.9 ps on this layout's routed extraction before the SLVT swap of
+section 3.1. The skew of ``clk_fabric`` over all sinks is set by the
+spread of the four descriptor write clocks.
 
 In ``func`` the parent balances each clock against its own registers only.
 In ``shift`` both pins are driven from one 100 MHz source and must see the
 same edge, because the shift constraints time the two clocks as one. Skew
 between the two pins is taken from the shift hold margin of the scan inputs
 and of the lockup latch. At sign-off the worst hold slack in ``shift`` is
-+17.6 ps at SS and +6.8 ps at FF (run 30b).
++17.7 ps at SS and +6.5 ps at FF (run 31d).
 
 3.3 Clock slew
 --------------
@@ -436,33 +465,34 @@ each clock with an edge at least as fast as that driver gives.
 
 The own clock slew check reads the slew at every pin of both trees
 (buffers, gates and the register and memory clock pins), on the extraction
-with via resistance, in each mode and at each corner. On the release 3.0
-layout no pin is over the 50 ps limit, and the check passes. Its worst pins are listed below from run 30b, for ``func``, and
-``shift`` reads the same figures at the same pins.
+with via resistance, in each mode and at each corner. On the release 3.1
+layout no pin is over the 50 ps limit, and the check passes. Its worst
+pins are listed below from run 31d, for ``func``, and ``shift`` reads the
+same figures at the same pins.
 
 ======  ==========  ==========  ================================================  =============================================
 Corner  Pins        Worst (ps)  Worst pin                                         Report
 ======  ==========  ==========  ================================================  =============================================
-SS      14,795      48.7        ``clkbuf_0_clk_fabric/A`` and                     ``runs/release30/clock_slew_func_SS.rpt``
+SS      14,795      48.7        ``clkbuf_0_clk_fabric/A`` and                     ``runs/release31/clock_slew_func_SS.rpt``
                                 ``clkbuf_0_clk_core/A``
-TT      14,795      35.4        ``g_channel[3].u_channel.u_sequencer``            run 30b, not kept
+TT      14,795      36.7        ``g_channel[3].u_channel.u_sequencer``            run 31d, not kept
                                 ``.g_queue[13].u_clock_gate.u_cell/CLK``
-FF      14,795      33.2        ``clkbuf_8_6_0_clk_core/A``                       run 30b, not kept
+FF      14,795      33.8        ``clkbuf_8_6_0_clk_core/A``                       run 31d, not kept
 ======  ==========  ==========  ================================================  =============================================
 
 Inside the tree the worst pin at SS is the output of the write clock gate
 of descriptor memory 0
 (``g_channel[0].u_channel.u_desc_ram.u_write_gate.u_cell/GCLK``), at
-44.0 ps. The two tree buffers that the slow corner read over the limit on
-the earlier layout of run 22j, ``clkbuf_8_5__f_clk_core`` and
+44.2 ps. The two tree buffers that the slow corner read over the limit on
+the layout of run 22j, ``clkbuf_8_5__f_clk_core`` and
 ``clkbuf_8_6_0_clk_core``, stand 25 um from their driver since the clock
 slew step of section 3.1 and are under the limit at every corner.
 
-The sign-off's clock check of run 30b reads the slew at the register clock
-pins at TT only, where the worst is 25.6 ps, and its electrical check
+The sign-off's clock check of run 31d reads the slew at the register clock
+pins at TT only, where the worst is 24.9 ps, and its electrical check
 holds every pin to the 90 ps data limit. The end-of-life report at SS
 reads 48.7 ps at ``clkbuf_0_clk_fabric/A`` as its worst clock pin, with
-no pin over (``runs/release30/1g4/SS_func.rpt``). The slew is the same at
+no pin over (``runs/release31/1g4/SS_func.rpt``). The slew is the same at
 both grades.
 
 4 Resets
@@ -494,28 +524,51 @@ section 4). The constraints bound each reset pin to its synchronizers by one
 core period (714 ps, or 666 ps in the 1.5 GHz grade) and check no hold from
 the pins, so the parent only delivers a clean level no shorter than the
 minimum length. At sign-off the worst recovery slack from a reset pin is
-+353.5 ps at SS at 1.4 GHz and +305.5 ps at 1.5 GHz, into the asynchronous
-pair of ``load_ready`` (run 30b).
++356.0 ps at SS at 1.4 GHz and +308.0 ps at 1.5 GHz, into the asynchronous
+pair of ``load_ready`` (run 31d).
 
-In run 30b the testbench ran its 12 tests on the RTL under each
+The parent can rely on the load port across the resets as described below
+(the specification, section 6, and *Lysekil-AWC: ports and registers*,
+section 4). A beat that the core takes at an edge before ``rst_core_n``
+falls is written. While the core reset is asserted, ``load_ready`` is 0,
+no beat is taken whatever the parent offers, and the word that an offered
+beat addresses keeps its contents. After ``rst_core_n`` rises,
+``load_ready`` returns to 1 within 200 core cycles, once the synchronized
+reset has ended and every channel is IDLE, and a beat is taken only at an
+edge at which ``load_ready`` is 1 and is then written once. A fabric reset
+alone does not touch the load port, so a beat offered during it or in the
+first cycle after it is written if it is taken. The parent may therefore
+go on offering beats through either reset. It must count a beat as
+delivered only at an edge at which ``load_valid`` and ``load_ready`` are
+both 1, and offer again after the reset any beat that was not delivered.
+
+In run 31d the testbench ran its 12 tests on the RTL under each
 configuration, among them the resets of the minimum length alone, together,
 in mid-traffic and in each cycle of a crossing transaction (its
 ``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_sweep`` runs),
 and every run passed. Those runs apply 714 ps in both calls, and the
 1.5 GHz call ran its workload at 666 ps for the power analysis only. The
 same 12 tests passed on the synthesized and the routed netlist under each
-configuration. The own four-state reset check found no unknown output
-after reset, and the own reset sweep passed all 1,200 of its runs
-(``runs/release30/reset_sweep.rpt``).
+configuration. Since release 3.1 the runs ``reset_core``, ``reset_fabric``
+and ``reset_both`` end with the test ``reset_load``. It cuts bursts on the
+load port with 27 resets of the minimum length, core, fabric and both,
+asserted and released at fixed and random points around a core edge, nine
+of them with ``test_mode`` at 1. During each reset it offers a new beat at
+every cycle, and in half the rounds the first beat after the reset goes to
+the word of the last beat taken before it. Every written word is then
+played back through the channels and compared with the beats that the pins
+took. The own four-state reset check found no unknown output after reset,
+and the own reset sweep passed all 1,600 of its runs
+(``runs/release31/reset_sweep.rpt``).
 
 Since release 2.1 the testbench drives every reset edge after power-up
 outside the time steps in which either clock is sampled or rises, at most
 2 ps after the time that the test asks for. Outside test mode it checks that
 ``load_ready`` is 0 at the first two core samples after ``rst_core_n``
 rises, and ``reset_both`` ends by asserting each reset with ``test_mode``
-at 1. The own reset sweep runs ``reset_core``, ``reset_sweep`` and
-``reset_test_mode`` with seeds 1 to 200 in the event and the compiled
-simulator.
+at 1. The own reset sweep runs ``reset_core``, ``reset_sweep``,
+``reset_test_mode`` and ``reset_load`` with seeds 1 to 200 in the event and
+the compiled simulator.
 
 Each synchronizer's first stage has one core or fabric period, less setup,
 clock-to-output and uncertainty, to resolve, so the MTBF falls with the
@@ -523,19 +576,19 @@ core period. ``make mtbf-grades`` computes it at SS with the end-of-life
 derate and the resolution time constant (tau) raised by 11%, from tau and
 T0 of the kit's cells in circuit simulation. It assumes 1.167e8
 handshake level changes a second and 1,000 reset edges a second. The
-results of run 30b are listed below against the goal of 1e6 years
-(``runs/release30/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
+results of run 31d are listed below against the goal of 1e6 years
+(``runs/release31/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
 
 =======  ===========  =============  ==========================================
 Grade    Core period  Block MTBF     Weakest synchronizers
 =======  ===========  =============  ==========================================
-1.4 GHz  714 ps       2.1e8 years    ``u_core_rst_async.g_async`` 3.96e8 years,
-                                     ``u_cdc.u_req_sync`` 4.47e8 years
-1.5 GHz  666 ps       6.02e6 years   ``u_cdc.u_req_sync`` 8.74e6 years,
+1.4 GHz  714 ps       2.09e8 years   ``u_core_rst_async.g_async`` 3.97e8 years,
+                                     ``u_cdc.u_req_sync`` 4.42e8 years
+1.5 GHz  666 ps       5.97e6 years   ``u_cdc.u_req_sync`` 8.64e6 years,
                                      ``u_core_rst_async.g_async`` 1.94e7 years
 =======  ===========  =============  ==========================================
 
-At 666 ps, 100 blocks over 15 years expect 2.49e-4 failures. No sign-off
+At 666 ps, 100 blocks over 15 years expect 2.51e-4 failures. No sign-off
 check judges the MTBF.
 
 5 Scan
@@ -549,9 +602,9 @@ stitched by location within each clock and reordered by leaf buffer after
 the clock tree (the specification, section 9). The flow writes the order as
 ``scan_order.txt`` (chain, position from ``scan_in``, instance, cell,
 clock) and the summary as ``scan_chains.txt``, both part of the hand-off.
-The chains of release 3.0 are listed below from those files of its layout
-flow. The order follows the new placement, and the lengths and polarities
-are those of releases 1.1 to 2.1.
+The chains of release 3.1 are listed below from those files of its layout
+flow. Both files equal those of release 3.0, and the lengths and polarities
+are those of releases 1.1 to 3.0.
 
 =====  ======  ===================================================  ===============
 Chain  Flops   Clocks from ``scan_in[n]`` to ``scan_out[n]``        Output inverted
@@ -570,7 +623,7 @@ invert. A bit shifted in reaches ``scan_out`` after as many shift clocks as
 the chain has flops, inverted when that number is odd, and the bit held by
 a flop leaves inverted when the flops from it to ``scan_out``, itself
 included, are odd in number. The project's scan shift check simulated
-the routed netlist through all 8 chains in run 30b, and every chain gave
+the routed netlist through all 8 chains in run 31d, and every chain gave
 its bits back after its length in shift clocks with the expected
 inversion.
 
@@ -596,29 +649,29 @@ Case analysis holds both controls in each mode, so a change of ``scan_en``
 between shift and capture is not timed by the constraints. Capture is not a
 mode of the constraints. Paths between the two clocks are not hold-checked
 in any mode, so a capture must not pulse both clocks together. The worst
-setup slack in ``shift`` is +2,266.0 ps at SS at both grades
-(``runs/release30/1g4/SS_shift.rpt``).
+setup slack in ``shift`` is +2,271.7 ps at SS at both grades
+(``runs/release31/1g4/SS_shift.rpt``).
 
 5.3 Scan enable
 ---------------
 
 ``scan_en`` has a network of its own, designed by the layout flow and held
 from placement to the routed repair (the specification, section 12.4). On
-the release 3.0 layout it drives 11,622 pins, the SE pins of 11,394 scan
-flops and 228 clock gates, through 658 buffers and no inverters, up to 17
+the release 3.1 layout it drives 11,622 pins, the SE pins of 11,394 scan
+flops and 228 clock gates, through 657 buffers and no inverters, up to 18
 cells deep. 545 of the buffers are those that the scan insertion placed.
 Its delay is measured apart from the constraints, from a change at the pin
 through the driving cell of section 2.3 to every SE pin, on the sign-off
-parasitics (``make check-scan-enable`` in run 30b,
-``runs/release30/scan_enable_SS.rpt`` and
-``runs/release30/scan_enable_FF.rpt``). The results are listed below.
+parasitics (``make check-scan-enable`` in run 31d,
+``runs/release31/scan_enable_SS.rpt`` and
+``runs/release31/scan_enable_FF.rpt``). The results are listed below.
 
 ======  ===============  =====================================================================  ==============
 Corner  Latest (ps)      Pin                                                                    Worst slew (ps)
 ======  ===============  =====================================================================  ==============
-SS      860.3            ``g_channel[0].u_channel.u_window.g_fifo[1].u_clock_gate.u_cell``      79.61
+SS      854.3            ``g_channel[0].u_channel.u_window.g_fifo[14].u_clock_gate.u_cell``     79.52
                          ``/SE``
-FF      426.8            ``g_channel[2].u_channel.u_sequencer.g_queue[1].u_clock_gate.u_cell``  48.62
+FF      428.2            ``g_channel[2].u_channel.u_sequencer.g_queue[1].u_clock_gate.u_cell``  47.80
                          ``/SE``
 ======  ===============  =====================================================================  ==============
 
@@ -628,8 +681,8 @@ next active edge of either clock, on the way into capture and on the way
 back to shift. That allows for the measured delay, an SE setup time of up
 to 0.21 ns in the SS libraries and a margin, and is a fifth of the 10 ns
 shift period, so a change at the falling edge of the shift clock meets it.
-The latest pin plus that setup time comes to 1.07 ns and leaves 0.93 ns of
-margin, against 0.36 ns in release 2.1. The hold side, a change of
+The latest pin plus that setup time comes to 1.06 ns and leaves 0.94 ns of
+margin, against 0.93 ns in release 3.0. The hold side, a change of
 ``scan_en`` just after an active edge, is not measured.
 
 6 Power
@@ -667,23 +720,24 @@ The power analysis adds a stated macro power to the cells' power from the
 sustained workload of the testbench at TT (0.70 V). At 1.4 GHz the limits
 state 3 mW for each bank, 1 mW for each tap memory and 0.5 mW for each
 descriptor memory (54 mW in all), and the 1.5 GHz limits scale them with
-the clock to 58 mW. Run 30b measured 90.03 mW at 1.4 GHz over that workload
-(7,064.7 ns, 636.0 nJ) and 95.80 mW at 1.5 GHz (6,737.6 ns, 645.5 nJ). The power tables of each
-analysis, made by ``flow/power_units.py`` from the instance power of run
-30b and the routed netlist (``runs/release30/power_units.rst`` and
-``power_units_1g5.rst``), split it by kind as below.
+the clock to 58 mW. Run 31d measured 90.02 mW at 1.4 GHz over that
+workload (7,064.7 ns, 636.0 nJ) and 95.79 mW at 1.5 GHz (6,737.6 ns,
+645.4 nJ). The power tables of each analysis, made by
+``flow/power_units.py`` from the instance power of run 31d and the routed
+netlist (``runs/release31/power_units.rst`` and ``power_units_1g5.rst``),
+split it by kind as below.
 
 =======================================================  ===========  ===========
 Item                                                     1.4 GHz      1.5 GHz
                                                          (mW)         (mW)
 =======================================================  ===========  ===========
-Cells, clock network                                     6.40         6.81
-Cells, register internal                                 10.50        11.13
-Cells, combinational                                     10.94        11.43
+Cells, clock network                                     6.40         6.82
+Cells, register internal                                 10.49        11.12
+Cells, combinational                                     10.93        11.42
 Memories, from the kit's Liberty at the same activity    4.79         5.03
 Memories, stated power                                   54.00        58.00
 Leakage                                                  3.41         3.41
-Total                                                    90.03        95.80
+Total                                                    90.02        95.79
 =======================================================  ===========  ===========
 
 The same tables give each design unit's power, summed over the four
@@ -699,37 +753,37 @@ Clock tree      4.92         5.25         Clock network, 4.92 mW
 Gain            4.89         5.10         Combinational, 3.09 mW
 Tap RAM         4.59         4.92         Stated memory power, 4.00 mW
 Sequencer       4.38         4.69         Register internal, 4.02 mW
-Window          3.29         3.45         Combinational, 1.50 mW
+Window          3.29         3.44         Combinational, 1.50 mW
 Descriptor RAM  2.74         2.92         Stated memory power, 2.00 mW
-Loader          1.30         1.40         Combinational, 0.93 mW
-Crossbar        1.27         1.35         Register internal, 0.72 mW
+Loader          1.30         1.40         Combinational, 0.92 mW
+Crossbar        1.26         1.34         Register internal, 0.72 mW
 AHB and CDC     0.42         0.44         Register internal, 0.38 mW
 Channel output  0.38         0.40         Register internal, 0.26 mW
 Other           0.35         0.37         Combinational, 0.29 mW
-Total           90.03        95.80
+Total           90.02        95.79
 ==============  ===========  ===========  =====================================
 
-The row ``Other`` holds the cells that reach no unit: the 1,595 spare cells
+The row ``Other`` holds the cells that reach no unit: the 1,599 spare cells
 and 344 clock buffers, 271 of them balance buffers. The memories' Liberty
 power is placeholder internal power, which the sign-off counts on top of
-the stated power, so the total is high by up to 4.79 mW
-at 1.4 GHz and 5.03 mW at 1.5 GHz. Of the 5.77 mW that the 1.5 GHz grade
-adds, 4.24 mW is memory power, stated and from Liberty.
+the stated power, so the total is high by up to 4.79 mW at 1.4 GHz and
+5.03 mW at 1.5 GHz. Of the 5.77 mW that the 1.5 GHz grade adds, 4.24 mW is
+memory power, stated and from Liberty.
 
-The static drop was computed by the drop checks of run 30b (``make
+The static drop was computed by the drop checks of run 31d (``make
 check-ir-bumps`` at 1.4 GHz and ``make check-ir-bumps-1g5`` at 1.5 GHz, each
 with the instance power of its own configuration), fed at the bump array of
 section 6.3. At both grades the worst VDD drop is at
 ``clkbuf_leaf_3_clk_core`` and the worst VSS drop at
 ``clkbuf_5_1_0_clk_core``, and every rail passes
-(``runs/release30/ir_bumps.rpt`` and ``ir_bumps_1g5.rpt``). The figures
+(``runs/release31/ir_bumps.rpt`` and ``ir_bumps_1g5.rpt``). The figures
 are listed below against 3% per rail.
 
 =====  ====================  ====================
 Rail   1.4 GHz               1.5 GHz
 =====  ====================  ====================
-VDD    7.56 mV (1.08%)       8.09 mV (1.16%)
-VSS    8.32 mV (1.19%)       8.89 mV (1.27%)
+VDD    7.54 mV (1.08%)       8.06 mV (1.15%)
+VSS    8.22 mV (1.17%)       8.78 mV (1.25%)
 =====  ====================  ====================
 
 The 3% limit is the block's share, and the drop of the parent's grid and
@@ -747,9 +801,9 @@ is thin, at about 0.4 ohm a square. Each bump lands on a 20 um square pad of
 the redistribution layer, which is joined to every M9 strap of the pad's
 net whose centre line passes under it. The block is placed with a VDD bump
 centred 20 um in from the lower-left corner of its die, which puts 12 bumps
-of each rail on the outline of releases 2.0 to 3.0 (the own drop check of
-run 21a, on the same outline). At the power of run 30b (90.03 mW and
-95.80 mW at 0.70 V) each bump carries about 10.7 mA at 1.4 GHz and 11.4 mA
+of each rail on the outline of releases 2.0 to 3.1 (the own drop check of
+run 21a, on the same outline). At the power of run 31d (90.02 mW and
+95.79 mW at 0.70 V) each bump carries about 10.7 mA at 1.4 GHz and 11.4 mA
 at 1.5 GHz.
 
 The block's 3% covers the drop from these pads to the cells. The drop in the
@@ -779,8 +833,8 @@ latency at the block's clock pins. They leave out the following.
   ``shift`` constraints.
 - Power (section 6.2).
 - Corner spread of the wires. The kit has one set of extraction rules, so
-  the SPEF of the three corners hold the same parasitics (104.1 pF of wire
-  in run 30b) and the corners differ only in their cell libraries.
+  the SPEF of the three corners hold the same parasitics (103.8 pF of wire
+  in run 31d) and the corners differ only in their cell libraries.
 
 7.2 Memory models
 -----------------
@@ -799,43 +853,171 @@ uses the project's models of all three.
 A real memory must deliver its read data within 253 ps at the slow corner,
 derate included (218 ps x 1.16), and take its inputs with 50 ps of setup
 (the specification, section 8.1). At 666 ps the worst bank read keeps
-32.8 ps of setup slack at SS (``runs/release30/1g5/SS_func.rpt``), against
-80.8 ps at 714 ps (``runs/release30/1g4/SS_func.rpt``), so a real memory that is slower than the derated 253 ps
-by more than that fails the 1.5 GHz grade first. The busy bit of each
-channel keeps a write and a read of the register file apart (the
-specification, section 7.4), not timing. The GDS must be completed with
-real memory layouts before the chip's DRC and LVS.
+25.9 ps of setup slack at SS (``runs/release31/1g5/SS_func.rpt``), against
+73.9 ps at 714 ps (``runs/release31/1g4/SS_func.rpt``). It is the block's
+worst setup path at both periods, from bank 0 to
+``u_crossbar.read_data_q[53]``, so a real memory that is slower than the
+derated 253 ps by more than that fails the 1.5 GHz grade first. The busy
+bit of each channel keeps a write and a read of the register file apart
+(the specification, section 7.4), not timing. The GDS must be completed
+with real memory layouts before the chip's DRC and LVS.
 
 8 Open items
 ============
 
-The items below remain open on the release 3.0 layout, with their figures.
+The items below remain open on the release 3.1 layout, with their figures.
 
 =========================  ==================================================  ======================
 Item                       Figure                                              Source
 =========================  ==================================================  ======================
-Spare reach                46 registers of the channel 0 sequencer, beside     ``runs/release30/``
-                           descriptor memory 0, lie 12 to 16.0 um from the     ``spare_reach.rpt``
-                           nearest spare buffer, over the specification's
-                           12 um, so the own spare reach check fails
-Synchronizer MTBF          6.02e6 years at 666 ps against the goal of 1e6      section 4
+Synchronizer MTBF          5.97e6 years at 666 ps against the goal of 1e6      section 4
                            years, from circuit simulation of the kit's
                            models and judged by no sign-off check
 Memory views               typical-only timing, placeholder power              section 7.2
-Surviving mutants          2 of 30 under each configuration of run 30b, the    the specification,
-                           same two kinds as in release 2.1, neither visible   section 9
-                           at a port under the AHB-Lite wait-state rule
-Refused load beat          a loader that writes a beat refused during a core   design review,
-                           reset passes every test of the testbench, because   section 7, row V5,
-                           the bench offers the same beat again after the      and section 8, row W3
-                           reset
+Surviving mutants          2 of 30 under each configuration of run 31d, the    the specification,
+                           same two kinds as in releases 2.1 and 3.0, neither  section 9
+                           visible at a port under the AHB-Lite wait-state
+                           rule
+Load beat in a test-mode   a loader that holds its write valid bit while the   design review,
+reset                      core reset is asserted loses the last beat only     section 9, row Y4
+                           in test mode and only after an idle edge, and
+                           ``reset_load`` catches such a copy in 5 of 20
+                           seeds and in none of the sign-off runs
 Scan capture               not constrained or timed, no ATPG                   section 5
 =========================  ==================================================  ======================
+
+Two items of release 3.0 are closed. The layout holds 77 spare clusters
+and 145 spare repeaters, 1,599 cells in all (the specification, section
+11.3), and every register has a spare buffer within 10.7 um, on the placed
+layout after the clock tree stage and on the routed one. Both own spare
+reach checks pass (``runs/release31/spare_reach_placed.rpt`` and
+``spare_reach.rpt``). A loader that writes a beat refused during a core
+reset now fails the testbench, because ``reset_load`` offers a new beat at
+every cycle of the reset. The own reset probe of run 31d found such a
+copy, which passed every earlier testbench, caught by that of release 3.1
+(design review, section 7, row V5).
 
 9 History
 =========
 
-9.1 Release 2.1
+9.1 Release 3.0
+---------------
+
+Release 3.0 has the DEF SHA-256 7a508a8a... Its figures come from run 30b,
+the release call, which ran ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of commit 2e33d56 from an empty build folder in 76 min 28 s.
+Under each configuration it gave SIGNOFF PASS with 31 checks passed and
+antennas, levels and faults not applicable. ``make signoff`` ended with an
+error, because the own spare reach check failed. Every other own check,
+the MTBF at both periods and both drop checks passed. Its record was taken
+in run 30a on the earlier layout of run 22j. Its own check reports,
+end-of-life timing reports at both periods, MTBF reports and power tables
+are kept in ``runs/release30/``.
+
+Release 3.0 added the 1.5 GHz grade and kept the function, the 14-cycle
+trigger latency, the outline, the pins, the pin order and the LEF abstract
+of release 2.1, so a parent built around release 2.1 kept its floorplan,
+pin connections, port budgets and supply feed and took the new Liberty
+views and constraints. The loader's beat address and data registers take
+the pins at every edge, and synthesis and the layout flow run at 666 ps.
+The layout has a designed ``scan_en`` network, a leaf balance window of
+24 ps, a rule that holds the SLVT share, a clock slew step that acts at
+45 ps on the route estimate, and a slew repair on the routed extraction
+that works to 10% under the limit (the specification, sections 12.3 and
+12.4). The table below compares release 3.0 with release 2.1. The figures
+of release 2.1 come from run 21a and ``runs/release21/``, and those of
+release 3.0 from run 30b and ``runs/release30/``, at 714 ps unless the
+1.5 GHz grade is named.
+
+========================  ============================  ============================  =======================
+Item                      Release 2.1                   Release 3.0                   Source
+========================  ============================  ============================  =======================
+Core clock grades         1.4 GHz (714 ps)              1.4 GHz and 1.5 GHz (666 ps)  sign-off
+                                                        from one layout               configurations
+Outline, pin shapes and   section 1                     unchanged                     routed DEF of each
+order, LEF pins                                                                       release, frozen check
+Loader beat registers     take the pins with the        take the pins at every edge   specification,
+                          handshake                                                   section 12.3
+Clock insertion delay,    340.1 ps ``clk_core``,        370.6 ps ``clk_core``,        runs 21a and 30b
+mean at SS                361.4 ps ``clk_fabric``       373.7 ps ``clk_fabric``
+Fabric delay buffers      6                             7                             routed netlist
+Skew over all sinks, SS,  46.8 ps ``clk_core``          44.2 ps ``clk_core``          ``clock_skew.rpt`` of
+late                                                                                  each release
+Sign-off skew figure      42.5 ps                       40.2 ps                       runs 21a and 30b
+Port slack, ``func``      +18.6 ps input setup at SS,   +85.4 ps input setup at SS    runs 21a and 30b
+                          +45.6 ps output hold at FF    (+37.4 ps at 1.5 GHz),
+                                                        +41.6 ps output hold at FF
+Liberty views at SS       DAC lanes up to 555.8 ps,     559.0 ps, 288.7 ps, 495.3 ps  hand-off Liberty of
+                          trigger hold 208.8 ps,                                      each release
+                          AHB-Lite setup 382.6 ps
+Power at the workload     89.27 mW                      90.03 mW (95.80 mW at         runs 21a and 30b
+                                                        1.5 GHz)
+Static drop, worse rail   8.40 mV (1.20%)               8.32 mV (1.19%), 8.89 mV      runs 21a and 30b
+                                                        (1.27%) at 1.5 GHz
+Setup slack, ``func`` SS  +18.6 ps                      +78.0 ps (+30.0 ps at         runs 21a and 30b
+                                                        1.5 GHz)
+Hold slack, worst (FF)    +6.9 ps                       +6.8 ps                       runs 21a and 30b
+``scan_en`` network       1,217 buffers and 309         658 buffers, no inverters,    ``scan_enable_SS.rpt``
+                          inverters, 35 deep            17 deep                       of each release
+``scan_en`` latest SE     1,425.4 ps                    860.3 ps                      ``scan_enable_SS.rpt``
+pin, SS                                                                               of each release
+Spare cells               77 clusters, 142 repeaters,   77 clusters, 143 repeaters,   ``spare_reach.rpt`` of
+                          1,593 cells                   1,595 cells                   each release
+Farthest register from a  10.9 um                       16.0 um, 46 registers over    ``spare_reach.rpt`` of
+spare buffer                                            12 um                         each release
+Synchronizer MTBF, SS     2.1e8 years                   2.1e8 years (6.02e6 years at  ``make mtbf`` and
+                                                        1.5 GHz)                      ``make mtbf-grades``
+========================  ============================  ============================  =======================
+
+Every arc of the Liberty views moved with the new layout and its later
+clock, and every hold requirement at SS grew, by 18.5 ps on AHB-Lite to
+79.9 ps on the trigger. The mean ``clk_core`` arrival rose by 30.5 ps at
+SS, because the tree builder made two more levels above the ungated leaves
+and the leaf balance put a buffer ahead of 301 leaves (the specification,
+section 12.4). The 46 registers of the channel 0 sequencer in the gap
+beside descriptor memory 0 lay 12 to 16.0 um from the nearest spare
+buffer, over the specification's 12 um, because the repeater step found
+no free site there.
+
+The figures of release 3.0 that the table above leaves out and that
+release 3.1 changed are listed below from run 30b and ``runs/release30/``,
+at 714 ps unless the 1.5 GHz grade is named.
+
+==============================  ======================================================================  ============================
+Item                            Release 3.0                                                             Source
+==============================  ======================================================================  ============================
+Reference registers, hand-off   ``g_channel[3].u_channel.u_sequencer.g_queue[3].slope_q[10]$_DFF_P_``   hand-off SDC
+``func``                        and ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
+Port slack, ``func``            output setup +201.0 ps at SS (+153.0 ps at 1.5 GHz), input hold         run 30b, ``SS_func.rpt``,
+                                +33.0 ps at SS and +7.2 ps at FF, output hold +98.4 ps at SS            ``FF_func.rpt``
+Liberty views                   load port setup -108.4 ps, hold 277.6 ps at SS and 177.6 ps at FF,      hand-off Liberty
+                                clock to output at SS 539.6 ps on ``load_ready`` and 905.6 ps on
+                                AHB-Lite
+Clock insertion delay, mean at  273.7 and 218.8 ps ``clk_core``, 271.6 and 213.2 ps ``clk_fabric``      run 30b
+TT and FF
+Skew over all sinks, SS         44.2 / 41.1 ps ``clk_core``, 36.9 / 30.0 ps ``clk_fabric``, late /      ``clock_skew.rpt``
+                                early
+Fabric tree                     7 delay buffers, mean 3.1 ps past the core mean at SS                   layout log, run 30b
+Clock wire above the leaf       13,895.4 um ``clk_core`` and 585.1 um ``clk_fabric`` on M6 and M7       ``clock_layers.rpt``
+buffers
+Clock slew                      44.0 ps inside the tree at SS, 35.4 ps at TT and 33.2 ps at FF          ``clock_slew_func_SS.rpt``,
+                                                                                                        run 30b
+Clock slew step                 3 drivers sized at 49.0, 54.9 and 47.0 ps on the route estimate,        layout log, run 30b
+                                2 tree buffers moved at 45.0 ps, ``clk_fabric`` root 51.3 ps
+Shift mode                      setup +2,266.0 ps at SS, hold +17.6 ps at SS and +6.8 ps at FF          ``SS_shift.rpt``, run 30b
+Reset recovery, SS              +353.5 ps (+305.5 ps at 1.5 GHz)                                        run 30b
+Reset sweep                     1,200 of 1,200 runs passed, without ``reset_load``                      ``reset_sweep.rpt``
+``scan_en`` at FF               latest SE pin 426.8 ps                                                  ``scan_enable_FF.rpt``
+Power by kind, 1.4 GHz          6.40 mW clock network, 10.50 register internal, 10.94                   ``power_units.rst``
+                                combinational, 4.79 memory Liberty, 54.00 stated, 3.41 leakage,
+                                over 7,064.7 ns (636.0 nJ)
+Static drop, VDD                7.56 mV (1.08%), 8.09 mV (1.16%) at 1.5 GHz                             ``ir_bumps.rpt``,
+                                                                                                        ``ir_bumps_1g5.rpt``
+Wire capacitance                104.1 pF                                                                run 30b
+Bank read setup slack, SS       +80.8 ps (+32.8 ps at 1.5 GHz)                                          ``SS_func.rpt``
+==============================  ======================================================================  ============================
+
+9.2 Release 2.1
 ---------------
 
 Release 2.1 has the DEF SHA-256 008e71ef... Its figures come from run 21a,
@@ -949,7 +1131,7 @@ Wire capacitance                109.4 pF                                        
 Synchronizer MTBF, SS           2.1e8 years                                                             ``make mtbf``
 ==============================  ======================================================================  ==========================
 
-9.2 Release 2.0
+9.3 Release 2.0
 ---------------
 
 Release 2.0 is a derivative with new base masks. Its outline is smaller,
@@ -1002,7 +1184,7 @@ The spares stand in the base layers as the specification lists them
 and its output open, and carries the property ``spare_region`` with the
 placement region that holds it. ``make eco-spares`` lists them by region.
 
-9.3 Release 1.3
+9.4 Release 1.3
 ---------------
 
 Release 1.3 is the tape-out base of release 1.2 with spare cells, and on it
@@ -1047,7 +1229,7 @@ mute used 18 of them. At commit 2cf3701, which keeps release 1.3 buildable,
 ``make eco`` rebuilds the change and ``build/eco/final/eco_spares.rpt``
 lists the spares used and those left in each region.
 
-9.4 Release 1.2
+9.5 Release 1.2
 ---------------
 
 Release 1.2 is a full rebuild from the RTL (``FIR_TAPS`` = 2) that keeps the
@@ -1116,7 +1298,7 @@ and those of release 1.1 were
 the fabric tree by 8 buffers (release 1.1 by 6) and hung its 28 memory clock
 gates on 53 ``BUFx12f_ASAP7_75t_L``.
 
-9.5 Release 1.1
+9.6 Release 1.1
 ---------------
 
 Release 1.1 is the layout of release 1.0 (``FIR_TAPS`` = 2, run 8) with the

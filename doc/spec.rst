@@ -1337,7 +1337,17 @@ flow and, where they moved a bound, on sign-off's own runs.
   that lie farther than 25 um toward the driver, to 25 um, and sizes them
   for their own longer nets. On run 22j two tree buffers 41 and 54 um from
   their BUFx24 leaf driver read 52.4 ps at their inputs on the extraction,
-  where the estimate had read 45 ps.
+  where the estimate had read 45 ps. Since release 3.1 a buffer that a
+  pull left far, because legalization put it back beyond a memory, is
+  moved in the next round to the nearest ungated net of the same clock
+  whose driver is at least 5 um nearer and whose arrival is within 5 ps of
+  the old driver's.
+- Late clock branches (release 3.1). Before the routed repair, on the
+  routed extraction, every clock cell that serves only sinks later than
+  42 ps after the earliest sink is swapped to its SLVT twin, which has the
+  same footprint and pins, nearest the sinks first
+  (``flow/clock_late_sinks.tcl``). On the 3.1 layout it swapped 11 cells
+  and took the skew over all sinks from 45.9 to 41.9 ps.
 - Threshold voltages. The repair's finishing step for near misses is left
   out: on the first 666 ps layout it took some 15,000 cells to SLVT, 36.6%
   of all cells, for under 3 ps of a global-route estimate. After the routed
