@@ -86,6 +86,10 @@ run22n    final     +21.4     0         +6.9        --        0    11,817      r
 run22o    final     +24.4     0         +6.9        --        0    11,821      run22_grade.rst
 run30a    record    +21.0     0         +6.8        --        --   11,830      run30_release.rst
 run30b    release   +30.0     0         +6.8        --        0    11,834      run30_release.rst
+run31a    sign-off  +31.2     0         +5.5        --        --   --          run31_release.rst
+run31b    final     +21.7     0         +6.9        --        0    --          run31_release.rst
+run31c    record    +25.9     0         +6.5        --        --   11,833      run31_release.rst
+run31d    release   +25.9     0         +6.5        --        0    11,833      run31_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
@@ -106,6 +110,8 @@ Folder              Release and run
 ``release20/``      Release 2.0, run 20c, with the end-of-life timing reports
 ``release21/``      Release 2.1, runs 21a and 21b, with the end-of-life timing reports
 ``release30/``      Release 3.0, runs 30a and 30b, with the end-of-life timing reports
+                    at 714 ps (``1g4/``) and 666 ps (``1g5/``)
+``release31/``      Release 3.1, runs 31c and 31d, with the end-of-life timing reports
                     at 714 ps (``1g4/``) and 666 ps (``1g5/``)
 ``baseline/``       Tables of the layout before the area recovery of run 11
 ``excerpts/``       Short excerpts of sign-off logs, one file a run
