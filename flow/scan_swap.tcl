@@ -64,16 +64,13 @@ foreach entry $kept {
 # The stages of every synchronizer take the fastest-resolving flops. At SS
 # an RVT SDFHx1 resolves with a time constant of about 22 ps, which left the
 # core side's request synchronizer an MTBF of hours; an LVT SDFHx4 takes
-# 8.7 ps. The asynchronous release flops have one drive strength, so they
-# take SLVT.
+# 8.7 ps.
 source $flow_dir/synchronizers.tcl
 set resized 0
 foreach inst [synchronizer_stages $block] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     set fast SDFHx4_ASAP7_75t_L
-  } elseif {[string match DFFASRHQNx1* $master]} {
-    set fast DFFASRHQNx1_ASAP7_75t_SL
   } else {
     utl::error FLW 835 "synchronizer stage [plain_name $inst] is $master"
   }

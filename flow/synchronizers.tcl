@@ -5,15 +5,15 @@
 
 # Every stage of the crossing and reset synchronizers
 proc synchronizer_stages {block} {
-  set pattern {(^|\.)(u_(req|ack|exchange)_sync\.(meta|sync)_q|g_sync\.stage_q|g_async\.release_q)}
+  set pattern {(^|\.)(u_(req|ack|exchange)_sync\.(meta|sync)_q|g_sync\.stage_q)}
   set stages {}
   foreach inst [$block getInsts] {
     if {[is_register $inst] && [regexp $pattern [plain_name $inst]]} {
       lappend stages $inst
     }
   }
-  if {[llength $stages] != 16} {
-    utl::error FLW 836 "[llength $stages] synchronizer stages found, 16 expected"
+  if {[llength $stages] != 14} {
+    utl::error FLW 836 "[llength $stages] synchronizer stages found, 14 expected"
   }
   return $stages
 }
@@ -53,8 +53,8 @@ proc synchronizer_pairs {block} {
       lappend pairs [list $first $second $net]
     }
   }
-  if {[llength $pairs] != 8} {
-    utl::error FLW 839 "[llength $pairs] synchronizers with their stages pin to pin, 8 expected"
+  if {[llength $pairs] != 7} {
+    utl::error FLW 839 "[llength $pairs] synchronizers with their stages pin to pin, 7 expected"
   }
   return $pairs
 }

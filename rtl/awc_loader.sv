@@ -6,7 +6,6 @@
 module awc_loader (
   input  logic        clk,
   input  logic        rst,
-  input  logic        rst_async,
   input  logic        load_valid,
   input  logic [11:0] load_addr,
   input  logic [63:0] load_data,
@@ -30,9 +29,12 @@ module awc_loader (
     end
   end
 
-  // The reset gate follows the register because the reset asserts between
-  // edges, and a beat must not be taken at the edge it arrives.
-  assign load_ready = ready_q & ~rst_async;
+  // The synchronized core reset gates the register, so load_ready falls
+  // at the edge after which the reset holds the core, one edge before the
+  // register itself would clear. Both inputs change only at clk_core edges.
+  // The beat register below samples this same net, so the block and the
+  // parent see one value of load_ready at every edge.
+  assign load_ready = ready_q & ~rst;
 
   // beat registers
   logic        beat_valid_q;
@@ -40,6 +42,9 @@ module awc_loader (
   logic [63:0] beat_data_q;
 
   // The valid bit needs no reset, because load_ready is 0 while rst is 1.
+  // Nothing in the write pipeline has a reset, so a beat taken at the last
+  // edge before the reset holds the core is still written, at the second
+  // edge after it.
   always_ff @(posedge clk) begin
     beat_valid_q <= load_valid & load_ready;
   end

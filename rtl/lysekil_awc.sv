@@ -47,41 +47,32 @@ module lysekil_awc
   // --------------------------------------------------------------------------
 
   logic core_rst;
-  logic core_rst_async;
   logic fabric_rst;
   logic fabric_rst_in_core;
   logic core_rst_in_fabric;
 
-  awc_reset_sync #(.ASYNC_ASSERT(0)) u_core_rst (
+  awc_reset_sync u_core_rst (
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
     .rst_out   (core_rst)
   );
 
-  // Asynchronous assertion, used only to gate load_ready
-  awc_reset_sync #(.ASYNC_ASSERT(1)) u_core_rst_async (
-    .clk       (clk_core),
-    .rst_n_in  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out   (core_rst_async)
-  );
-
-  awc_reset_sync #(.ASYNC_ASSERT(0)) u_fabric_rst (
+  awc_reset_sync u_fabric_rst (
     .clk       (clk_fabric),
     .rst_n_in  (rst_fabric_n),
     .test_mode (test_mode),
     .rst_out   (fabric_rst)
   );
 
-  awc_reset_sync #(.ASYNC_ASSERT(0)) u_fabric_rst_in_core (
+  awc_reset_sync u_fabric_rst_in_core (
     .clk       (clk_core),
     .rst_n_in  (rst_fabric_n),
     .test_mode (test_mode),
     .rst_out   (fabric_rst_in_core)
   );
 
-  awc_reset_sync #(.ASYNC_ASSERT(0)) u_core_rst_in_fabric (
+  awc_reset_sync u_core_rst_in_fabric (
     .clk       (clk_fabric),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
@@ -241,7 +232,6 @@ module lysekil_awc
   awc_loader u_loader (
     .clk            (clk_core),
     .rst            (core_rst),
-    .rst_async      (core_rst_async),
     .load_valid     (load_valid),
     .load_addr      (load_addr),
     .load_data      (load_data),

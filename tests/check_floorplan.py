@@ -325,7 +325,7 @@ def check_scan(chains_file, order_file):
     if longest > shortest * (1 + CHAIN_SPREAD):
         fail(f"scan chain lengths {shortest} to {longest} differ by more than 10%")
     for chain, (_, instance) in ends.items():
-        if ".meta_q" in instance or ".stage_q[0]" in instance or ".release_q[0]" in instance:
+        if ".meta_q" in instance or ".stage_q[0]" in instance:
             fail(f"scan chain {chain} ends on synchronizer first stage {instance}")
     with open(chains_file) as handle:
         for line in handle:

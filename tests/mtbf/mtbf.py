@@ -49,7 +49,6 @@ LATE_DERATE = 1.11
 FIRST_STAGES = [
     (r'(?P<base>.+)\.meta_q(?P<tail>\$.*)?$', 'sync_q'),
     (r'(?P<base>.+)\.stage_q\[0\](?P<tail>\$.*)?$', 'stage_q[1]'),
-    (r'(?P<base>.+)\.release_q\[0\](?P<tail>\$.*)?$', 'release_q[1]'),
 ]
 
 
@@ -70,7 +69,7 @@ def read_instances(netlist):
                 continue
             name = match.group(2).lstrip('\\')
             cell = match.group(1)
-            if not (cell.startswith('TIE') or re.search(r'meta_q|sync_q|stage_q|release_q', name)):
+            if not (cell.startswith('TIE') or re.search(r'meta_q|sync_q|stage_q', name)):
                 continue
             current = [cell, name, match.group(3)]
         else:
@@ -102,13 +101,11 @@ def synchronizers(netlist):
             if len(seconds) != 1:
                 raise SystemExit(f'{name}: expected one second stage {prefix}, found {seconds}')
 
-            # A first stage whose D is tied is released by its asynchronous reset
+            # Every first stage samples its D pin; none has an asynchronous
+            # clear or set, and a tied D would mean such a pair.
             if instance['pins'].get('D') in tie_nets:
-                if 'RESETN' not in instance['pins']:
-                    raise SystemExit(f'{name}: D is tied and there is no RESETN')
-                pin, directions = 'RESETN', ['rise']
-            else:
-                pin, directions = 'D', ['rise', 'fall']
+                raise SystemExit(f'{name}: D is tied')
+            pin, directions = 'D', ['rise', 'fall']
 
             rules = [kind for rule, kind in RATE_RULES if fnmatch.fnmatchcase(base, rule)]
             if not rules:
@@ -204,11 +201,6 @@ def failure_rate(sync, cells, tau_scale):
     for direction in sync['directions']:
         cell = cells[(sync['cell'], sync['pin'], direction)]
         per_edge.append(cell['window'] * clock_rate * math.exp(-sync['slack'] / (cell['tau'] * tau_scale)))
-
-    # An asynchronous reset can leave the flop unresolved only when it is
-    # released, which is half of the input's edges.
-    if sync['pin'] == 'RESETN':
-        per_edge.append(0.0)
     mean = sum(per_edge) / len(per_edge)
     return sync['rate'] * mean, mean
 
