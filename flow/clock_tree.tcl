@@ -37,7 +37,96 @@ foreach region [$block getRegions] {
 # that drives nothing else, so the gate's clock input leaves the tree and the
 # gate goes beside the memory's clock pin. A 25 fF clock pin takes the
 # strongest gate to stay within 50 ps.
+#
+# The gate takes the first free sites beside the memory's halo in the pin's
+# row, or in the nearest row with room, and is held there, so that
+# legalization moves logic cells out of its way. Left free on the site of
+# the halo's end cap, the write gate of descriptor memory 0 shared a 3.3 um
+# row segment with the read gate, and legalization put it 23 um away, 24 um
+# of wire from its pin (50.6 ps at SS).
 set memory_gate [$db findMaster ICGx8DC_ASAP7_75t_L]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [$memory_gate getHeight]
+set core_area [$block getCoreArea]
+set held_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend held_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc gate_site_free {x y width height} {
+  foreach box $::memory_gate_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The row under a site, as {orientation origin_x}
+proc row_at {x y width} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+      lassign [$row getOrigin] origin_x origin_y
+      return [list [$row getOrient] $origin_x]
+    }
+  }
+  return ""
+}
+
+# Sites from the halo outward in the pin's row and the rows around it
+proc gate_site {start_x direction pin_y width} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site $::memory_site_width
+  set height $::memory_row_height
+  set row_y [expr {$pin_y - ($pin_y - [$core yMin]) % $height}]
+  for {set offset 0} {$offset <= 40} {incr offset} {
+    foreach sign {1 -1} {
+      if {$offset == 0 && $sign < 0} {
+        continue
+      }
+      set y [expr {$row_y + $sign * $offset * $height}]
+      if {$y < [$core yMin] || $y + $height > [$core yMax]} {
+        continue
+      }
+      for {set step 0} {$step < 60} {incr step} {
+        if {$direction > 0} {
+          set x [expr {$start_x + $step * $site}]
+        } else {
+          set x [expr {$start_x - $width - $step * $site}]
+        }
+        if {$x < [$core xMin] || $x + $width > [$core xMax]} {
+          break
+        }
+        set row [row_at $x $y $width]
+        if {$row eq ""} {
+          continue
+        }
+        set origin [lindex $row 1]
+        if {$direction > 0} {
+          set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+        } else {
+          set x [expr {$origin + (($x - $origin) / $site) * $site}]
+        }
+        if {[row_at $x $y $width] eq ""} {
+          continue
+        }
+        if {[gate_site_free $x $y $width $height]} {
+          return [list $x $y [lindex $row 0]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set ::memory_site_width $site_width
+set ::memory_row_height $row_height
 set detached {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -64,14 +153,28 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set outline [$inst getBBox]
     set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+    set width [$memory_gate getWidth]
     if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-      set gate_x [expr {[$outline xMin] - $halo - [$memory_gate getWidth]}]
+      set edge [expr {[$outline xMin] - $halo}]
+      set direction -1
     } else {
-      set gate_x [expr {[$outline xMax] + $halo}]
+      set edge [expr {[$outline xMax] + $halo}]
+      set direction 1
     }
-    set row_height [$memory_gate getHeight]
-    set core_y [[$block getCoreArea] yMin]
-    $gate setLocation $gate_x [expr {$pin_y - ($pin_y - $core_y) % $row_height}]
+    set edge [expr {[$core_area xMin] + (($edge - [$core_area xMin] + ($direction > 0 ? $site_width - 1 : 0)) / $site_width) * $site_width}]
+    set ::memory_gate_boxes $held_boxes
+    set place [gate_site $edge $direction $pin_y $width]
+    if {$place eq ""} {
+      utl::error FLW 924 "no free sites for the gate of [plain_name $inst]/[[$iterm getMTerm] getName]"
+    }
+    lassign $place gate_x gate_y orientation
+    $gate setOrient $orientation
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus FIRM
+    lappend held_boxes [list $gate_x $gate_y [expr {$gate_x + $width}] [expr {$gate_y + $row_height}]]
+    utl::info FLW 925 [format "%s gate at %.2f %.2f, %.2f um from its pin" [plain_name $gate] \
+      [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}] \
+      [expr {(abs($gate_x + ($direction > 0 ? 0 : $width) - $pin_x) + abs($gate_y - $pin_y)) / 1000.0}]]
     set gate_clock [$gate findITerm CLK]
     lappend detached [list $gate_clock $clock]
     $gate_clock disconnect

@@ -37,11 +37,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# A 3:2 die with the core 1.08 um inside it on every side (4400 sites by
-# 584 rows), which holds the memories and the synthesized cells, counted as
-# scan flops, at 63%: 9,153 um2 of cells, 831 um2 more for the scan flops
-# and 13,617 um2 of memories fill 63.0% of the 37,465 um2 of rows. A 3:2
-# die needs an even number of rows.
+# A 3:2 die with the core 1.08 um inside it on every side (4,340 sites by
+# 576 rows, 36,448 um2 of rows), which holds the floorplan netlist with its
+# scan flops (9,158 um2), the spare cells (173 um2) and the memories
+# (13,617 um2) at 62.96% (specification, section 10.2). A 3:2 die needs an
+# even number of rows.
 export DIE_AREA  = 0 0 236.52 157.68
 export CORE_AREA = 1.08 1.08 235.44 156.60
 

@@ -105,7 +105,8 @@ $(eval $(call layout-stamp,global_route,5_1_grt.odb,\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_LAST_GASP SKIP_INCREMENTAL_REPAIR))
 $(eval $(call layout-stamp,detail_route,5_2_route.odb,\
-  route_timing.tcl scan_enable_lock.tcl clock_late_sinks.tcl threshold_recovery.tcl query.tcl clock_report.tcl stage_report.tcl,DETAILED_ROUTE_ARGS ROUTED_HOLD_SLACK_MARGIN ROUTED_SETUP_SLACK_MARGIN))
+  route_timing.tcl scan_enable_lock.tcl clock_late_sinks.tcl clock_routed_slew.tcl clock_query.tcl threshold_recovery.tcl \
+  query.tcl clock_report.tcl stage_report.tcl,DETAILED_ROUTE_ARGS ROUTED_HOLD_SLACK_MARGIN ROUTED_SETUP_SLACK_MARGIN))
 $(eval $(call layout-stamp,fill,5_3_fillcell.odb,,FILL_CELLS))
 $(eval $(call layout-stamp,final,6_1_fill.odb,\
   top_layers.tcl final_timing.tcl clock_report.tcl stage_report.tcl,GDS_ALLOW_EMPTY))

@@ -9,9 +9,10 @@ set flow_dir [file dirname [file normalize [info script]]]
 set ::scan_enable_hold 0
 source $flow_dir/scan_enable_lock.tcl
 
-# Late clock branches
+# Late clock branches and clock slew
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 source $flow_dir/clock_late_sinks.tcl
+source $flow_dir/clock_routed_slew.tcl
 
 # Each round extracts, repairs setup, hold and limits, routes the changes
 # and keeps the round only if it gained. Slew is repaired to 81 ps, 10%
@@ -31,7 +32,7 @@ repair_routed_timing \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
 
 # SLVT share
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 source $flow_dir/threshold_recovery.tcl
 
 # The checker writes one entry for each marker that is left.
