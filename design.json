@@ -64,7 +64,7 @@
       "+test=reset_core +seed=6 +then=reset_load",
       "+test=reset_fabric +seed=7 +then=reset_load",
       "+test=reset_both +seed=8 +then=reset_load",
-      "+test=reset_sweep +seed=9",
+      "+test=reset_sweep +seed=9 +then=reset_ready",
       "+test=random +seed=10",
       "+test=stop +seed=11",
       "+test=underrun +seed=12"

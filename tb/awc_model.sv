@@ -629,7 +629,7 @@ package awc_model_pkg;
         conflict_flag[c] = 0;
         underrun_flag[c] = 0;
         held_known[c]    = 0;
-        active_until[c]  = at_edge - 1;
+        if (active_until[c] < 0 || active_until[c] >= at_edge) active_until[c] = at_edge - 1;
         foreach (history[c][i]) begin
           if (!history[c][i].cut && history[c][i].idle_edge() >= at_edge) begin
             history[c][i].cut            = 1;

@@ -127,6 +127,8 @@ module lysekil_awc_tb;
   );
 
   real     core_period;
+  real     core_period_base;
+  real     core_period_next;
   real     fabric_phase;
   longint  core_edge;
   realtime core_edge_time[EDGE_RING];
@@ -140,8 +142,13 @@ module lysekil_awc_tb;
   // Each clock announces itself 1 ps before its rising edge, where the
   // bench samples what that edge will see. The time of the next announcement
   // is published ahead, so that resets can be kept out of that step.
+  //
+  // A new core period takes effect at a rising edge, so that no cycle mixes
+  // two periods. Only reset_ready changes it, while the core is in reset.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.714;
+    core_period_base = core_period;
+    core_period_next = core_period;
     clk_core  = 1'b0;
     core_edge = 0;
     forever begin
@@ -150,6 +157,7 @@ module lysekil_awc_tb;
       -> core_pre;
       #0.001;
       core_edge++;
+      core_period = core_period_next;
       core_edge_time[core_edge % EDGE_RING] = $realtime;
       clk_core = 1'b1;
       #(core_period / 2.0);
@@ -220,6 +228,7 @@ module lysekil_awc_tb;
   longint    words_muted;
   int        crossing_waits_max;
   int        core_samples_released;
+  int        core_samples_held;
 
   function automatic void fail(string message);
     errors++;
@@ -337,20 +346,33 @@ module lysekil_awc_tb;
       end
     end
 
-    // The core leaves reset through a two-edge synchronizer, so load_ready
-    // must still be 0 at the first two samples after the pin rises. With
-    // test_mode at 1 the synchronizers follow the pin.
+    // Outside test mode the pin reaches the core through a two-flop
+    // synchronizer. load_ready may then still be 1 at the first two samples
+    // after rst_core_n falls and must be 0 from the third on, and it stays 0
+    // at the first three samples after the pin rises, the third because the
+    // ready register is still cleared. With test_mode at 1 the synchronizers
+    // follow the pin.
     if (core_checks) begin
-      if (load_ready && !rst_core_n) fail("load_ready is 1 while rst_core_n is low");
-      if (load_ready && rst_core_n && !test_mode && core_samples_released < 2)
+      if (load_ready && !rst_core_n && test_mode)
+        fail($sformatf("load_ready is 1 while the core reset holds, core sample %0d after rst_core_n fell in test mode",
+                       core_samples_held + 1));
+      else if (load_ready && !rst_core_n && core_samples_held >= 2)
+        fail($sformatf("load_ready is 1 while the core reset holds, core sample %0d after rst_core_n fell",
+                       core_samples_held + 1));
+      if (load_ready && rst_core_n && !test_mode && core_samples_released < 3)
         fail($sformatf("load_ready is 1 at core sample %0d after rst_core_n rose", core_samples_released + 1));
       for (int c = 0; c < CHANNELS; c++) begin
         if (load_ready && model.active_at(c, k)) fail($sformatf("load_ready is 1 while channel %0d is active", c));
       end
     end
 
-    if (!rst_core_n) core_samples_released = 0;
-    else if (core_samples_released < 2) core_samples_released++;
+    if (!rst_core_n) begin
+      core_samples_released = 0;
+      if (core_samples_held < 3) core_samples_held++;
+    end else begin
+      core_samples_held = 0;
+      if (core_samples_released < 3) core_samples_released++;
+    end
 
     // Beats driven straight from a test are read from the pins
     if (load_valid && load_ready && load_direct) begin
@@ -395,11 +417,19 @@ module lysekil_awc_tb;
     end
   end
 
-  // Reset must drop load_ready at once
+  // In test mode the reset follows the pin, so load_ready falls with it
   always @(negedge rst_core_n) begin
     core_reset_count++;
     #0.002;
-    if (core_checks && load_ready) fail("load_ready still 1 just after rst_core_n fell");
+    if (core_checks && test_mode && load_ready) fail("load_ready still 1 just after rst_core_n fell in test mode");
+  end
+
+  // Outside test mode load_ready comes from the ready register and the
+  // synchronized core reset, so it changes only in the step of a rising edge
+  always @(load_ready) begin
+    if ($realtime > 0.0 && core_checks && !test_mode && $realtime != core_edge_time[core_edge % EDGE_RING])
+      fail($sformatf("load_ready changed between clk_core edges, to %0b at %0d ps after edge %0d", load_ready,
+                     longint'(($realtime - core_edge_time[core_edge % EDGE_RING]) * 1000.0 + 0.5), core_edge));
   end
 
   always @(negedge rst_fabric_n) fabric_reset_count++;
@@ -2129,8 +2159,8 @@ module lysekil_awc_tb;
       play(4'h8, seg_last, "after a core reset, burst data");
     end
 
-    // Mid-burst with every channel idle: no beat while the reset is low,
-    // and every beat taken before it is written.
+    // Mid-burst with every channel idle: beats are taken at the first two
+    // edges of the reset and at none after them, and every one is written.
     for (int round = 0; round < 3; round++) begin
       for (int w = 0; w < 256; w++) queue_beat(13, w, rng.word64());
       taken = load_taken;
@@ -2603,6 +2633,7 @@ module lysekil_awc_tb;
   typedef struct {
     reset_kind_t kind;
     bit          test_mode;
+    longint      fell;
     longint      released;
     longint      first_taken;
   } load_round_t;
@@ -2725,14 +2756,16 @@ module lysekil_awc_tb;
     end
   endtask
 
-  // While the reset holds, a new beat at every falling edge, the first one
-  // on the word of the last beat taken before it. In half the rounds the
+  // While the reset holds, a new beat at every falling edge. Outside test
+  // mode the first two edges of a core reset still take beats. The beat
+  // after each one taken goes to its word, so that the first beat refused
+  // lands on the word of the last beat taken. In half the rounds the
   // beats keep changing after the release until load_ready is 1, so that a
   // beat refused at the release and written would show. From then on each
   // beat is held until taken. In half the rounds the first one goes to the
-  // word of the last beat taken before the reset, which the write register
-  // still holds, and in half the second one goes to the first one's word, so
-  // that a late second write of the first beat would show.
+  // word of the last beat taken, which the write register still holds, and
+  // in half the second one goes to the first one's word, so that a late
+  // second write of the first beat would show.
   task automatic offer_across_reset(int round, reset_kind_t kind, index_list_t during, index_list_t after,
                                     index_list_t recent, int last_word, output longint first_taken);
     int word;
@@ -2741,12 +2774,23 @@ module lysekil_awc_tb;
     int extra;
     bit same_word;
     bit change_after;
+    bit pending;
+    bit kept_apart;
 
     count        = 0;
     change_after = rng.chance(50);
     forever begin
       @(negedge clk_core);
-      void'(beat_taken());
+      pending = offer_pending;
+      if (beat_taken() && pending && kind != KIND_FABRIC) begin
+        last_word  = offers[offers.size() - 1].word;
+        kept_apart = 0;
+        foreach (after[i]) if (after[i] == last_word) kept_apart = 1;
+        if (!kept_apart) begin
+          recent.push_back(last_word);
+          count = 0;
+        end
+      end
       if (!reset_held(kind) && (load_ready || !change_after)) break;
       if (recent.size() > 0 && count == 0) word = recent[recent.size() - 1];
       else if (recent.size() > 0 && rng.chance(50)) word = recent[rng.range(0, recent.size() - 1)];
@@ -2847,6 +2891,7 @@ module lysekil_awc_tb;
     step_off_falling();
     r.kind = kind;
     if (kind != KIND_FABRIC) assert_core_reset();
+    r.fell = core_edge;
     if (kind != KIND_CORE) assert_fabric_reset();
 
     // The sender drops the rest of the burst. A beat on the pins while the
@@ -2889,7 +2934,7 @@ module lysekil_awc_tb;
 
     if (kind != KIND_FABRIC) begin
       foreach (offers[i]) begin
-        if (offers[i].round == round && offers[i].in_reset && offers[i].taken)
+        if (offers[i].round == round && offers[i].in_reset && offers[i].taken && (r.test_mode || offers[i].sampled > r.fell + 2))
           fail($sformatf("load beat taken at edge %0d during the %s", offers[i].sampled, kind_name(kind)));
       end
     end
@@ -2915,7 +2960,12 @@ module lysekil_awc_tb;
           how = $sformatf(", the data of the beat taken at edge %0d and not of a later one", offers[i].sampled);
       end
     end
-    fail($sformatf("bank %0d word %0d reads %016h, expected %016h%s", word / 256, word % 256, got, model.store[word], how));
+    for (int i = offers.size() - 1; i >= 0 && how == ""; i--) begin
+      if (offers[i].word == word && offers[i].taken && offers[i].data === model.store[word])
+        how = $sformatf(", not the data of the beat taken at edge %0d", offers[i].sampled);
+    end
+    fail($sformatf("load beat written other than once: bank %0d word %0d reads %016h, expected %016h%s",
+                   word / 256, word % 256, got, model.store[word], how));
   endfunction
 
   // Each window is played on its own channel with identity taps and unit
@@ -2975,6 +3025,8 @@ module lysekil_awc_tb;
     rng         = new(longint'(seed) + 2000);
     load_rng    = new(longint'(seed) + 3000);
     watchdog_ns = $realtime + 60000.0;
+    offers.delete();
+    load_rounds.delete();
     load_drain();
 
     rounds = shuffled(27);
@@ -3022,6 +3074,334 @@ module lysekil_awc_tb;
       setup_taps(2);
     join
     reset_load_phase();
+  endtask
+
+  // ==========================================================================
+  // Run: the load port across a core reset
+  // ==========================================================================
+
+  localparam int READY_FIXED  = 12;
+  localparam int READY_RANDOM = 4;
+
+  typedef struct {
+    real    period;
+    int     placed;
+    longint fell;
+    longint released;
+    longint first_after;
+    int     taken_in_reset;
+    int     refused;
+  } ready_round_t;
+
+  ready_round_t ready_rounds[$];
+  longint       ready_fell;
+  longint       ready_released;
+
+  // The two core periods of the part and of its faster grade
+  function automatic real grade_period(int grade);
+    return grade == 0 ? 0.714 : 0.666;
+  endfunction
+
+  function automatic bit same_period(real a, real b);
+    return a - b < 0.0005 && b - a < 0.0005;
+  endfunction
+
+  // Reset edges stay out of the sampling steps and of the falling edge,
+  // where the beats change
+  task automatic step_off_edges();
+    while (in_sampling_step() || in_falling_step()) #0.001;
+  endtask
+
+  // A new beat at every falling edge, so that every rising edge samples one.
+  // Where the rule has the edge take it, the beat goes to an unused word of
+  // the window. Where the edge must refuse it, the first one goes to the
+  // word of the last beat taken, which the write register still holds, and
+  // the others to a word written in the round or to an unused one. After the
+  // release the first beat goes to that word in half the rounds, and the
+  // second one to the first one's word in half of them.
+  task automatic offer_every_edge(int round, index_list_t unused, index_list_t after, int extra);
+    index_list_t written;
+    int          word;
+    int          last_word;
+    int          first_word;
+    int          shown_after;
+    int          refused;
+    bit          pending;
+    bit          to_last;
+    bit          same_word;
+    longint      sample;
+
+    last_word   = after[AFTER_WORDS - 1];
+    first_word  = after[0];
+    shown_after = 0;
+    refused     = 0;
+    to_last     = rng.chance(50);
+    same_word   = rng.chance(50);
+    forever begin
+      @(negedge clk_core);
+      pending = offer_pending;
+      if (beat_taken() && pending) begin
+        last_word = offers[offers.size() - 1].word;
+        written.push_back(last_word);
+      end
+      if (ready_released >= 0 && (shown_after > extra || core_edge > ready_released + HOLD_LIMIT)) break;
+
+      sample = core_edge + 1;
+      if (ready_fell < 0 || sample <= ready_fell + 2) begin
+        if (unused.size() > 0) word = unused.pop_front();
+        else word = last_word;
+      end else if (ready_released < 0 || sample <= ready_released + 3) begin
+        if (refused == 0) word = last_word;
+        else if (written.size() > 0 && (unused.size() == 0 || rng.chance(50))) word = written[rng.range(0, written.size() - 1)];
+        else if (unused.size() > 0) word = unused.pop_front();
+        else word = last_word;
+        refused++;
+      end else begin
+        if (shown_after == 0) begin
+          word       = to_last ? last_word : after[0];
+          first_word = word;
+        end else if (shown_after == 1 && same_word) begin
+          word = first_word;
+        end else begin
+          word = after[shown_after];
+        end
+        shown_after++;
+      end
+      show_beat(word, fresh_data(word), !rst_core_n, round);
+    end
+    load_valid    = 1'b0;
+    offer_pending = 0;
+  endtask
+
+  // One core reset of at least the minimum length with a beat offered at
+  // every edge, falling offset ps after an edge. The period of the next
+  // round is set while the reset holds, after the beats taken at its first
+  // two edges are written, and the release is placed 3 ps before an edge,
+  // 2 ps after one, or at the end of the drawn length.
+  task automatic reset_ready_round(int offset, real next_period, int base);
+    index_list_t  order;
+    index_list_t  unused;
+    index_list_t  after;
+    ready_round_t r;
+    load_round_t  l;
+    int           round;
+    int           pre;
+    int           extra;
+    int           finish;
+    int           tries;
+    real          hold;
+    realtime      fell_at;
+    longint       start;
+    longint       sampled;
+    int           waits;
+
+    order = shuffled(WINDOW_WORDS);
+    foreach (order[i]) begin
+      if (i < AFTER_WORDS) after.push_back(base + order[i]);
+      else unused.push_back(base + order[i]);
+    end
+    pre    = rng.range(3, 8);
+    extra  = rng.range(2, AFTER_WORDS - 1);
+    finish = rng.range(0, 2);
+    hold   = RESET_MIN + real'(rng.range(0, int'(2000.0 * core_period))) / 1000.0;
+
+    l.kind           = KIND_CORE;
+    l.test_mode      = 0;
+    l.fell           = -1;
+    l.released       = -1;
+    l.first_taken    = -1;
+    round            = load_rounds.size();
+    load_rounds.push_back(l);
+    r.period         = core_period;
+    r.first_after    = -1;
+    r.taken_in_reset = 0;
+    r.refused        = 0;
+    ready_fell       = -1;
+    ready_released   = -1;
+
+    waits = 0;
+    while (!load_ready && waits < 200) begin
+      @(core_pre);
+      waits++;
+    end
+    if (!load_ready) fail("load_ready still 0 with every channel idle, 200 core cycles after a reset");
+    @(posedge clk_core);
+    load_direct = 1'b1;
+    start       = load_taken;
+    fork
+      offer_every_edge(round, unused, after, extra);
+      begin
+        tries = 0;
+        while (load_taken < start + pre && tries < HOLD_LIMIT) begin
+          @(posedge clk_core);
+          tries++;
+        end
+        @(posedge clk_core);
+        #(real'(offset) / 1000.0);
+        step_off_edges();
+        assert_core_reset();
+        ready_fell = core_edge;
+        fell_at    = $realtime;
+        r.placed   = int'(($realtime - core_edge_time[core_edge % EDGE_RING]) * 1000.0);
+
+        repeat (6) @(posedge clk_core);
+        core_period_next = next_period;
+
+        #(fell_at + hold - $realtime);
+        case (finish)
+          0: begin
+            @(posedge clk_core);
+            #(core_period - 0.003);
+          end
+          1: begin
+            @(posedge clk_core);
+            #0.002;
+          end
+          default: ;
+        endcase
+        step_off_edges();
+        drive_core_reset(1'b1);
+        ready_released = core_edge;
+        ahb_free_time  = -1.0;
+      end
+    join
+
+    @(posedge clk_core);
+    load_direct = 1'b0;
+    r.fell      = ready_fell;
+    r.released  = ready_released;
+
+    // Outside the reset every channel is idle, so each beat must be taken
+    // where the rule does not refuse it. The refusals are checked at the
+    // samples.
+    foreach (offers[i]) begin
+      if (offers[i].round != round || offers[i].sampled < 0) continue;
+      sampled = offers[i].sampled;
+      if (offers[i].taken) begin
+        if (sampled > r.fell && sampled <= r.released) r.taken_in_reset++;
+        if (sampled > r.released && r.first_after < 0) r.first_after = sampled;
+      end else if (sampled <= r.fell) begin
+        fail($sformatf("load beat refused at edge %0d before a core reset, with every channel idle", sampled));
+      end else if (sampled <= r.fell + 2) begin
+        fail($sformatf("load beat refused at edge %0d = k + %0d, before the core reset reaches load_ready",
+                       sampled, sampled - r.fell));
+      end else if (sampled > r.released + 3) begin
+        fail($sformatf("load beat refused at edge %0d = r + %0d, with the core out of reset and every channel idle",
+                       sampled, sampled - r.released));
+      end else begin
+        r.refused++;
+      end
+    end
+    load_rounds[round].fell        = r.fell;
+    load_rounds[round].released    = r.released;
+    load_rounds[round].first_taken = r.first_after;
+    ready_rounds.push_back(r);
+    wait_ready(300);
+  endtask
+
+  // Every offset at both core periods in a drawn order, four rounds to a
+  // read-back on four banks. The run's own period is set again in the last
+  // reset.
+  task automatic reset_ready_phase();
+    index_list_t order;
+    index_list_t banks;
+    real         periods[$];
+    int          offsets[$];
+    int          bases[CHANNELS];
+    int          count;
+    int          item;
+    int          span;
+    int          swap;
+    real         next;
+    int          resets[2];
+    int          earliest[2];
+    int          latest[2];
+    int          taken[2];
+    int          refused[2];
+    longint      soonest[2];
+    longint      slowest[2];
+
+    rng         = new(longint'(seed) + 4000);
+    load_rng    = new(longint'(seed) + 5000);
+    watchdog_ns = $realtime + 60000.0;
+    offers.delete();
+    load_rounds.delete();
+    ready_rounds.delete();
+    load_drain();
+    wait_ready(300);
+
+    for (int grade = 0; grade < 2; grade++) begin
+      span = int'(grade_period(grade) * 1000.0);
+      for (int i = 0; i < READY_FIXED + READY_RANDOM; i++) begin
+        periods.push_back(grade_period(grade));
+        if (i < READY_FIXED) offsets.push_back(2 + (i * (span - 5) + (READY_FIXED - 1) / 2) / (READY_FIXED - 1));
+        else offsets.push_back(rng.range(2, span - 3));
+      end
+    end
+
+    // the first round takes the period that runs now
+    order = shuffled(periods.size());
+    foreach (order[i]) begin
+      if (same_period(periods[order[i]], core_period)) begin
+        swap     = order[0];
+        order[0] = order[i];
+        order[i] = swap;
+        break;
+      end
+    end
+    if (!same_period(periods[order[0]], core_period))
+      model.plan(0, $sformatf("reset_ready runs at 714 or 666 ps, not at %0d ps", int'(core_period * 1000.0)));
+
+    for (int n = 0; n < order.size(); n += CHANNELS) begin
+      banks = shuffled(BANKS);
+      count = (order.size() - n < CHANNELS) ? order.size() - n : CHANNELS;
+      for (int c = 0; c < count; c++) begin
+        item     = order[n + c];
+        next     = (n + c + 1 < order.size()) ? periods[order[n + c + 1]] : core_period_base;
+        bases[c] = 256 * banks[c] + rng.range(0, 256 - WINDOW_WORDS);
+        if (!same_period(core_period, periods[item]))
+          model.plan(0, $sformatf("core period %0d ps in a round at %0d ps", int'(core_period * 1000.0), int'(periods[item] * 1000.0)));
+        reset_ready_round(offsets[item], next, bases[c]);
+      end
+      read_back_windows(count, bases);
+    end
+    if (!same_period(core_period, core_period_base)) model.plan(0, "the run's core period was not set again");
+
+    // summary by period
+    for (int grade = 0; grade < 2; grade++) begin
+      resets[grade]   = 0;
+      earliest[grade] = -1;
+      latest[grade]   = -1;
+      taken[grade]    = 0;
+      refused[grade]  = 0;
+      soonest[grade]  = -1;
+      slowest[grade]  = -1;
+    end
+    foreach (ready_rounds[i]) begin
+      item = same_period(ready_rounds[i].period, grade_period(0)) ? 0 : 1;
+      resets[item]++;
+      taken[item]   += ready_rounds[i].taken_in_reset;
+      refused[item] += ready_rounds[i].refused;
+      if (earliest[item] < 0 || ready_rounds[i].placed < earliest[item]) earliest[item] = ready_rounds[i].placed;
+      if (ready_rounds[i].placed > latest[item]) latest[item] = ready_rounds[i].placed;
+      if (soonest[item] < 0 || ready_rounds[i].first_after - ready_rounds[i].released < soonest[item])
+        soonest[item] = ready_rounds[i].first_after - ready_rounds[i].released;
+      if (ready_rounds[i].first_after - ready_rounds[i].released > slowest[item])
+        slowest[item] = ready_rounds[i].first_after - ready_rounds[i].released;
+    end
+    for (int grade = 0; grade < 2; grade++)
+      $display("RESET_READY %0d ps: %0d core resets falling %0d to %0d ps after edge k, %0d beats taken and %0d refused from k + 1 to r + 3, first beat after the release at r + %0d to %0d",
+               int'(grade_period(grade) * 1000.0), resets[grade], earliest[grade], latest[grade], taken[grade],
+               refused[grade], soonest[grade], slowest[grade]);
+  endtask
+
+  task automatic test_reset_ready();
+    watchdog_ns = 60000.0;
+    fork
+      load_all_banks(0);
+      setup_taps(2);
+    join
+    reset_ready_phase();
   endtask
 
   // ==========================================================================
@@ -3399,6 +3779,7 @@ module lysekil_awc_tb;
     words_muted         = 0;
     crossing_waits_max  = 0;
     core_samples_released = 0;
+    core_samples_held   = 0;
     watchdog_ns         = 0.0;
     core_checks         = 0;
     lane_checks         = 0;
@@ -3480,6 +3861,7 @@ module lysekil_awc_tb;
       "reset_sweep":  test_reset_sweep();
       "reset_test_mode": test_reset_test_mode();
       "reset_load":   test_reset_load();
+      "reset_ready":  test_reset_ready();
       "random":       test_random();
       "stop":         test_stop();
       "underrun":     test_underrun();
@@ -3489,6 +3871,7 @@ module lysekil_awc_tb;
     // A phase appended to a run draws from its own seed stream
     if ($value$plusargs("then=%s", then_name)) begin
       if (then_name == "reset_load") reset_load_phase();
+      else if (then_name == "reset_ready") reset_ready_phase();
       else fail($sformatf("unknown phase %s", then_name));
     end
 

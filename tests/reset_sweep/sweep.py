@@ -105,9 +105,10 @@ def main():
     parser.add_argument("--bench", help="bench file in place of the checkout's")
     parser.add_argument("--replace", action="append", default=[], metavar="DESIGN_FILE=COPY",
                         help="a design file replaced by a copy")
-    parser.add_argument("--tests", default="reset_core,reset_sweep,reset_test_mode,reset_load")
+    parser.add_argument("--tests", default="reset_core,reset_sweep,reset_test_mode,reset_load,reset_ready")
     parser.add_argument("--seeds", required=True, help="for example 1-200")
     parser.add_argument("--require", default="9,17,18", help="seeds that the list must hold")
+    parser.add_argument("--periods", help="core periods in ns, for example 0.714,0.666 (default: the design's)")
     parser.add_argument("--simulator", required=True, help="event simulator, compiles and runs at once")
     parser.add_argument("--compiled", help="compiling simulator, builds a program that is then run")
     parser.add_argument("--jobs", type=int, default=4)
@@ -125,6 +126,14 @@ def main():
         stop(f"{design_path} lists no design or bench files")
     top = design["bench"]["top"]
     period = design["clocks"][0]["period_ns"]
+    periods = [period]
+    if arguments.periods:
+        try:
+            periods = [float(text) for text in arguments.periods.split(",")]
+        except ValueError:
+            stop(f"cannot read the period list '{arguments.periods}'")
+        if len(set(periods)) != len(periods) or any(not 0.1 < value < 10.0 for value in periods):
+            stop(f"cannot use the period list '{arguments.periods}'")
 
     tests = [name for name in arguments.tests.split(",") if name]
     seeds = parse_seeds(arguments.seeds)
@@ -151,9 +160,9 @@ def main():
     event = shlex.split(arguments.simulator)
     if not event or shutil.which(event[0]) is None:
         stop(f"simulator '{arguments.simulator}' not found")
-    simulators["event"] = lambda test, seed: event + ["-f", list_path, "--top", top,
-                                                      f"+test={test}", f"+seed={seed}",
-                                                      f"+period_ns={period}"]
+    simulators["event"] = lambda test, seed, value: event + ["-f", list_path, "--top", top,
+                                                             f"+test={test}", f"+seed={seed}",
+                                                             f"+period_ns={value}"]
     if arguments.compiled:
         compiled = shlex.split(arguments.compiled)
         if not compiled or shutil.which(compiled[0]) is None:
@@ -167,43 +176,51 @@ def main():
         program = os.path.join(build, "bench")
         if result.returncode != 0 or not os.path.isfile(program):
             stop(f"the compiled bench was not built, see {arguments.work}/compile.log")
-        simulators["compiled"] = lambda test, seed: [program, "+verilator+seed+1", f"+test={test}",
-                                                     f"+seed={seed}", f"+period_ns={period}"]
+        simulators["compiled"] = lambda test, seed, value: [program, "+verilator+seed+1", f"+test={test}",
+                                                            f"+seed={seed}", f"+period_ns={value}"]
+
+    # A run at another period than the design's is labelled test@period
+    labels = {}
+    for test in tests:
+        for value in periods:
+            labels[(test, value)] = test if value == period else f"{test}@{value:g}"
 
     jobs = []
     for kind, command in simulators.items():
         os.makedirs(os.path.join(arguments.work, kind), exist_ok=True)
-        for test in tests:
+        for (test, value), label in labels.items():
             for seed in seeds:
-                log_path = os.path.join(arguments.work, kind, f"{test}_{seed}.log")
-                jobs.append((kind, command(test, seed), log_path, test, seed))
+                log_path = os.path.join(arguments.work, kind, f"{label}_{seed}.log")
+                jobs.append((kind, command(test, seed, value), log_path, test, label, seed))
 
     outcomes = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(run_one, command, root, log_path, test, seed): kind
-                   for kind, command, log_path, test, seed in jobs}
+        futures = {pool.submit(run_one, command, root, log_path, test, seed): (kind, label)
+                   for kind, command, log_path, test, label, seed in jobs}
         for future in concurrent.futures.as_completed(futures):
             test, seed, outcome, detail = future.result()
-            outcomes[(futures[future], test, seed)] = (outcome, detail)
+            kind, label = futures[future]
+            outcomes[(kind, label, seed)] = (outcome, detail)
 
     lines = [f"Reset sweep of {', '.join(tests)} over {len(seeds)} seeds ({arguments.seeds})",
+             f"core period {', '.join(f'{value:g}' for value in periods)} ns",
              f"bench {arguments.bench or 'of the checkout'}"]
     for original, copy in replacements.items():
         lines.append(f"design file {original} replaced by {os.path.basename(copy)}")
     lines.append("")
-    lines.append(f"{'simulator':10s} {'test':16s} {'runs':>5s} {'passed':>7s} {'failed':>7s} {'broken':>7s}  failing seeds")
+    lines.append(f"{'simulator':10s} {'test':22s} {'runs':>5s} {'passed':>7s} {'failed':>7s} {'broken':>7s}  failing seeds")
     failing = []
     for kind in simulators:
-        for test in tests:
-            runs = [(seed, outcomes[(kind, test, seed)]) for seed in seeds]
+        for label in labels.values():
+            runs = [(seed, outcomes[(kind, label, seed)]) for seed in seeds]
             passed = sum(1 for _, (outcome, _) in runs if outcome == "pass")
             failed = [seed for seed, (outcome, _) in runs if outcome == "fail"]
             broken = [seed for seed, (outcome, _) in runs if outcome == "broken"]
-            lines.append(f"{kind:10s} {test:16s} {len(runs):5d} {passed:7d} {len(failed):7d} {len(broken):7d}  "
+            lines.append(f"{kind:10s} {label:22s} {len(runs):5d} {passed:7d} {len(failed):7d} {len(broken):7d}  "
                          + (" ".join(str(seed) for seed in failed + broken) or "none"))
             for seed, (outcome, detail) in runs:
                 if outcome != "pass":
-                    failing.append(f"{kind} {test} seed {seed} {outcome}: {detail}")
+                    failing.append(f"{kind} {label} seed {seed} {outcome}: {detail}")
     if failing:
         lines += ["", "First error of each failing run:"] + failing
     text = "\n".join(lines) + "\n"
@@ -216,7 +233,9 @@ def main():
     if failing:
         print(f"reset sweep: FAIL {len(failing)} of {total} runs")
         sys.exit(1)
-    print(f"reset sweep: PASS {total} runs ({len(tests)} tests x {len(seeds)} seeds x {len(simulators)} simulators)")
+    at_periods = f" at {len(periods)} periods" if len(periods) > 1 else ""
+    print(f"reset sweep: PASS {total} runs ({len(tests)} tests x {len(seeds)} seeds x {len(simulators)} simulators"
+          f"{at_periods})")
 
 
 if __name__ == "__main__":
