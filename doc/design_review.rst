@@ -43,8 +43,9 @@ R7   A descriptor write can meet the arm's read of the two-clock     high      B
      macro                                                                     snapshot; writes to a busy channel get ERROR                    after an arm)
 R8   The conflict counter crossed as loose bits                      medium    The counter crosses inside the status snapshot of the           ``conflict``, the crossings check
                                                                                handshake
-R9   ``load_ready`` accepted a beat in the cycle a core reset        medium    ``load_ready`` is its register ANDed with a reset of            ``reset_core``
-     arrived                                                                   asynchronous assertion
+R9   ``load_ready`` accepted a beat in the cycle a core reset        medium    ``load_ready`` is its register ANDed with the synchronized      ``reset_ready``, ``reset_core``
+     arrived                                                                   core reset, and the beats taken up to the edge at which the
+                                                                               reset reaches it are written (row Z1)
 R10  The south band could not hold the channels                      high      Outline from the first synthesis; descriptor memories beside    Placement run record, region densities
                                                                                their groups; channel regions reach into the bank band
 R11  The bank read budget used cell delays faster than the kit's     high      Budget from kit figures; see row C3                             Placement timing of the bank read
@@ -438,3 +439,27 @@ extraction ahead of the SLVT rule after the routed repair
 parasitics that the routed repair left. They equal the final wires only if
 the repair's last round routed nothing new. The rule keeps 30 ps of setup
 slack on every cell it changes, and sign-off times the result.
+
+10 Release 3.2 review
+=====================
+
+The load port of release 3.1 was read against the integration notes' rule
+that every output is held until the edge, and the fault below was found.
+Its fix is in the RTL and the testbench of release 3.2.
+
+===  ==============================================================  ========  ==============================================================  ======================================
+No.  Failing case                                                    Severity  Fix                                                             Covered by
+===  ==============================================================  ========  ==============================================================  ======================================
+Z1   ``load_ready`` fell when ``rst_core_n`` fell, between clock     high      ``load_ready`` is its register ANDed with the synchronized      ``reset_ready`` as a phase of the
+     edges, through the asynchronous reset pair of the earlier                 core reset that every core register uses, so it changes only    sign-off run ``reset_sweep``, at 714
+     releases. Near the next edge the parent's register could take             at ``clk_core`` edges, and the beat register samples that same  and 666 ps; it fails on the RTL of
+     1 and the beat register 0, so a counted beat was never                    net. Beats taken at the 2 edges after the fall are written.     release 3.1 in every run
+     written, and the beat register could go metastable                        The asynchronous pair is removed (specification, section 6)
+===  ==============================================================  ========  ==============================================================  ======================================
+
+The other outputs were checked for the same fault by reading the RTL. The
+AHB-Lite outputs that a reset drives (``ahb_hreadyout`` and ``ahb_hresp``)
+and the slave's transfer decision take the synchronized fabric reset, and
+the DAC lanes and ``irq`` are registers, so outside test mode no output
+follows a reset pin between clock edges.
+

@@ -501,8 +501,8 @@ both grades.
 ``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted at
 any time, asynchronously to both clocks. Each is synchronized in its own
 domain and in the other one, for assertion as well as release, so both
-clocks must run while a reset is asserted. Only the gate of ``load_ready``
-uses a copy whose assertion is asynchronous. The minimum length of each
+clocks must run while a reset is asserted. No output follows a reset pin
+between clock edges outside test mode. The minimum length of each
 reset is 8 ``clk_fabric`` periods (22.9 ns) with both clocks running. The
 ports behave as below (the specification, section 7.2).
 
@@ -510,7 +510,7 @@ ports behave as below (the specification, section 7.2).
 Port            ``rst_core_n`` alone                        ``rst_fabric_n`` alone
 ==============  ==========================================  ==========================================
 DAC lanes       0 on all lanes within 4 core cycles         A running channel keeps playing
-``load_ready``  0 at once, without a clock edge             Follows the channels (the specification,
+``load_ready``  0 from the second core edge after the fall  Follows the channels (the specification,
                                                             section 6)
 AHB-Lite        A pending crossing access ends with ERROR,  ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0,
                 CSR accesses are served                     no transfer until 2 edges after release
@@ -529,18 +529,19 @@ pair of ``load_ready`` (run 31d).
 
 The parent can rely on the load port across the resets as described below
 (the specification, section 6, and *Lysekil-AWC: ports and registers*,
-section 4). A beat that the core takes at an edge before ``rst_core_n``
-falls is written. While the core reset is asserted, ``load_ready`` is 0,
-no beat is taken whatever the parent offers, and the word that an offered
-beat addresses keeps its contents. After ``rst_core_n`` rises,
-``load_ready`` returns to 1 within 200 core cycles, once the synchronized
-reset has ended and every channel is IDLE, and a beat is taken only at an
-edge at which ``load_ready`` is 1 and is then written once. A fabric reset
-alone does not touch the load port, so a beat offered during it or in the
-first cycle after it is written if it is taken. The parent may therefore
-go on offering beats through either reset. It must count a beat as
-delivered only at an edge at which ``load_valid`` and ``load_ready`` are
-both 1, and offer again after the reset any beat that was not delivered.
+section 4). ``load_ready`` is a registered output that changes only at
+``clk_core`` edges, and the block takes each beat from the same value that
+the pin shows. Every beat taken at an edge at which ``load_valid`` and
+``load_ready`` are both 1 is written once, also when it is taken at one of
+the 2 edges after ``rst_core_n`` falls. From the second edge after the fall
+until the third edge after the rise, ``load_ready`` is 0, no beat is taken
+whatever the parent offers, and the word that an offered beat addresses
+keeps its contents. A fabric reset alone does not touch the load port, so a
+beat offered during it or in the first cycle after it is written if it is
+taken. The parent may therefore go on offering beats through either reset.
+It must count a beat as delivered only at an edge at which ``load_valid``
+and ``load_ready`` are both 1, and offer again after the reset any beat that
+was not delivered.
 
 In run 31d the testbench ran its 12 tests on the RTL under each
 configuration, among them the resets of the minimum length alone, together,
@@ -597,7 +598,7 @@ check judges the MTBF.
 5.1 Chains
 ----------
 
-All functional flops but two are mux-D scan flops of the kit on 8 chains,
+All functional flops are mux-D scan flops of the kit on 8 chains,
 stitched by location within each clock and reordered by leaf buffer after
 the clock tree (the specification, section 9). The flow writes the order as
 ``scan_order.txt`` (chain, position from ``scan_in``, instance, cell,
@@ -629,11 +630,8 @@ inversion.
 
 Chain 7 changes clock once. A latch on ``clk_core``, transparent while
 ``clk_core`` is low, stands between its last core flop and its first fabric
-flop, so skew between the two trees cannot lose a bit. The two flops that
-release the asynchronous reset copy of ``load_ready``, the first with an
-asynchronous clear and the second with an asynchronous set, have no scan
-twin and stay outside the chains with the 24 memories and the 77 spare
-flops. The memories have no test access, and their outputs are unknown
+flop, so skew between the two trees cannot lose a bit. The 24 memories and
+the 77 spare flops stay outside the chains. The memories have no test access, and their outputs are unknown
 to a pattern.
 
 5.2 Shift and capture

@@ -74,11 +74,12 @@ the cases marked ERROR below end with the two-cycle ERROR response
 (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). IDLE and BUSY
 transfers get a zero-wait OKAY.
 
-CSR reads and writes and descriptor writes complete with no wait state.
-Arm and stop commands, descriptor reads and tap reads and writes need the
-crossing and insert wait states until its transaction completes. Such an
-access waits first for the STATUS transaction in flight, so it takes at most
-about 24 ``clk_fabric`` cycles. When the crossing is not ready (either domain
+CSR reads and writes and descriptor writes complete with no wait state,
+except COMMAND writes, which take at least one. Arm and stop commands,
+descriptor reads and tap reads and writes need the crossing and insert wait
+states until its transaction completes. Such an access waits first for the
+STATUS transaction in flight, so it takes at most 24 ``clk_fabric`` cycles
+at the rated clocks. When the crossing is not ready (either domain
 in reset, or the reset exchange not finished) such an access ends with ERROR.
 
 3 Register map
@@ -96,7 +97,7 @@ Address                              Region                  Access
 ===================================  ======================  ==================================
 
 Half 0 is bits 31:0 and half 1 is bits 63:32. Every other address is
-unmapped.
+unmapped. Reserved bits read 0, and writes to them are ignored.
 
 3.1 Global registers
 --------------------
@@ -115,8 +116,9 @@ Offset   Name            Access  Fields
 
 ``irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE. A conflict or
 underrun bit of IRQ_STATUS is set by a snapshot in which the channel's flag is
-1 while the previous snapshot had it at 0. A done bit is set as section 7.4 of
-the specification gives. A set event and a W1C write to the same bit in one
+1 while the previous snapshot had it at 0. After a fabric reset, the cleared
+held status counts as the previous snapshot. A done bit is set as section 7.4
+of the specification gives. A set event and a W1C write to the same bit in one
 cycle leave the bit set.
 
 3.2 Channel registers
@@ -133,8 +135,9 @@ Offset   Name      Access  Fields
 =======  ========  ======  ==========================================================
 
 A COMMAND write with bit 1 set is a stop, and bit 0 is then ignored. A write
-with only bit 0 set is an arm, and it ends with ERROR if the channel is busy.
-A write of 0 does nothing. STATUS fields other than busy come from the latest
+with only bit 0 set is an arm. An arm ends with ERROR if the channel is busy
+in the first cycle of its data phase. A write with bits 1:0 at 0 does
+nothing. STATUS fields other than busy come from the latest
 snapshot.
 
 4 Where requests meet
@@ -158,8 +161,8 @@ Stop against the natural end of a program          Both end in IDLE; done is set
 Trigger event while ARMING                         Ignored
 W1C write against a set event on IRQ_STATUS        Bit stays set
 Core reset with a crossing access pending          Access ends with ERROR; not replayed
-Load beat offered during a core reset              Not taken, ``load_ready`` is 0; the word is unchanged
-Load beat taken at the edge before a core reset    Written
+Load beat in the 2 edges after a core reset falls  Taken if ``load_ready`` is 1 there, then written once
+Load beat at a later edge of a core reset          Not taken, ``load_ready`` is 0; the word is unchanged
 Fabric reset with a transaction in the core        Its reply is discarded; it is not replayed
 Load beat offered during a fabric reset alone      Written if taken, at an edge with ``load_ready`` at 1
 Both resets together                               As each alone; the crossing is ready after both end

@@ -237,7 +237,7 @@ metal-only change on spare cells. From release 2.0 the lane register of
 ------------------
 
 The credit rule keeps fetches at most 32 samples ahead of the window. The
-fetch that holds stream position m is therefore issued no earlier than edge
+fetch whose first position is m is therefore issued no earlier than edge
 E0 + floor(m/4) - 2, and it must be issued no later than edge
 E0 + floor(m/4) + 2 for the window to find it. Firmware keeps concurrent
 channels on different banks over these intervals. A segment on bank b
@@ -296,9 +296,9 @@ Segments        ARMED after edge
 4 to 64         e + 7
 ==============  ================
 
-A trigger event at E0 starts a channel that is ARMED after edge E0. A channel
-that is still ARMING after E0 ignores the event, and a later event can start
-it. RUNNING ends at the edge that loads the last group into the window,
+A trigger event at E0 starts a channel that is ARMED after edge E0. The
+channel is RUNNING after edge E0 + 1. A channel that is still ARMING after E0
+ignores the event, and a later event can start it. RUNNING ends at the edge that loads the last group into the window,
 DRAINING lasts 7 cycles, and the channel is then IDLE again.
 
 A stop command moves the channel to IDLE from any state at the core edge at
@@ -345,15 +345,27 @@ transferred beat sets, then in a write register in the middle of the bank
 band, and the bank writes it 2 edges after the beat was taken, so a program that is armed
 after the last beat reads the new data.
 
-``load_ready`` is 1 while the core is out of reset and every channel is
-IDLE with no arm command pending, and 0 otherwise. An arm command that the core takes at edge
-e makes ``load_ready`` fall after edge e + 1, so a beat can still be taken at
-that edge. The channel stays in ARMING until that beat is written. During a
-core reset ``load_ready`` falls at once, without waiting for a clock edge,
-so no beat is accepted while the reset is asserted. A beat taken at an edge
-before the reset is asserted is written. After the reset pin rises,
-``load_ready`` returns to 1 once the synchronized reset ends and every
-channel is IDLE, within 200 core cycles. A fabric reset alone does not
+``load_ready`` is registered. Out of reset, it is 1 after an edge if every
+channel was IDLE after the edge before. An arm command that the core takes
+at edge e leaves the channel in ARMING after e, so ``load_ready`` falls
+after edge e + 1 and a beat can still be taken at that edge. The channel
+stays in ARMING until that beat is written.
+
+``load_ready`` changes only at ``clk_core`` edges, also across a core
+reset, and the pin register takes its beat from the same value that the
+pin shows. It is the ready register ANDed with the synchronized core reset
+of section 7.2. When ``rst_core_n`` falls between edges k and k + 1, the
+synchronized reset is 1 after edge k + 2, so ``load_ready`` is 0 after that
+edge, and the core's registers take their reset values at edge k + 3. A
+beat taken at edge k + 2 or earlier is written 2 edges after it was taken,
+because the path from the pin register to the banks has no reset. No beat
+is taken at a later edge while the reset holds, and the word that an
+offered beat addresses keeps its contents. When ``rst_core_n`` rises
+between edges r and r + 1, ``load_ready`` is 0 up to edge r + 3 and 1 after
+it. A fall or rise of the pin within the first synchronizer stage's setup
+and hold window can be taken one edge later, which moves each of these
+edges by one. With ``test_mode`` at 1 the synchronizers pass the pin, and
+``load_ready`` falls with ``rst_core_n``. A fabric reset alone does not
 touch the load port, and ``load_ready`` follows this section throughout it.
 
 7 Clocks, resets and crossings
@@ -363,7 +375,8 @@ touch the load port, and ``load_ready`` follows this section throughout it.
 ----------
 
 ``clk_core`` runs at 1.4 GHz and ``clk_fabric`` at 350 MHz, and the two are
-unrelated. In scan shift both are driven at 100 MHz. Each channel has one
+unrelated. ``clk_fabric`` may stop outside a reset, and an access that needs
+the crossing then waits for it. In scan shift both are driven at 100 MHz. Each channel has one
 clock gate, which gates only its window, FIR and gain stages. Its enable is
 the core reset, a channel state other than IDLE, or a valid group in any of
 those stages, so that groups in flight after a stop still play out. Its test
@@ -389,38 +402,41 @@ net's length by layer against this rule.
 Both resets are active low and may be asserted at any time. Each is
 synchronized in its own domain and into the other one by two-flop
 synchronizers that synchronize assertion as well as release, so every flop
-that uses a reset sees it change at the same edge. Only the gate of
-``load_ready`` uses a copy whose assertion is asynchronous. With
-``test_mode`` at 1 the synchronizer outputs follow the reset pins.
+that uses a reset sees it change at the same edge. No output follows a
+reset pin between clock edges. The outputs that a reset drives
+(``load_ready``, ``ahb_hreadyout`` and ``ahb_hresp``) take the synchronized
+reset of their clock, and each port takes its transfer decision from the
+value that its pin shows. With ``test_mode`` at 1 the synchronizer outputs
+follow the reset pins.
 
 The kit's flops have only an inverting output, so the second stage of each
 reset synchronizer holds the complement of the first and takes the first
-stage's QN pin to pin, with no cell between the stages. The first stage of a
-synchronous pair samples the inverted pin, and the second stage's QN is the
-synchronized reset, which goes straight to the test bypass (an AND-OR
-cell). In the asynchronous pair of ``load_ready`` the first stage is
-cleared and the second set by the pin. The first stage then takes 1, the
-second takes the first stage's QN, and the second stage's QN is low while
-the reset holds. Its test bypass is an AND-OR-invert cell, which takes that
-QN and the reset pin directly. Both stages of each pair are placed next to
-each other on one clock leaf buffer.
+stage's QN pin to pin, with no cell between the stages. The first stage
+samples the inverted pin, and the second stage's QN is the synchronized
+reset, which goes straight to the test bypass (an AND-OR cell). Both stages
+of each pair are placed next to each other on one clock leaf buffer. No
+flop of the block has an asynchronous clear or set.
 
 The minimum length of each reset is 8 periods of ``clk_fabric`` (22.9 ns)
 with both clocks running. That covers the synchronizers of both domains and
 the reset exchange of the crossing in section 7.3.
 
-A core reset alone, within 4 core cycles of reaching the core, makes every
-channel IDLE, drives 0 on every lane, clears the flags and the conflict
-counter, and keeps the contents of all memories. A crossing access that is
-pending in the fabric ends with an ERROR response, and every channel's busy
-bit is set. The core may already have carried out that access, so ERROR
-after a reset means that the outcome is not known, never that a write was
-left undone; the access is never replayed. The AHB slave keeps serving CSR accesses.
+A core reset alone, within 4 core cycles of the fall of ``rst_core_n``,
+makes every channel IDLE, drives 0 on every lane, clears the flags and the
+conflict counter, and keeps the contents of all memories. A crossing access
+that is pending in the fabric ends with an ERROR response, and every
+channel's busy bit is set. An access whose reply reaches the fabric up to 3
+``clk_fabric`` edges after the fall can still end OKAY. The core may already
+have carried out that access, so ERROR after a reset means that the outcome
+is not known, never that a write was left undone; the access is never
+replayed. The AHB slave keeps serving CSR accesses.
 
 A fabric reset alone clears the AHB slave and the fabric registers (CTRL,
 IRQ_ENABLE, IRQ_STATUS and the held status), sets every busy bit and leaves a
 running channel running. The AHB slave drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low during the reset and takes no transfer. Its synchronized
+``ahb_hresp`` low during the reset and takes no transfer. A transfer taken
+in the 2 ``clk_fabric`` edges after ``rst_fabric_n`` falls may or may not
+take effect. Its synchronized
 reset ends 2 ``clk_fabric`` edges after the pin rises, and the first transfer
 is taken in the address phase after that.
 
@@ -443,7 +459,10 @@ a reset arrived is dropped on both sides and never replayed.
 The transactions are listed below. Every reply carries a status snapshot:
 each channel's state code, conflict flag and underrun flag, and the conflict
 counter. When no AHB access needs the crossing, the fabric sends STATUS
-transactions one after another.
+transactions one after another. At the rated clocks, STATUS and
+CONFLICT_COUNT show a snapshot at most 24 ``clk_fabric`` cycles old, a busy
+bit clears and an IRQ_STATUS bit is set within 24 cycles of the core event,
+and XING_STATUS reads 1 within 24 cycles after the last reset ends.
 
 =============  ==============================================================
 Transaction    Core action
@@ -468,13 +487,17 @@ that was sent after the setting event completes with a snapshot in which the
 channel is IDLE. Descriptor and tap accesses and arm commands to a busy
 channel end with ERROR and never reach a memory. The clearing of a busy bit
 that was set by an arm write also sets the channel's done bit in IRQ_STATUS.
+A busy bit that a reset has set since the arm clears without setting done.
 
 7.5 Synchronizer MTBF
 ---------------------
 
 Every crossing and every reset synchronizer is a chain of two flops, and it
 fails when the first stage has not settled by the time the second stage
-samples it. The mean time between failures of one synchronizer is
+samples it. No other register samples a signal that can change between its
+clock edges. The load port's beat register, for example, takes
+``load_valid`` and ``load_ready``, which are both timed to ``clk_core``.
+The mean time between failures of one synchronizer is
 
 ::
 
@@ -482,9 +505,7 @@ samples it. The mean time between failures of one synchronizer is
 
 where f_d is the rate of edges at the first stage's input, f_c the frequency
 of the sampling clock, t_r the resolution time, tau the regeneration time
-constant and T0 the window of the first stage per input edge. The
-asynchronous release flop can be left unresolved only when its reset is
-released, so half of its input edges count. The design MTBF is the
+constant and T0 the window of the first stage per input edge. The design MTBF is the
 reciprocal of the sum of the failure rates. ``make mtbf`` recomputes every
 figure in this section from the routed layout, and fails when the design
 MTBF with tau x 1.11 is below 1e6 years or when a cell does not give an
@@ -512,8 +533,7 @@ tau gives tau and T0 = exp((t0 - t_nom) / tau), where t_nom is the nominal
 settling time. The windows of the two sides are added, and the larger tau is
 used for both. A side whose output settles within a fixed time however close
 it comes to the critical offset adds nothing, as long as t_r exceeds that
-time. For the release of DFFASRHQNx1_ASAP7_75t_SL this holds on the side
-where the flop captures, which settles within 59.6 ps of nominal. The MTBF
+time. The MTBF
 is given with tau as simulated and with tau x 1.11, the end-of-life derate
 of late cell delays.
 
@@ -530,11 +550,9 @@ Cell                      Input edge   tau (ps)  T0 (s)    Nominal settling (ps)
 ========================  ===========  ========  ========  =====================
 SDFHx4_ASAP7_75t_L        D rise       10.8      1.05e-12  66.1
 SDFHx4_ASAP7_75t_L        D fall       11.3      9.89e-13  64.6
-DFFASRHQNx1_ASAP7_75t_SL  RESETN rise  14.7      4.24e-12  76.6
 ========================  ===========  ========  ========  =====================
 
-Every synchronizer uses SDFHx4_ASAP7_75t_L as its first stage, except
-``u_core_rst_async.g_async``, which uses DFFASRHQNx1_ASAP7_75t_SL. In every
+Every synchronizer uses SDFHx4_ASAP7_75t_L as its first stage. In every
 synchronizer the second stage holds the complement of the first and takes
 the first stage's QN pin to pin, and the two stages hang on one leaf buffer.
 The clear of a crossing synchronizer (``awc_sync``) acts on its first stage
@@ -716,6 +734,10 @@ mean insertion delay meets the core tree's, which the scan inputs need.
 
 Each memory clock pin has a gate of its own (ICGx8DC) beside the pin and a
 chain of BUFx12f buffers at most 20 um apart from the tree to the gate. The
+gate takes the first free sites outside the memory's halo in the pin's row,
+or in the nearest row with room, and is held there from the tree stage on,
+so that legalization moves logic cells out of its way. The two gates of a
+descriptor memory stand in adjacent rows. The
 chain starts from the tree net whose arrival puts the memory pin inside the
 registers' window of its clock, aimed 12 ps inside the latest register on
 the placement estimate, because extraction puts the memories 8 to 12 ps
@@ -726,12 +748,16 @@ leaves are in the north strip, 81 to 167 ps after.
 
 The tree is sized on the placement estimate before the chains are hung on
 it. After global routing, the driver of every clock net whose loads read
-over 50 ps on the route estimate is sized one step up (BUFx8, BUFx12f,
+over 45 ps on the route estimate is sized one step up (BUFx8, BUFx12f,
 BUFx16f, BUFx24), and the net is routed again. On release 2.0 the two
 chain heads 24 um from the BUFx12f of ``clknet_7_8_0_clk_core`` read
 50.05 ps and 49.8 ps at SS on the sign-off extraction, the first over the
 50 ps limit. Release 2.1 drives that net from a BUFx24, the only driver
-that the step sized.
+that the step sized. On the routed extraction, before the routed repair,
+the driver of a clock net whose loads read over 46 ps at SS takes its SLVT
+twin, and if the net still reads over 46 ps, the next larger SLVT buffer,
+with the nets of every cell that legalization moved routed again
+(section 12.4).
 
 Skew is stated over all sinks of each tree, registers and memory clock pins
 alike, at SS with the end-of-life derate, for the late and the early
@@ -1351,10 +1377,23 @@ flow and, where they moved a bound, on sign-off's own runs.
 - Threshold voltages. The repair's finishing step for near misses is left
   out: on the first 666 ps layout it took some 15,000 cells to SLVT, 36.6%
   of all cells, for under 3 ps of a global-route estimate. After the routed
-  repair, a rule holds the SLVT share at 27.5%: SLVT data cells with at
-  least 30 ps of setup slack go to their LVT twin, the largest slack first,
-  and a batch that takes setup or hold under its margin is taken back
-  (``flow/threshold_recovery.tcl``).
+  repair, on an extraction made for timing, a rule holds the SLVT share at
+  27.5%: SLVT data cells with at least 30 ps of setup slack go to their LVT
+  twin, the largest slack first, in batches of 200. Each cell's slack is
+  read again before its batch. A batch that takes setup or hold under its
+  margin is taken back and tried again in halves, and a single cell that
+  fails keeps SLVT (``flow/threshold_recovery.tcl``). On the first 3.2
+  layout the rule ended at the first failing batch, with 31.1% SLVT over
+  the 28% bound.
+- Memory clock gates and routed clock slew (release 3.2). The memory gates
+  are held on free sites beside their pins (section 8.3). On the first 3.2
+  layout the write gate of descriptor memory 0 shared the end cap's site
+  and a 3.3 um row segment with the read gate, legalization put it 23 um
+  away, and its clock pin read 50.6 ps. On the routed extraction a clock
+  driver over 46 ps takes its SLVT twin or the next larger SLVT buffer
+  (section 8.3). On the same layout one gated trunk net, routed 22 um
+  longer than its global route, read 52.7 ps behind a BUFx12f that the
+  estimate had put at 36.3 ps.
 - Scan enable. Release 2.1 had 1,526 buffers and inverters on
   ``scan_en``, 165 um2, up to 35 deep, because a BUFx4 leaf drove 24 SE pins
   of about 1 fF each (115 ps of slew at SS on the placement estimate), and
