@@ -41,8 +41,8 @@ $(ECO_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) design.json
 # ---------------------------------------------------------------------------
 
 # A change starts from the signed-off base, which the unchanged flow
-# rebuilds; its final DEF must be that base's (release 3.1).
-ECO_BASE_SHA256 = 187ae89cf1a451779bbd1ff0020823a080fb7effdf0b0ea27361c4a7e8c88974
+# rebuilds; its final DEF must be that base's (release 3.2).
+ECO_BASE_SHA256 = 11abb93221f33432f518e94b8be649af1f4837c747e849418b2c34f151b85625
 
 eco-check-base:
 	echo "$(ECO_BASE_SHA256)  $(LAYOUT_FINAL)/lysekil_awc.def" | sha256sum --check --status \
