@@ -1,9 +1,9 @@
 # ===========================================================================
 # probe.mk
-# Reset faults run on the old and fixed bench
+# Reset faults run with and without the step-off
 # ===========================================================================
 
-# Seeds 1 to 20 hold the three on which the bench of release 2.0 races
+# Seeds of both probes, which hold 9, 17 and 18 that the sweep requires
 RESET_PROBE_SEEDS ?= 1-20
 RESET_PROBE_JOBS  ?= 4
 
@@ -13,7 +13,7 @@ probe-reset:
 	bash tests/reset_sweep/probe.sh $(or $(CHECKS_OUT),build/checks)/reset_probe $(RESET_PROBE_SEEDS) \
 	  "$(CHECKS_SIMULATOR)" "$(CHECKS_COMPILED)" $(RESET_PROBE_JOBS)
 
-# Loader faults at a reset on reset_load and on the runs that end in its phase
+# Loader faults at a reset on the load tests and the runs that end in a load phase
 RESET_PROBE_LOAD_JOBS ?= 3
 
 .PHONY: probe-reset-load

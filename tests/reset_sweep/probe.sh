@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ==========================================================================
 # probe.sh
-# Reset faults run on the old and fixed bench
+# Reset faults run with and without the step-off
 # ==========================================================================
 # usage: probe.sh WORK SEEDS SIMULATOR COMPILED JOBS
 
@@ -13,10 +13,7 @@ compiled=$4
 jobs=$5
 
 table=tests/reset_sweep/README.rst
-# The fixed bench adds the run with test_mode at 1 and the run that changes
-# the offered load beat during a reset
-tests_old=reset_core,reset_sweep,reset_fabric,reset_both
-tests_fixed=$tests_old,reset_test_mode,reset_load
+tests=reset_core,reset_sweep,reset_fabric,reset_both,reset_test_mode,reset_load,reset_ready
 
 stop() {
   echo "reset probe: FAIL $1"
@@ -27,12 +24,30 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # --------------------------------------------------------------------------
-# Bench of release 2.0
+# Bench copies without the step-off
 # --------------------------------------------------------------------------
 
-cp tb/lysekil_awc_tb.sv "$work/release20_tb.sv"
-patch -s "$work/release20_tb.sv" tests/reset_sweep/release20_bench.patch \
-  || stop "the bench of release 2.0 cannot be rebuilt from its patch"
+# The guarded copy keeps the guard, and the unguarded copy drives every
+# reset edge where its test asks for it
+python3 - "$work" <<'EOF' || stop "the step-off or the guard was not found in the bench"
+import sys
+
+work = sys.argv[1]
+STEP_OFF = ("    while (in_sampling_step()) #0.001;\n", "    ;\n")
+EDGES = ("    while (in_sampling_step() || in_falling_step()) #0.001;\n",
+         "    while (in_falling_step()) #0.001;\n")
+GUARD = ('    if (in_sampling_step()) fail("bench drove a reset in a sampling step");\n', "    ;\n")
+
+source = open("tb/lysekil_awc_tb.sv").read()
+for name, edits in (("guarded", [STEP_OFF, EDGES]), ("unguarded", [STEP_OFF, EDGES, GUARD])):
+    text = source
+    for anchor, replacement in edits:
+        if text.count(anchor) != 1:
+            print(f"found {text.count(anchor)} times: {anchor.strip()}")
+            sys.exit(1)
+        text = text.replace(anchor, replacement)
+    open(f"{work}/{name}_tb.sv", "w").write(text)
+EOF
 
 # --------------------------------------------------------------------------
 # Faulty copies
@@ -45,10 +60,10 @@ import sys
 work = sys.argv[1]
 
 COPIES = {
-    # the loader reset from the pin, past both synchronizers
+    # the loader reset from the pin, past the synchronizer
     "lysekil_awc_loader_on_pin.sv": ("rtl/lysekil_awc.sv", [
-        ("    .rst            (core_rst),\n    .rst_async      (core_rst_async),\n",
-         "    .rst            (~rst_core_n),\n    .rst_async      (~rst_core_n),\n"),
+        ("  awc_loader u_loader (\n    .clk            (clk_core),\n    .rst            (core_rst),\n",
+         "  awc_loader u_loader (\n    .clk            (clk_core),\n    .rst            (~rst_core_n),\n"),
     ]),
     # irq register cleared one fabric edge after the other registers
     "awc_ahb_slave_late_irq.sv": ("rtl/awc_ahb_slave.sv", [
@@ -56,7 +71,7 @@ COPIES = {
          "  logic rst_late;\n\n  always_ff @(posedge clk) rst_late <= rst;\n\n"
          "  always_ff @(posedge clk) begin\n    if (rst_late) begin\n      irq_q <= 1'b0;\n"),
     ]),
-    # test bypass of the synchronous pairs takes the pin uninverted
+    # test bypass of the synchronizers takes the pin uninverted
     "awc_reset_sync_test_uninverted.sv": ("rtl/awc_reset_sync.sv", [
         ("      .A2 (rst_pin),\n", "      .A2 (rst_n_in),\n"),
     ]),
@@ -100,13 +115,14 @@ sweep() {
   echo "sweep $name: $(tail -n 1 "$work/$name.log")"
 }
 
-for bench in old fixed; do
-  if [ $bench = old ]; then
-    bench_file=$work/release20_tb.sv
-    tests=$tests_old
+# The guarded copy on the unchanged design marks the runs in which a reset
+# edge falls in a sampling step
+sweep guard_checkout "$work/guarded_tb.sv"
+for bench in unguarded fixed; do
+  if [ $bench = unguarded ]; then
+    bench_file=$work/unguarded_tb.sv
   else
     bench_file=tb/lysekil_awc_tb.sv
-    tests=$tests_fixed
   fi
   sweep checkout_$bench "$bench_file"
   sweep release_$bench "$bench_file" --replace "rtl/lysekil_awc.sv=$work/lysekil_awc_loader_on_pin.sv"
@@ -129,13 +145,15 @@ work, table_path = sys.argv[1], sys.argv[2]
 
 # case in the table, sweep name
 CASES = [
-    ("glitch", "checkout"),
+    ("race", "checkout"),
     ("release", "release"),
     ("fabric", "fabric"),
     ("test mode", "test_mode"),
     ("load beat", "load_beat"),
 ]
-RACE = "load_ready is 1 while rst_core_n is low"
+BENCHES = [("unguarded", "Unguarded bench"), ("fixed", "Bench")]
+GUARD = "bench drove a reset in a sampling step"
+HEADER = ("Reset sweep of ", "core period ", "bench ", "design file ", "simulator ")
 
 
 def stop(message):
@@ -153,8 +171,8 @@ def read_report(name):
     rows = {}
     failures = {}
     errors_started = False
-    for line in lines[2:]:
-        if not line.strip() or line.startswith(("design file ", "simulator ")):
+    for line in lines:
+        if not line.strip() or line.startswith(HEADER):
             continue
         if line == "First error of each failing run:":
             errors_started = True
@@ -182,15 +200,22 @@ def read_report(name):
 
 def caught_by(bench, case, sweep):
     kinds, failures = read_report(f"{sweep}_{bench}")
+    _, guarded = read_report("guard_checkout")
+    if any(not detail.endswith(": " + GUARD) for detail in guarded.values()):
+        stop("the guarded bench fails the unchanged design on another error")
     verdicts = {}
     for kind in kinds:
         mine = {key: value for key, value in failures.items() if key[0] == kind}
         if sweep == "checkout":
             # the unchanged design is the subject, so any failure counts, and
-            # every one must be the race
-            others = [value for value in mine.values() if not value.endswith(": " + RACE)]
+            # each must be in a run whose reset trips the guard
+            if bench == "fixed" and mine:
+                key, value = sorted(mine.items())[0]
+                stop(f"the bench fails the unchanged design: {key[1]} seed {key[2]}: {value}")
+            others = [f"{key[1]} seed {key[2]}: {value}" for key, value in mine.items() if key not in guarded]
             if others:
-                stop(f"the {bench} bench fails the unchanged design on another error: {others[0]}")
+                stop(f"the {bench} bench fails the unchanged design where no reset falls in a sampling step: "
+                     f"{others[0]}")
             verdicts[kind] = bool(mine)
         else:
             # a failure that the unchanged design does not give, or another
@@ -202,13 +227,13 @@ def caught_by(bench, case, sweep):
     return "caught" if next(iter(verdicts.values())) else "missed"
 
 
-# Simple table after the probe heading, with the columns Case, Old bench and
-# Fixed bench
+# Simple table after the probe heading, with the columns Case and one for
+# each bench
 def read_table():
     lines = open(table_path).read().splitlines()
-    heading = [i for i, line in enumerate(lines) if re.fullmatch(r"\d+ Probe of the fixed bench", line)]
+    heading = [i for i, line in enumerate(lines) if re.fullmatch(r"\d+ Probe of the step-off", line)]
     if len(heading) != 1:
-        stop(f"{table_path} has no single section 'Probe of the fixed bench'")
+        stop(f"{table_path} has no single section 'Probe of the step-off'")
     borders = [i for i in range(heading[0], len(lines)) if re.fullmatch(r"=+( +=+)+ *", lines[i])]
     if len(borders) < 3:
         stop(f"no table in the probe section of {table_path}")
@@ -219,7 +244,7 @@ def read_table():
         return [line[start:end].strip() for start, end in zip(starts, bounds)]
 
     header = cells(lines[borders[0] + 1])
-    for name in ("Case", "Old bench", "Fixed bench"):
+    for name in ["Case"] + [column for _, column in BENCHES]:
         if name not in header:
             stop(f"the probe table of {table_path} has no column '{name}'")
     rows = []
@@ -234,10 +259,10 @@ def read_table():
     results = {}
     for row in rows:
         record = dict(zip(header, row))
-        old, fixed = record["Old bench"], record["Fixed bench"]
-        if old not in ("caught", "missed") or fixed not in ("caught", "missed"):
-            stop(f"unread result in the probe table for case {record['Case']}: '{old}', '{fixed}'")
-        results[record["Case"]] = (old, fixed)
+        result = tuple(record[column] for _, column in BENCHES)
+        if any(value not in ("caught", "missed") for value in result):
+            stop(f"unread result in the probe table for case {record['Case']}: {result}")
+        results[record["Case"]] = result
     return results
 
 
@@ -247,10 +272,11 @@ if sorted(table) != sorted(case for case, _ in CASES):
 
 differing = []
 for case, sweep in CASES:
-    result = (caught_by("old", case, sweep), caught_by("fixed", case, sweep))
-    print(f"probe {case}: old bench {result[0]}, fixed bench {result[1]}")
+    result = tuple(caught_by(bench, case, sweep) for bench, _ in BENCHES)
+    print(f"probe {case}: unguarded bench {result[0]}, bench {result[1]}")
     if result != table[case]:
-        differing.append(f"case {case} differs from the table (old bench {table[case][0]}, fixed bench {table[case][1]})")
+        differing.append(f"case {case} differs from the table (unguarded bench {table[case][0]}, "
+                         f"bench {table[case][1]})")
 for line in differing:
     print("reset probe: " + line)
 if differing:
@@ -260,11 +286,11 @@ EOF
 
 python3 "$work/judge.py" "$work" "$table" || exit 1
 
-# The comparison must fail on a table whose glitch row is changed
-sed '/^glitch /s/caught/missed/' "$table" > "$work/changed_table.rst"
-cmp -s "$table" "$work/changed_table.rst" && stop "the glitch row was not found in $table"
+# The comparison must fail on a table whose race row is changed
+sed '/^race /s/caught/missed/' "$table" > "$work/changed_table.rst"
+cmp -s "$table" "$work/changed_table.rst" && stop "the race row was not found in $table"
 python3 "$work/judge.py" "$work" "$work/changed_table.rst" > "$work/changed_table.log" 2>&1
-if [ $? -eq 0 ] || ! grep -q "^reset probe: case glitch differs from the table" "$work/changed_table.log"; then
-  stop "the comparison accepted a table with a changed glitch row"
+if [ $? -eq 0 ] || ! grep -q "^reset probe: case race differs from the table" "$work/changed_table.log"; then
+  stop "the comparison accepted a table with a changed race row"
 fi
-echo "bad input caught: reset probe, table with a changed glitch row"
+echo "bad input caught: reset probe, table with a changed race row"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ==========================================================================
 # probe_load.sh
-# Loader faults around resets run on reset_load
+# Loader faults around resets run on the load tests
 # ==========================================================================
 # usage: probe_load.sh WORK SEEDS SIMULATOR COMPILED JOBS
 
@@ -13,7 +13,7 @@ compiled=$4
 jobs=$5
 
 table=tests/reset_sweep/README.rst
-cases="before_reset first_after refused_at_release same_word write_register write_clear write_reset write_held"
+cases="write_gate first_after refused_at_release same_word write_register write_clear write_reset write_held"
 
 stop() {
   echo "load probe: FAIL $1"
@@ -39,17 +39,10 @@ WRITE_VALID = "  always_ff @(posedge clk) begin\n    write_valid_q <= beat_valid
 WRITE_DATA = "    if (beat_valid_q) begin\n      write_addr_q <= beat_addr_q;\n"
 
 COPIES = {
-    # beat valid cleared at once by the asynchronous reset copy, which drops
-    # the beat taken at the edge before the reset
-    "before_reset": [
-        (BEAT_VALID,
-         "  always_ff @(posedge clk or posedge rst_async) begin\n"
-         "    if (rst_async) begin\n"
-         "      beat_valid_q <= 1'b0;\n"
-         "    end else begin\n"
-         "      beat_valid_q <= load_valid & load_ready;\n"
-         "    end\n"
-         "  end\n"),
+    # bank write enable gated by the core reset, which drops the beats taken
+    # at the two edges after the reset pin falls
+    "write_gate": [
+        ("  assign wr_valid  = write_valid_q;\n", "  assign wr_valid  = write_valid_q & ~rst;\n"),
     ],
     # beat valid held clear by the core reset delayed two edges, which drops
     # the first beat taken after the reset
@@ -120,11 +113,6 @@ COPIES = {
          "    end\n"
          "  end\n"),
     ],
-    # The copies below change nothing in functional mode, where the
-    # synchronized core reset arrives two edges after load_ready falls. In
-    # test mode it follows the pin and meets the beat taken at the edge
-    # before the reset.
-    #
     # write valid bit cleared by the core reset
     "write_clear": [
         (WRITE_VALID,
@@ -173,28 +161,28 @@ EOF
 # Runs
 # --------------------------------------------------------------------------
 
-# The runs of the bench list that end in the reset_load phase
+# The runs of the bench list that end in a load phase
 mapfile -t runs < <(python3 -c '
 import json
 for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
-    if "+then=reset_load" in plusargs.split():
+    if {"+then=reset_load", "+then=reset_ready"} & set(plusargs.split()):
         print(plusargs)
 ')
-[ ${#runs[@]} -eq 3 ] || stop "design.json lists ${#runs[@]} runs with the reset_load phase, not 3"
+[ ${#runs[@]} -eq 4 ] || stop "design.json lists ${#runs[@]} runs with a load phase, not 4"
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
-# reset_load over the seeds in both simulators, which leaves the file list
-# and the compiled bench for the other runs
+# reset_load and reset_ready over the seeds in both simulators, which leaves
+# the file list and the compiled bench for the sign-off runs
 sweep() {
   local name=$1
   shift
-  python3 tests/reset_sweep/sweep.py --seeds "$seeds" --require "$seeds" --tests reset_load \
+  python3 tests/reset_sweep/sweep.py --seeds "$seeds" --require "$seeds" --tests reset_load,reset_ready \
     --simulator "$simulator" --compiled "$compiled" --jobs "$jobs" --work "$work/$name" \
     --report "$work/$name.rpt" "$@" > "$work/$name.log" 2>&1
   grep -q -E "^reset sweep: (PASS [0-9]+ runs|FAIL [0-9]+ of [0-9]+ runs)" "$work/$name.log" || {
     tail -n 3 "$work/$name.log"
-    stop "reset_load sweep of $name did not complete, see $work/$name.log"
+    stop "load test sweep of $name did not complete, see $work/$name.log"
   }
 }
 
@@ -222,7 +210,7 @@ for name in checkout $cases; do
   fi
   mkdir -p "$work/$name/runs"
   for kind in event compiled; do
-    for index in 0 1 2; do
+    for index in "${!runs[@]}"; do
       one_run "$name" $kind $index &
       while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do
         wait -n
@@ -245,6 +233,8 @@ import sys
 
 work, table_path, cases = sys.argv[1], sys.argv[2], sys.argv[3].split()
 KINDS = ("event", "compiled")
+TESTS = ("reset_load", "reset_ready")
+COLUMNS = ("reset_load", "reset_ready", "Sign-off runs")
 
 
 def stop(message):
@@ -257,39 +247,39 @@ def first_error(text):
     return match.group(1) if match else "no ERROR line"
 
 
-# Failing seeds of the reset_load sweep by simulator, with their first errors
+# Failing seeds of each load test by simulator, with their first errors
 def read_sweep(name):
     path = f"{work}/{name}.rpt"
     try:
         lines = open(path).read().splitlines()
     except OSError:
         stop(f"missing report {path}")
-    seeds = {kind: 0 for kind in KINDS}
-    counted = {kind: 0 for kind in KINDS}
-    failures = {kind: {} for kind in KINDS}
+    seeds = {(kind, test): 0 for kind in KINDS for test in TESTS}
+    counted = dict(seeds)
+    failures = {key: {} for key in seeds}
     for line in lines:
-        match = re.fullmatch(r"(event|compiled)\s+reset_load\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+.*", line)
+        match = re.fullmatch(r"(event|compiled)\s+(reset_load|reset_ready)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+.*", line)
         if match:
-            kind, runs, passed, failed, broken = match.groups()
+            kind, test, runs, passed, failed, broken = match.groups()
             if int(broken):
-                stop(f"{path}: {broken} {kind} runs could not be judged")
-            seeds[kind] = int(runs)
-            counted[kind] = int(failed)
+                stop(f"{path}: {broken} {kind} {test} runs could not be judged")
+            seeds[(kind, test)] = int(runs)
+            counted[(kind, test)] = int(failed)
             continue
-        match = re.fullmatch(r"(event|compiled) reset_load seed (\d+) (fail|broken): (.*)", line)
+        match = re.fullmatch(r"(event|compiled) (reset_load|reset_ready) seed (\d+) (fail|broken): (.*)", line)
         if match:
-            kind, seed, outcome, detail = match.groups()
+            kind, test, seed, outcome, detail = match.groups()
             if outcome == "broken":
-                stop(f"{path}: {kind} seed {seed} could not be judged: {detail}")
-            failures[kind][int(seed)] = re.sub(r"^ERROR t=\S+ ns core edge \d+: ", "", detail)
+                stop(f"{path}: {kind} {test} seed {seed} could not be judged: {detail}")
+            failures[(kind, test)][int(seed)] = re.sub(r"^ERROR t=\S+ ns core edge \d+: ", "", detail)
     if not all(seeds.values()):
-        stop(f"{path} has no result for both simulators")
-    if any(counted[kind] != len(failures[kind]) for kind in KINDS):
+        stop(f"{path} has no result for both tests in both simulators")
+    if any(counted[key] != len(failures[key]) for key in seeds):
         stop(f"{path} lists another number of first errors than failing runs")
     return seeds, failures
 
 
-# Outcome of the runs with the phase, by simulator and run
+# Outcome of the sign-off runs with a load phase, by simulator and run
 def read_runs(name):
     plusargs = open(f"{work}/{name}/runs/plusargs.txt").read().splitlines()
     results = {kind: {} for kind in KINDS}
@@ -313,30 +303,36 @@ def read_runs(name):
 
 
 def judge(name):
-    seeds, sweep_failures = read_sweep(name)
+    seeds, failures = read_sweep(name)
     runs = read_runs(name)
     verdicts = {}
     for kind in KINDS:
-        verdicts[kind] = (bool(sweep_failures[kind]), any(runs[kind].values()))
+        verdicts[kind] = tuple(bool(failures[(kind, test)]) for test in TESTS) + (any(runs[kind].values()),)
     if verdicts["event"] != verdicts["compiled"]:
         stop(f"the simulators disagree on {name}: {verdicts}")
-    failing_seeds = {kind: len(sweep_failures[kind]) for kind in KINDS}
-    failing_runs = {kind: sum(1 for value in runs[kind].values() if value) for kind in KINDS}
+    counts = []
+    for kind in ("compiled", "event"):
+        parts = [f"{test} {len(failures[(kind, test)])} of {seeds[(kind, test)]}" for test in TESTS]
+        failing_runs = sum(1 for value in runs[kind].values() if value)
+        counts.append(f"{kind} " + ", ".join(parts) + f", sign-off runs {failing_runs} of {len(runs[kind])}")
     message = ""
     for kind in ("compiled", "event"):
-        if sweep_failures[kind]:
-            seed = min(sweep_failures[kind])
-            message = f"{kind} reset_load seed {seed}: {sweep_failures[kind][seed]}"
+        for test in TESTS:
+            if failures[(kind, test)]:
+                seed = min(failures[(kind, test)])
+                message = f"{kind} {test} seed {seed}: {failures[(kind, test)][seed]}"
+                break
+        if not message:
+            failing = [(test, value) for test, value in runs[kind].items() if value]
+            if failing:
+                message = f"{kind} {failing[0][0]}: {failing[0][1]}"
+        if message:
             break
-        failing = [(test, value) for test, value in runs[kind].items() if value]
-        if failing:
-            message = f"{kind} {failing[0][0]}: {failing[0][1]}"
-            break
-    return verdicts["compiled"], seeds, failing_seeds, failing_runs, message
+    return verdicts["compiled"], "; ".join(counts), message
 
 
 # Simple table after the heading 'Load beat faults', with the columns Case,
-# reset_load and Runs with the phase
+# reset_load, reset_ready and Sign-off runs
 def read_table():
     lines = open(table_path).read().splitlines()
     heading = [i for i, line in enumerate(lines) if re.fullmatch(r"\d+ Load beat faults", line)]
@@ -352,7 +348,7 @@ def read_table():
         return [line[start:end].strip() for start, end in zip(starts, bounds)]
 
     header = cells(lines[borders[0] + 1])
-    for name in ("Case", "reset_load", "Runs with the phase"):
+    for name in ("Case",) + COLUMNS:
         if name not in header:
             stop(f"the load beat table of {table_path} has no column '{name}'")
     rows = []
@@ -367,7 +363,7 @@ def read_table():
     results = {}
     for row in rows:
         record = dict(zip(header, row))
-        expected = (record["reset_load"], record["Runs with the phase"])
+        expected = tuple(record[column] for column in COLUMNS)
         if any(value not in ("caught", "missed") for value in expected):
             stop(f"unread result in the load beat table for case {record['Case']}: {expected}")
         results[record["Case"]] = expected
@@ -380,19 +376,17 @@ if sorted(table) != sorted(cases):
 
 baseline = judge("checkout")
 if any(baseline[0]):
-    stop(f"the unchanged design fails: {baseline[4]}")
+    stop(f"the unchanged design fails: {baseline[2]}")
 
 differing = []
 for name in cases:
-    (in_sweep, in_runs), seeds, failing_seeds, failing_runs, message = judge(name)
-    result = ("caught" if in_sweep else "missed", "caught" if in_runs else "missed")
-    overall = "caught" if in_sweep or in_runs else "missed"
-    counts = ", ".join(f"{kind} {failing_seeds[kind]} of {seeds[kind]} seeds and {failing_runs[kind]} of 3 runs"
-                       for kind in ("compiled", "event"))
+    verdict, counts, message = judge(name)
+    result = tuple("caught" if value else "missed" for value in verdict)
+    overall = "caught" if any(verdict) else "missed"
     print(f"probe load {name}: {overall} ({counts} fail" + (f"; first: {message}" if message else "") + ")")
     if result != table[name]:
-        differing.append(f"case {name} differs from the table (reset_load {table[name][0]}, "
-                         f"runs with the phase {table[name][1]})")
+        differing.append(f"case {name} differs from the table ("
+                         + ", ".join(f"{column} {value}" for column, value in zip(COLUMNS, table[name])) + ")")
 for line in differing:
     print("load probe: " + line)
 if differing:
@@ -410,8 +404,10 @@ import sys
 
 source, target, name = sys.argv[1:]
 lines = open(source).read().splitlines(keepends=True)
-rows = [i for i, line in enumerate(lines) if line.startswith(name + " ")]
-if len(rows) != 1:
+# the row of the case table, the first table after the heading
+heading = [i for i, line in enumerate(lines) if re.fullmatch(r"\d+ Load beat faults\n", line)]
+rows = [i for i, line in enumerate(lines) if line.startswith(name + " ") and heading and i > heading[0]]
+if len(heading) != 1 or not rows:
     sys.exit(1)
 swap = {"caught": "missed", "missed": "caught"}
 lines[rows[0]] = re.sub(r"\b(caught|missed)\b", lambda match: swap[match.group(1)], lines[rows[0]], count=1)

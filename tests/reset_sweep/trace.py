@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # trace.py
-# Reset race trace on an instrumented bench copy
+# Core reset trace on an instrumented bench copy
 # ==========================================================================
 
 import argparse
@@ -14,17 +14,13 @@ import sys
 
 # Each probe goes in after a line that must match exactly once
 PROBES = [
-    ("    rst_core_n = 1'b0;\n    model.core_reset(core_edge + 1);\n",
-     "    rst_core_n = 1'b0;\n"
-     "    trace_line($sformatf(\"driver  assert_core_reset (test process) set rst_core_n=0, core_edge %0d\", core_edge));\n"
-     "    model.core_reset(core_edge + 1);\n"),
-    ("    drive_core_reset(1'b0);\n    model.core_reset(core_edge + 1);\n",
-     "    drive_core_reset(1'b0);\n"
-     "    trace_line($sformatf(\"driver  assert_core_reset (test process) set rst_core_n=0, core_edge %0d\", core_edge));\n"
-     "    model.core_reset(core_edge + 1);\n"),
+    ("  task automatic drive_core_reset(logic level);\n    step_off_sampling();\n    rst_core_n = level;\n",
+     "  task automatic drive_core_reset(logic level);\n    step_off_sampling();\n    rst_core_n = level;\n"
+     "    trace_line($sformatf(\"driver  test process set rst_core_n=%b, core_edge %0d\", level, core_edge));\n"),
     ("    k = core_edge;\n\n    if (trigger && !trigger_last) begin\n",
      "    k = core_edge;\n"
-     "    trace_line($sformatf(\"checker always @(core_pre) sampled for edge %0d: rst_core_n=%b load_ready=%b\", k + 1, rst_core_n, load_ready));\n"
+     "    trace_line($sformatf(\"checker sample for edge %0d: rst_core_n=%b load_ready=%b, held %0d, released %0d\",\n"
+     "                         k + 1, rst_core_n, load_ready, core_samples_held, core_samples_released));\n"
      "\n    if (trigger && !trigger_last) begin\n"),
 ]
 
@@ -41,9 +37,11 @@ MONITORS = """
       $display("TRACE t=%0.3f ns %s", $realtime, what);
   endfunction
   always @(rst_core_n) trace_line($sformatf("port    rst_core_n is now %b", rst_core_n));
-  always @(dut.core_rst_async) trace_line($sformatf("design  core_rst_async (synchronizer flop, nonblocking update) is now %b", dut.core_rst_async));
-  always @(load_ready) trace_line($sformatf("design  load_ready (continuous assignment) is now %b", load_ready));
-  always @(clk_core) trace_line($sformatf("clock   clk_core is now %b", clk_core));
+  always @(dut.u_core_rst.g_sync.stage_q)
+    trace_line($sformatf("design  reset synchronizer stages are now %b", dut.u_core_rst.g_sync.stage_q));
+  always @(dut.core_rst) trace_line($sformatf("design  core_rst is now %b", dut.core_rst));
+  always @(load_ready) trace_line($sformatf("design  load_ready is now %b", load_ready));
+  always @(posedge clk_core) trace_line($sformatf("clock   clk_core rises, edge %0d", core_edge));
   always @(core_pre) trace_line("clock   core_pre announced");
 endmodule
 """
@@ -61,13 +59,7 @@ def main():
 
     with open(arguments.bench) as handle:
         text = handle.read()
-    # The driver probe has one anchor for the bench of release 2.0 and one
-    # for the fixed bench, and exactly one of them must match.
-    driver = [(anchor, replacement) for anchor, replacement in PROBES[:2] if text.count(anchor) == 1]
-    if len(driver) != 1 or any(text.count(anchor) > 1 for anchor, _ in PROBES[:2]):
-        print("trace: FAIL the reset driver is not found exactly once")
-        sys.exit(1)
-    for anchor, replacement in driver + PROBES[2:]:
+    for anchor, replacement in PROBES:
         if text.count(anchor) != 1:
             print(f"trace: FAIL anchor found {text.count(anchor)} times: {anchor.strip()[:60]}")
             sys.exit(1)
@@ -81,9 +73,17 @@ def main():
     bench = os.path.join(arguments.work, "traced_bench.sv")
     with open(bench, "w") as handle:
         handle.write(text)
+
+    # The file list of a sweep, with its bench replaced by the traced copy
+    with open(arguments.files) as source:
+        names = [line.strip() for line in source if line.strip()]
+    benches = [name for name in names if name.endswith("_tb.sv")]
+    if len(benches) != 1:
+        print(f"trace: FAIL the file list holds {len(benches)} bench files")
+        sys.exit(1)
     listing = os.path.join(arguments.work, "files.f")
-    with open(arguments.files) as source, open(listing, "w") as target:
-        target.write(source.read().rstrip("\n") + "\n" + os.path.abspath(bench) + "\n")
+    with open(listing, "w") as target:
+        target.write("\n".join(os.path.abspath(bench) if name == benches[0] else name for name in names) + "\n")
 
     start, end = arguments.window.split(",")
     command = (shlex.split(arguments.simulator) + ["-f", listing, "--top", "lysekil_awc_tb"]
