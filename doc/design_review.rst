@@ -281,10 +281,10 @@ description, section 6). The cases that failed are listed below.
 ===  ==============================================================  ========  ==============================================================  ======================================
 No.  Failing case                                                    Severity  Fix                                                             Covered by
 ===  ==============================================================  ========  ==============================================================  ======================================
-V1   ``reset_core`` seed 9 and ``reset_sweep`` seeds 17 and 18       medium    Every reset edge after power-up is moved out of the             make check-reset-sweep: 1,200 runs
-     failed with "load_ready is 1 while rst_core_n is low". The                announcement and edge steps of both clocks, by 2 ps at most,    pass, and the bench of release 2.0
-     bench drove the reset in the step 1 ps before an edge, and the            and a guard fails any reset edge in those steps. The design     fails at seeds 9, 17 and 18 (12 of
-     check of that step ran before the synchronizer's nonblocking              was not at fault: ``load_ready`` fell in the same step          200 per test and simulator)
+V1   ``reset_core`` seed 9 and ``reset_sweep`` seeds 17 and 18       medium    Every reset edge after power-up is moved out of the             make check-reset-sweep: 2,000 runs
+     failed with "load_ready is 1 while rst_core_n is low". The                announcement and edge steps of both clocks, by 2 ps at most,    pass, and the bench without its
+     bench drove the reset in the step 1 ps before an edge, and the            and a guard fails any reset edge in those steps. The design     step-off trips the guard in 677 runs
+     check of that step ran before the synchronizer's nonblocking              was not at fault: ``load_ready`` fell in the same step          of seeds 1 to 200 (release 3.2)
      update took ``load_ready`` to 0
 V2   On the sign-off parasitics the release 2.0 tree read 50.05 ps   high      The own extraction takes the via resistance of the platform's   make check-clock-slew on the release
      at ``clock_memory_1071/A`` at SS, over the 50 ps limit. Own               RC settings and reads 50.0 ps there. After global routing, a    2.1 layout (run 21a): 48.7 ps at the
@@ -412,9 +412,10 @@ Y3   reset_load ran only with ``test_mode`` at 0, where the          medium    9
      synchronized reset reaches the loader after the pipeline has              so that the synchronizer outputs follow the pin                 write valid clear and the write
      emptied; a write valid bit or write register cleared by the                                                                               register reset caught in 20 of 20
      reset lost the last beat only in test mode                                                                                                seeds and 3 of 3 runs
-Y4   A write valid bit held while the core reset is asserted loses   low       None in this release. The loss needs a test-mode reset right    make probe-reset-load records the copy
-     the last beat only in test mode and only when the edge before             after a taken beat that follows an idle edge; an idle cycle     caught in 5 of 20 seeds and missed by
-     it moved no beat                                                          before the reset in the test-mode rounds would catch it         the sign-off runs (open)
+Y4   A write valid bit held while the core reset holds keeps the     low       None. reset_ready offers a beat at every edge; a round with no  make probe-reset-load records the copy
+     valid bit of the beat taken at edge k + 1, so it loses the                beat at k + 1 and one at k + 2 would catch it                   caught in 9 of 20 seeds of reset_load
+     beat taken at k + 2 when k + 1 took none (in test mode, the                                                                               and in 1 of the 4 sign-off runs with a
+     last beat before the fall when the edge before it took none)                                                                              load phase (release 3.2, open)
 ===  ==============================================================  ========  ==============================================================  ======================================
 
 Further faults came from the layout runs of this release (``runs/run31_release.rst``).
@@ -433,12 +434,10 @@ now swaps the clock cells that serve only sinks later than 42 ps after the
 earliest to their SLVT twins, 11 cells, and the own check reads 41.9 ps
 (run 31c).
 
-One weakness was found by reading the routed stage and is left open. The
-extraction ahead of the SLVT rule after the routed repair
-(``flow/route_timing.tcl``) is not made for timing, so the rule reads the
-parasitics that the routed repair left. They equal the final wires only if
-the repair's last round routed nothing new. The rule keeps 30 ps of setup
-slack on every cell it changes, and sign-off times the result.
+One weakness was found by reading the routed stage. The extraction ahead
+of the SLVT rule after the routed repair (``flow/route_timing.tcl``) was
+not made for timing, so the rule read the parasitics that the routed
+repair left. Release 3.2 extracts for timing there (section 10).
 
 10 Release 3.2 review
 =====================
@@ -462,4 +461,18 @@ AHB-Lite outputs that a reset drives (``ahb_hreadyout`` and ``ahb_hresp``)
 and the slave's transfer decision take the synchronized fabric reset, and
 the DAC lanes and ``irq`` are registers, so outside test mode no output
 follows a reset pin between clock edges.
+
+The layout of the new netlist met three faults of the flow
+(``runs/run32_release.rst``). The SLVT rule stopped at its first batch
+that took setup under the routed margin and left 31.1% SLVT, over the 28%
+bound; it now tries a failing batch again in halves and reads each cell's
+slack before its batch, on an extraction made for timing, and ends at
+27.5%. The write gate of descriptor memory 0 was placed on the site of the
+halo's end cap, in a row segment that it shared with the read gate, and
+legalization moved it 23 um from its pin (50.6 ps at SS); the memory gates
+are now held on free sites beside their pins. One gated trunk net, routed
+22 um longer than its global route, read 52.7 ps; a clock driver over
+46 ps on the routed extraction now takes an SLVT twin or a larger SLVT
+buffer. The own clock slew, cell mix and skew checks pass on the release
+layout (run 32e).
 

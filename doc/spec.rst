@@ -562,20 +562,19 @@ readers of ``ack_sync`` are held by ``fabric_xrst``, and both clears last
 at least two cycles. ``make mtbf`` refuses a layout in which a cell stands
 between the stages or the stages hang on different clock nets. The table
 below gives the resolution time of each synchronizer on the routed layout
-of release 1.2.
+of release 3.2 at 714 ps (``make mtbf-grades``).
 
 ===============================  ==============  ==========  ========  ==============  ========
 Synchronizer                     Clock           Setup (ps)  Clock to  Between stages  t_r (ps)
                                                              Q (ps)    (ps)
 ===============================  ==============  ==========  ========  ==============  ========
-``u_cdc.u_req_sync``             ``clk_core``    27.0        59.0      0.0             607.8
-``u_cdc.u_ack_sync``             ``clk_fabric``  26.6        59.8      0.0             2699.9
-``u_cdc.u_exchange_sync``        ``clk_core``    27.4        58.5      0.0             607.9
-``u_core_rst.g_sync``            ``clk_core``    26.1        60.7      0.1             606.7
-``u_core_rst_async.g_async``     ``clk_core``    16.8        55.6      0.0             621.1
-``u_core_rst_in_fabric.g_sync``  ``clk_fabric``  26.4        59.7      0.0             2700.9
-``u_fabric_rst.g_sync``          ``clk_fabric``  26.5        60.3      0.1             2699.6
-``u_fabric_rst_in_core.g_sync``  ``clk_core``    27.2        59.0      0.1             607.4
+``u_cdc.u_req_sync``             ``clk_core``    26.3        59.6      0.1             607.6
+``u_cdc.u_ack_sync``             ``clk_fabric``  27.3        59.3      0.1             2699.8
+``u_cdc.u_exchange_sync``        ``clk_core``    26.4        59.6      0.1             607.7
+``u_core_rst.g_sync``            ``clk_core``    27.9        58.3      0.1             606.8
+``u_core_rst_in_fabric.g_sync``  ``clk_fabric``  27.6        58.6      0.1             2700.1
+``u_fabric_rst.g_sync``          ``clk_fabric``  27.2        59.0      0.1             2700.3
+``u_fabric_rst_in_core.g_sync``  ``clk_core``    27.7        58.0      0.1             607.8
 ===============================  ==============  ==========  ========  ==============  ========
 
 The next table gives the MTBF of each synchronizer on the same layout.
@@ -587,16 +586,16 @@ Synchronizer                     Edges per second  MTBF (years)  MTBF with tau x
 ``u_cdc.u_ack_sync``             1.17e8            2.6e92        1.2e82
 ``u_cdc.u_exchange_sync``        1,000             1.2e16        5.5e13
 ``u_core_rst.g_sync``            1,000             1.1e16        5.1e13
-``u_core_rst_async.g_async``     1,000             2.7e10        4.0e8
-``u_core_rst_in_fabric.g_sync``  1,000             3.3e97        1.5e87
-``u_fabric_rst.g_sync``          1,000             3.0e97        1.4e87
-``u_fabric_rst_in_core.g_sync``  1,000             1.2e16        5.4e13
-Design                                             2.1e10        2.2e8
+``u_core_rst_in_fabric.g_sync``  1,000             3.1e97        1.5e87
+``u_fabric_rst.g_sync``          1,000             3.1e97        1.5e87
+``u_fabric_rst_in_core.g_sync``  1,000             1.2e16        5.5e13
+Design                                             1.0e11        4.7e8
 ===============================  ================  ============  ============================
 
-The design MTBF is 2.1e10 years with tau as simulated and 2.2e8 years with
-tau x 1.11, above the limit of 1e6 years. It is set by the asynchronous
-release pair and ``u_cdc.u_req_sync`` together.
+The design MTBF is 1.0e11 years with tau as simulated and 4.7e8 years with
+tau x 1.11 at 714 ps, and 1.3e9 and 9.1e6 years at 666 ps, above the limit
+of 1e6 years. It is set by ``u_cdc.u_req_sync``, the only synchronizer
+whose input changes at the handshake rate.
 
 In release 1.0 every reset synchronizer had cells between its stages,
 because its second stage took the true value of the first through an
@@ -1146,24 +1145,24 @@ that taps a register takes its first spare buffer within 12 um of it.
 11.3 Count
 ----------
 
-The release 3.1 layout has the spares below (run 31c,
-``runs/run31_release.rst``). Releases 2.0 and 3.0 are given for comparison
-(runs 20b and 30b).
+The release 3.2 layout has the spares below (run 32c,
+``runs/run32_release.rst``). Releases 3.0 and 3.1 are given for comparison
+(runs 30b and 31c).
 
 =======================================  ===========  ===========  ===========
-Item                                     Release 2.0  Release 3.0  Release 3.1
+Item                                     Release 3.0  Release 3.1  Release 3.2
 =======================================  ===========  ===========  ===========
 Clusters on the checkerboard             49           49           49
 Clusters for rows out of reach           28           28           28
 Clusters of four rows                    1            1            1
-Repeaters after detailed placement       142          143          143
-Repeaters before the tree's              --           --           2
+Repeaters after detailed placement       143          143          149
+Repeaters before the tree's              --           2            5
 legalization
-Spare cells                              1,593        1,595        1,599
-Share of the placed cells                1.9%         1.98%        1.99%
-Spare cell area                          173.2 um2    173.4 um2    173.7 um2
+Spare cells                              1,595        1,599        1,617
+Share of the placed cells                1.98%        1.99%        1.97%
+Spare cell area                          173.4 um2    173.7 um2    175.1 um2
 Farthest register from a cluster         21.9 um      21.9 um      21.9 um
-Farthest register from a spare buffer    10.9 um      16.0 um      10.7 um
+Farthest register from a spare buffer    16.0 um      10.7 um      10.9 um
 =======================================  ===========  ===========  ===========
 
 The area goal keeps the 11,972 um2 of release 1.3, which counted 171.9 um2
@@ -1177,13 +1176,11 @@ strip 8.64 um wide in the middle of the band that holds the read data
 registers, and the loader region lies under the load port pins. The
 checkerboard points near them fall beside them, within 22 um of every
 register inside. Every register there also has a spare buffer within
-12 um. The two repeaters that release 3.1 adds before the tree's
-legalization stand at the north ends of the gaps beside descriptor
-memories 0 and 3 and serve the 76 registers there that had no spare buffer
-within 11 um.
+12 um. On the release 3.2 layout 5 repeaters are added before the tree's
+legalization, for the 31 registers that had no spare buffer within 11 um.
 
 ==========================================  ===========  ===========
-Region                                      Release 2.0  Release 3.1
+Region                                      Release 2.0  Release 3.2
 ==========================================  ===========  ===========
 Channel 0 column and gap                    10           10
 Channel 1 column and gap                    10           10

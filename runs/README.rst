@@ -90,6 +90,10 @@ run31a    sign-off  +31.2     0         +5.5        --        --   --          r
 run31b    final     +21.7     0         +6.9        --        0    --          run31_release.rst
 run31c    record    +25.9     0         +6.5        --        --   11,833      run31_release.rst
 run31d    release   +25.9     0         +6.5        --        0    11,833      run31_release.rst
+run32a    final     +25.5     0         +8.0        --        0    11,656      run32_release.rst
+run32b    final     +20.6     0         +8.1        --        0    11,641      run32_release.rst
+run32c    final     +20.6     0         +8.1        --        0    11,643      run32_release.rst
+run32d    record    +21.1     0         +7.1        --        --   11,656      run32_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
@@ -112,6 +116,8 @@ Folder              Release and run
 ``release30/``      Release 3.0, runs 30a and 30b, with the end-of-life timing reports
                     at 714 ps (``1g4/``) and 666 ps (``1g5/``)
 ``release31/``      Release 3.1, runs 31c and 31d, with the end-of-life timing reports
+                    at 714 ps (``1g4/``) and 666 ps (``1g5/``)
+``release32/``      Release 3.2, runs 32d and 32e, with the end-of-life timing reports
                     at 714 ps (``1g4/``) and 666 ps (``1g5/``)
 ``baseline/``       Tables of the layout before the area recovery of run 11
 ``excerpts/``       Short excerpts of sign-off logs, one file a run

@@ -94,8 +94,9 @@ check-reset-x:
 	bash tests/reset_x_bad.sh $(CHECKS_OUT)/reset_x_bad "$(CHECKS_SIMULATOR)"
 
 # The bench's reset tests over many seeds in both simulators, then the same
-# sweep on the bench of release 2.0, on the bench without its step-off and on
-# a design whose load_ready stays high for a cycle into the reset
+# sweep on the bench without its step-off, on the bench without its step-off
+# and guard, and on a design whose load_ready stays high for an edge into
+# the reset
 RESET_SWEEP_SEEDS ?= 1-200
 RESET_SWEEP_JOBS  ?= 6
 
@@ -109,7 +110,7 @@ check-reset-sweep:
 	bash tests/reset_sweep/sweep_bad.sh $(CHECKS_OUT)/reset_sweep_bad $(RESET_SWEEP_SEEDS) \
 	  "$(CHECKS_SIMULATOR)" "$(CHECKS_COMPILED)" $(RESET_SWEEP_JOBS)
 
-# Seeds 1 to 20 hold the three that failed on the bench of release 2.0
+# Seeds 1 to 20 hold the runs that the bad inputs require
 check-reset-sweep-short:
 	$(MAKE) check-reset-sweep RESET_SWEEP_SEEDS=1-20
 

@@ -3,7 +3,7 @@
 # Reset faults run with and without the step-off
 # ===========================================================================
 
-# Seeds of both probes, which hold 9, 17 and 18 that the sweep requires
+# Seeds of both probes, which hold the runs that the bad inputs require
 RESET_PROBE_SEEDS ?= 1-20
 RESET_PROBE_JOBS  ?= 4
 

@@ -107,7 +107,7 @@ def main():
                         help="a design file replaced by a copy")
     parser.add_argument("--tests", default="reset_core,reset_sweep,reset_test_mode,reset_load,reset_ready")
     parser.add_argument("--seeds", required=True, help="for example 1-200")
-    parser.add_argument("--require", default="9,17,18", help="seeds that the list must hold")
+    parser.add_argument("--require", default="9,16,17", help="seeds that the bad inputs require")
     parser.add_argument("--periods", help="core periods in ns, for example 0.714,0.666 (default: the design's)")
     parser.add_argument("--simulator", required=True, help="event simulator, compiles and runs at once")
     parser.add_argument("--compiled", help="compiling simulator, builds a program that is then run")
