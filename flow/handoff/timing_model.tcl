@@ -275,6 +275,75 @@ if {$areas != 1 || [dict size $added]} {
   error "model text not understood: $areas area lines, arcs left for [dict keys $added]"
 }
 
+# The model writer gives the arcs of a pin in no fixed order: the FF view of
+# rst_core_n, which has arcs against both clocks, came out in either order
+# on the same layout. Each pin's arcs are therefore written sorted by related
+# pin, timing type and text, so the same layout gives the same view.
+proc arc_key {arc} {
+  set related ""
+  set type ""
+  foreach line $arc {
+    regexp {related_pin\s*:\s*"?([^";]+)"?} $line -> related
+    regexp {timing_type\s*:\s*(\w+)} $line -> type
+  }
+  return [list $related $type [join $arc \n]]
+}
+
+proc sorted_arcs {lines} {
+  set out {}
+  set depth 0
+  set pin_depth -1
+  set arcs {}
+  set arc {}
+  set in_arc 0
+  set slot -1
+  foreach line $lines {
+    set before $depth
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$pin_depth < 0 && [regexp {^\s*pin\("[^"]+"\)\s*\{\s*$} $line]} {
+      set pin_depth $before
+      lappend out $line
+      continue
+    }
+    if {$pin_depth >= 0 && !$in_arc && $before == $pin_depth + 1 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set in_arc 1
+      set arc [list $line]
+      if {$slot < 0} {
+        set slot [llength $out]
+        lappend out ""
+      }
+      continue
+    }
+    if {$in_arc} {
+      lappend arc $line
+      if {$depth == $pin_depth + 1} {
+        set in_arc 0
+        lappend arcs [list [arc_key $arc] $arc]
+      }
+      continue
+    }
+    if {$pin_depth >= 0 && $depth == $pin_depth} {
+      if {$slot >= 0} {
+        set ordered {}
+        foreach item [lsort -index 0 $arcs] {
+          lappend ordered {*}[lindex $item 1]
+        }
+        set out [lreplace $out $slot $slot {*}$ordered]
+      }
+      set pin_depth -1
+      set arcs {}
+      set slot -1
+    }
+    lappend out $line
+  }
+  if {$in_arc || $pin_depth >= 0} {
+    error "model text not understood: a pin or an arc does not close"
+  }
+  return $out
+}
+
+set kept [sorted_arcs $kept]
+
 file delete -force $scaled
 set out [open $raw w]
 puts -nonewline $out [join $kept \n]
