@@ -474,5 +474,5 @@ are now held on free sites beside their pins. One gated trunk net, routed
 22 um longer than its global route, read 52.7 ps; a clock driver over
 46 ps on the routed extraction now takes an SLVT twin or a larger SLVT
 buffer. The own clock slew, cell mix and skew checks pass on the release
-layout (run 32e).
+layout (run 32f).
 

@@ -20,75 +20,76 @@ derate, TT and FF, the routed netlists with and without physical cells,
 SPEF at the same corners, the SDC of ``func`` at each grade's period and of
 ``shift``, and the scan order files of the flow.
 
-Release 3.1 is the current release. It keeps the RTL and its synthesized
-netlist, the function, the 14-cycle trigger latency, the outline, the pins,
-the pin order and the LEF abstract of releases 2.1 and 3.0, and its one
-layout is signed off at 1.4 GHz and at 1.5 GHz as in release 3.0. A parent
-built around release 3.0 keeps its floorplan, pin connections, port
-budgets and supply feed. It must take the new Liberty views, netlists,
-SPEF and constraints, whose reference registers changed (section 2.2), and
-time its side again. The placement stage is that of release 3.0, and three
-steps after it changed (the specification, sections 11.2, 11.3 and 12.4).
-Spare repeaters are reserved before the clock tree stage's last
-legalization, which adds 2 repeaters in the gaps beside descriptor
-memories 0 and 3 and brings every register within 12 um of a spare buffer.
-The clock slew step may move a far tree buffer to a nearer net of the same
-arrival, and on the routed extraction 11 clock cells on the latest
-branches are swapped to their SLVT twins, which lowers the skew over all
-sinks (section 3.2). The testbench has a new test of load beats across the
-resets (section 4). The layout of release 3.1 was built by commit 905d7ee
-and has the DEF SHA-256 below, as ``sha256sum
+Release 3.2 is the current release. It changes the load port's behaviour
+across a core reset: ``load_ready`` now changes only at ``clk_core`` edges
+and falls after the second edge after ``rst_core_n`` falls, where release
+3.1 dropped it at once, between edges (section 4). The block's flops no
+longer include an asynchronous pair. The function otherwise, the 14-cycle
+trigger latency, the outline, the pins, the pin order and the LEF abstract
+are those of releases 2.1 to 3.1, and one layout is signed off at 1.4 GHz
+and at 1.5 GHz as before. A parent built around release 3.1 keeps its
+floorplan, pin connections, port budgets and supply feed. It must take the
+new Liberty views, netlists, SPEF and constraints, and time its side again,
+and it must count load beats only at edges at which ``load_valid`` and
+``load_ready`` are both 1, as section 4 has always asked. The layout was
+built again from the new netlist, with three changes to the flow (the
+specification, sections 8.3 and 12.4): the memory clock gates are held on
+free sites beside their pins, a clock driver over 46 ps on the routed
+extraction takes an SLVT twin or a larger SLVT buffer, and the SLVT rule
+splits a batch that fails. The layout of release 3.2 was built by commit
+7f08c83 and has the DEF SHA-256 below, as ``sha256sum
 build/layout/final/lysekil_awc.def`` gives it.
 
 ::
 
-    187ae89cf1a451779bbd1ff0020823a080fb7effdf0b0ea27361c4a7e8c88974
+    11abb93221f33432f518e94b8be649af1f4837c747e849418b2c34f151b85625
 
 The two grades share every view but the ``func`` constraints. The sign-off
 configuration ``signoff/lysekil_awc.toml`` holds the 1.4 GHz grade and
 ``signoff/lysekil_awc_1g5.toml`` the 1.5 GHz grade, and both include
 ``signoff/lysekil_awc_common.toml``. Their limits differ in the core period
 and in the stated memory power (the specification, section 12). The
-figures below come from run 31d, the release call, which ran ``make
-signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit 905d7ee
+figures below come from run 32f, the release call, which ran ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit 295bbd0
 from an empty build folder. It rebuilt the layout to the DEF above, ran the
 sign-off under each configuration, the own checks and the MTBF at both
-periods, and then the drop checks of both grades. Each configuration gave
-SIGNOFF PASS with 31 checks passed, the record and the rebuilt views among
-them, and antennas, levels and faults not applicable. ``make signoff``
-ended with status 0. Every own check passed, and each failed on its bad
-inputs. The MTBF at both periods and both drop checks passed. The call took
-89 min 36 s.
+periods, and then the drop checks of both grades. Each configuration gave SIGNOFF PASS with 31 checks passed, the record and
+the rebuilt views among them, and antennas, levels and faults not
+applicable. ``make signoff`` ended with status 0. Every own check passed,
+and each failed on its bad inputs. The MTBF at both periods and both drop
+checks passed. The call took 132 min 22 s. A first call at commit bc8158f
+(run 32e) failed the rebuilt check on the FF view's order of arcs and was
+stopped (``runs/run32_release.rst``, section 4).
 
-The record in ``runs/signoff.csv`` is that of run 31c, which ran
+The record in ``runs/signoff.csv`` is that of run 32d, which ran
 ``signoff run CONFIG --record --only
 bench,size,placement,routing,power,timing`` once for each configuration on
 the layout of the DEF above in the development build. The record check of
-run 31d found every recorded figure equal to the release's under both
+run 32f found every recorded figure equal to the release's under both
 configurations, so the record's figures are not repeated here.
 
 Each figure below names its source, and every source describes the layout
 of the DEF above. The sources are listed below.
 
-- The sign-off of run 31d under each configuration.
+- The sign-off of run 32f under each configuration.
 - The end-of-life timing reports of ``make -f flow/reports.mk
-  reports-grades`` on the sign-off parasitics of run 31d, at 714 ps in
-  ``runs/release31/1g4/`` and at 666 ps in ``runs/release31/1g5/``
+  reports-grades`` on the sign-off parasitics of run 32f, at 714 ps in
+  ``runs/release32/1g4/`` and at 666 ps in ``runs/release32/1g5/``
   (``SS_func.rpt``, ``SS_shift.rpt``, ``TT_func.rpt``, ``FF_func.rpt`` and
   ``FF_shift.rpt``).
-- The own checks of run 31d, with their reports in ``runs/release31/``
+- The own checks of run 32f, with their reports in ``runs/release32/``
   (``clock_skew.rpt``, ``clock_slew_func_SS.rpt``, ``clock_layers.rpt``,
   ``spare_reach.rpt``, ``spare_reach_placed.rpt``, ``scan_enable_SS.rpt``,
   ``scan_enable_FF.rpt``, ``reset_sweep.rpt``, ``ir_bumps.rpt`` and
   ``ir_bumps_1g5.rpt``). The clock slew check's runs at TT and FF and in
   ``shift`` are not kept there.
-- The synchronizer MTBF of ``make mtbf-grades`` in run 31d at both periods
-  (``runs/release31/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
+- The synchronizer MTBF of ``make mtbf-grades`` in run 32f at both periods
+  (``runs/release32/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
 - The power tables that ``flow/power_units.py`` made from the instance
-  power of each configuration of run 31d (``runs/release31/power_units.rst``
+  power of each configuration of run 32f (``runs/release32/power_units.rst``
   and ``power_units_1g5.rst``).
-- The hand-off views of release 3.1 in ``views/``.
-- The logs, netlist and scan files of the layout flow in run 31d.
+- The hand-off views of release 3.2 in ``views/``.
+- The logs, netlist and scan files of the layout flow in run 32f.
 
 What each release changed for the chip, with the figures of the earlier
 releases, is kept in section 9. The grade itself, with the causes and fixes
@@ -105,7 +106,7 @@ south-west corner, a rectangle 3:2 wider than tall sized for 63% starting
 utilization of the release 2.1 netlist with its spare cells (the
 specification, section 10.2). The core is 1.08 um inside each edge, 234.36
 by 155.52 um, and holds 576 rows of 4,340 sites, which the netlist fills to
-62.96% by that rule. Releases 3.0 and 3.1 keep this outline and its rows.
+62.96% by that rule. Releases 3.0 to 3.2 keep this outline and its rows.
 Releases 1.1 to 1.3 had a die of 239.76 by 159.84 um. The outline is fixed
 by the layout settings, not by the routed result.
 
@@ -121,7 +122,7 @@ Every signal pin is a 0.024 by 0.240 um shape on M5 at the die edge, from
 y = 0 to 0.240 um on the south edge and from y = 157.44 to 157.68 um on the
 north edge. The east and west edges have no pins. The groups are listed
 below west to east, with the centers of their first and last pins in the
-routed DEF of releases 2.1 to 3.1. The pin script places them from the
+routed DEF of releases 2.1 to 3.2. The pin script places them from the
 outline and the pin order files, so they move only if the outline does; the
 last column gives the first pin's x in releases 1.1 to 1.3.
 
@@ -200,18 +201,18 @@ rising-edge register whose arrival is nearest the mean of its clock at
 every corner that the timer has loaded, and count each port delay from the
 clock's arrival there. A timer that loads one corner therefore chooses for
 that corner. The hand-off constraints were resolved at SS and name the
-registers below, the same in both ``func`` files. The sign-off of run 31d
+registers below, the same in both ``func`` files. The sign-off of run 32f
 timed each corner alone and chose the registers of the last three rows,
 under both configurations and in both modes.
 
 ====================  ======================================================================  ============================================
 Constraints           ``clk_core``                                                            ``clk_fabric``
 ====================  ======================================================================  ============================================
-Hand-off ``func``     ``g_channel[0].u_channel.u_sequencer.fetch_queue_q[26]$_DFFE_PP_``      ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
-Hand-off ``shift``    ``g_channel[2].u_channel.u_sequencer.raw_q[23]$_DFF_P_``                ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
-Sign-off, SS          ``g_channel[0].u_channel.u_sequencer.fetch_queue_q[26]$_DFFE_PP_``      ``u_ahb_slave.ctrl_q[19]$_SDFFE_PP0P_``
-Sign-off, TT          ``g_channel[1].u_channel.u_sequencer.g_queue[8].phase_q[5]$_DFF_P_``    ``u_ahb_slave.desc_wdata_q[13]$_DFFE_PP_``
-Sign-off, FF          ``g_channel[3].u_channel.u_sequencer.g_queue[9].slope_q[10]$_DFF_P_``   ``u_ahb_slave.ctrl_q[5]$_SDFFE_PP0P_``
+Hand-off ``func``     ``g_channel[2].u_channel.u_fir.carry_q[13]$_DFF_P_``                    ``u_ahb_slave.busy_q[0]$_SDFF_PP1_``
+Hand-off ``shift``    ``u_crossbar.read_data_q[111]$_DFF_P_``                                 ``u_ahb_slave.busy_q[0]$_SDFF_PP1_``
+Sign-off, SS          ``g_channel[2].u_channel.u_fir.carry_q[13]$_DFF_P_``                    ``u_ahb_slave.busy_q[0]$_SDFF_PP1_``
+Sign-off, TT          ``g_channel[1].u_channel.u_window.g_fifo[23].place_q[3]$_DFF_P_``       ``u_cdc.payload_wdata_q[22]$_DFFE_PP_``
+Sign-off, FF          ``g_channel[1].u_channel.u_window.tag_count_q[10]$_DFF_P_``             ``u_ahb_slave.desc_wdata_q[5]$_DFFE_PP_``
 ====================  ======================================================================  ============================================
 
 The parent must meet the conditions below.
@@ -241,37 +242,39 @@ no more, or buffer at the pin.
 2.4 Timing at the pins
 ----------------------
 
-The worst slack at the ports of release 3.1, in ``func`` against the
+The worst slack at the ports of release 3.2, in ``func`` against the
 budgets of section 2.1, is listed below. Setup is given at each grade. Hold
-does not depend on the core period and is the same at both.
+does not depend on the core period and is the same at both. The worst
+output path now starts at the synchronized core reset, which gates
+``load_ready`` (section 4).
 
 ==============  ======  =========  =========  ========================================================  ====================================
 Check           Corner  1.4 GHz    1.5 GHz    Worst path                                                Source
                         (ps)       (ps)
 ==============  ======  =========  =========  ========================================================  ====================================
-Input setup     SS      +86.6      +38.6      ``load_data[12]`` to ``u_loader.beat_data_q[12]``         ``runs/release31/1g4/SS_func.rpt``,
+Input setup     SS      +73.7      +25.7      ``trigger`` to ``trigger_q``                              ``runs/release32/1g4/SS_func.rpt``,
                                                                                                         ``1g5/SS_func.rpt``
-Output setup    SS      +198.6     +150.6     ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 31d
-Input hold      SS      +36.4      +36.4      ``load_data[54]`` to ``u_loader.beat_data_q[54]``         ``runs/release31/1g4/SS_func.rpt``
-Input hold      FF      +8.2       +8.2       ``ahb_hwdata[17]`` to ``u_cdc.payload_wdata_q[17]``       ``runs/release31/1g4/FF_func.rpt``
-Output hold     SS      +96.7      +96.7      channel 0 ``dac_data[5]`` to ``dac0_data[5]``             sign-off, run 31d
-Output hold     FF      +41.5      +41.5      channel 1 ``dac_data[13]`` to ``dac1_data[13]``           sign-off, run 31d
+Output setup    SS      +136.9     +88.9      ``u_core_rst.g_sync.stage_q[1]`` to ``load_ready``        sign-off, run 32f
+Input hold      SS      +38.0      +38.0      ``ahb_hwdata[10]`` to ``u_cdc.payload_wdata_q[10]``       ``runs/release32/1g4/SS_func.rpt``
+Input hold      FF      +7.5       +7.5       ``ahb_hwdata[21]`` to ``u_cdc.payload_wdata_q[21]``       ``runs/release32/1g4/FF_func.rpt``
+Output hold     SS      +83.0      +83.0      ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 32f
+Output hold     FF      +40.8      +40.8      ``u_loader.ready_q`` to ``load_ready``                    sign-off, run 32f
 ==============  ======  =========  =========  ========================================================  ====================================
 
 The Liberty views model each port against its clock pin, with the
 insertion delay inside the arcs. They hold no period, so one set serves
 both grades. The worst figures of each input group are listed below, read
-from the views of release 3.1 (``views/lysekil_awc_SS.lib`` and
+from the views of release 3.2 (``views/lysekil_awc_SS.lib`` and
 ``views/lysekil_awc_FF.lib``). Setup and hold count from the clock's edge at
 its pin, and a negative setup lets the data arrive after that edge.
 
 ==================  ========================================  ===============  ==============  ==============
 Group               Ports                                     Setup, SS (ps)   Hold, SS (ps)   Hold, FF (ps)
 ==================  ========================================  ===============  ==============  ==============
-Load port           ``load_valid``, ``load_addr``,            -108.0           276.7           177.0
+Load port           ``load_valid``, ``load_addr``,            -135.8           284.1           188.0
                     ``load_data``
-Trigger             ``trigger``                               -181.9           285.7           181.7
-AHB-Lite            inputs ``ahb_h*``                         493.8            288.1           177.8
+Trigger             ``trigger``                               -169.9           285.0           187.7
+AHB-Lite            inputs ``ahb_h*``                         446.1            303.3           184.5
 ==================  ========================================  ===============  ==============  ==============
 
 The clock-to-output delays of the output groups are listed below from the
@@ -282,19 +285,19 @@ edge).
 ==================  ========================================  =================  =================
 Group               Ports                                     Latest, SS (ps)    Earliest, FF (ps)
 ==================  ========================================  =================  =================
-DAC lanes           ``dac0_data`` to ``dac3_data``            559.6              235.7
-Load port           ``load_ready``                            539.8              253.9
-AHB-Lite            ``ahb_hreadyout``, ``ahb_hresp``,         903.2              254.5
+DAC lanes           ``dac0_data`` to ``dac3_data``            615.0              248.9
+Load port           ``load_ready``                            627.6              245.0
+AHB-Lite            ``ahb_hreadyout``, ``ahb_hresp``,         944.5              247.7
                     ``ahb_hrdata``, ``irq``
 ==================  ========================================  =================  =================
 
-The latest DAC lane is ``dac0_data[22]`` and the latest AHB-Lite output is
-``ahb_hrdata[4]``. The earliest are ``dac1_data[13]`` and ``ahb_hresp``.
-Against release 3.0 the worst hold requirement of each group is 0.9 to
-3.0 ps smaller at SS and 0.5 to 1.8 ps smaller at FF. The largest rise at
-a single pin is 2.0 ps at SS and 1.1 ps at FF, on ``load_data[37]``, so a
-parent path that met hold against release 3.0 with less margin than that
-must be checked again.
+The latest DAC lane is ``dac0_data[19]`` and the latest AHB-Lite output is
+``ahb_hrdata[4]``. The earliest are ``dac3_data[25]`` and ``irq``. The
+latest ``load_ready`` comes through the synchronized core reset. Against
+release 3.1 the worst hold requirement of each group is up to 15.2 ps
+larger at SS and 11.0 ps at FF, and the largest rise at a single pin is
+55.0 ps at SS and 25.2 ps at FF, on ``ahb_haddr[4]`` and ``ahb_haddr[3]``,
+so every parent path must be timed for hold again.
 
 3 Clocks
 ========
@@ -307,26 +310,26 @@ at the parent. Each clock pin drives one root buffer (``BUFx4_ASAP7_75t_L``)
 placed at the pin, just inside the north edge, and one balanced tree
 (the specification, section 7.1), whose nets above the leaf buffers run on
 M6 and M7. ``clk_core`` (pin at x = 117.276 um, 714 ps or 666 ps) reaches
-11,128 registers and 24 memory clock pins. ``clk_fabric`` (x = 119.244 um,
+11,126 registers and 24 memory clock pins. ``clk_fabric`` (x = 119.244 um,
 2,857 ps) reaches 268 registers and the 4 write clocks of the descriptor
-memories through its root buffer and 7 delay buffers. The counts of sinks
+memories through its root buffer and 8 delay buffers. The counts of sinks
 come from the end-of-life reports, the pin positions from the routed DEF
 and the buffers from the routed netlist. The tree does not depend on the
-grade. The own clock layer check of run 31d finds the 827 ``clk_core``
-nets and the 35 ``clk_fabric`` nets above the leaf buffers on 13,872.8 um
-and 587.4 um of M6 and M7, with no wire below M6 outside pin access and
-none on M8 or M9 (``runs/release31/clock_layers.rpt``).
+grade. The own clock layer check of run 32f finds the 999 ``clk_core``
+nets and the 38 ``clk_fabric`` nets above the leaf buffers on 13,270.3 um
+and 562.5 um of M6 and M7, with no wire below M6 outside pin access and
+none on M8 or M9 (``runs/release32/clock_layers.rpt``).
 
 Every memory clock pin is driven by a clock gate of its own
-(``ICGx8DC_ASAP7_75t_L``, on bank 8 its SLVT twin) placed beside the pin
-and enabled by the memory's own enable, so the pin sees an edge only in a
-cycle in which the memory is enabled or ``scan_en`` is high. The 28 gates
-hang on the tree through 60 ``BUFx12f_ASAP7_75t_L``, at least one ahead of
-each gate. A further 196 gates clock the segment queue entries, the FIR tap
+(``ICGx8DC_ASAP7_75t_L``) held on the first free sites beside the pin and
+enabled by the memory's own enable, so the pin sees an edge only in a
+cycle in which the memory is enabled or ``scan_en`` is high. Each gate
+stands within 1.5 um of its pin. The 28 gates hang on the tree through 53
+``BUFx12f_ASAP7_75t_L``, at least one ahead of each gate. A further 196 gates clock the segment queue entries, the FIR tap
 sets and the window FIFO places, and 4 clock the channels' window, FIR and
 gain stages, so the block holds 228 clock gates. All but the 4 of the
 descriptor write clocks are on ``clk_core``. These counts are those of the
-routed netlist of release 3.1 and equal those of releases 2.1 and 3.0.
+routed netlist of release 3.2 and equal those of releases 2.1 to 3.1.
 
 The delay buffers (``BUFx4_ASAP7_75t_L``, fixed against change) stand next
 to the fabric root buffer. In ``shift`` the scan inputs are budgeted from
@@ -334,10 +337,10 @@ the mean arrival of both clocks and hold is checked against each. In
 release 1.0 the bare fabric tree was 165 ps shorter than the core tree, and
 the scan inputs into core chains missed hold by 78 ps, so the layout flow
 adds buffers until the fabric mean arrival meets the core mean at SS. On
-the release 3.1 layout, as on that of release 3.0, it took 7, which left
-the fabric mean 0.4 ps short of the core mean in its estimate (the layout
-flow's log of the tree stage). At sign-off the fabric mean at SS is 2.6 ps
-past the core mean (section 3.2). In ``func`` the delay buffers only add
+the release 3.2 layout it took 8, which left the fabric mean 2.2 ps from
+the core mean in its estimate (the layout flow's log of the tree stage).
+At sign-off the fabric mean at SS is 1.1 ps past the core mean (section
+3.2). In ``func`` the delay buffers only add
 insertion delay.
 
 After global routing, the layout flow sizes the driver of every clock net
@@ -349,57 +352,57 @@ buffer that legalization leaves farther than that moves instead to the
 nearest ungated net of the same clock whose driver is at least 5 um nearer
 and arrives within 5 ps of the old driver. Its changes on this layout are
 listed below from the layout flow's log of that step, in the order in
-which they were made. No buffer moved to another net.
+which they were made. No buffer moved.
 
 ============================  =============  ==================================================
 Net                           Estimate (ps)  Change
 ============================  =============  ==================================================
-``clknet_leaf_10_clk_core``   48.9           driver ``clkbuf_leaf_10_clk_core`` to BUFx24
-``clknet_leaf_14_clk_core``   55.4           driver ``clkbuf_leaf_14_clk_core`` to BUFx16f
-``clknet_2_2__f__013153_``    45.4           driver ``clkbuf_2_2__f__013153_`` to BUFx16f
-``clknet_leaf_10_clk_core``   45.4           ``clkbuf_8_5__f_clk_core`` and
-                                             ``clkbuf_8_6_0_clk_core`` moved to 25 um from
-                                             the driver
-``clknet_leaf_14_clk_core``   47.5           driver ``clkbuf_leaf_14_clk_core`` to BUFx24
+``clknet_leaf_17_clk_core``   45.3           driver ``clkbuf_leaf_17_clk_core`` to BUFx16f
+``clknet_9_11_0_clk_core``    51.4           driver ``clkbuf_9_11_0_clk_core`` to BUFx16f
+``clknet_2_1__f__013053_``    51.7           driver ``clkbuf_2_1__f__013053_`` to BUFx12f
+``clknet_1_0__f__013052_``    47.0           driver ``clkbuf_1_0__f__013052_`` to BUFx16f
 ============================  =============  ==================================================
 
-The root net of ``clk_fabric`` read 51.8 ps on the same estimate. The step
-leaves the root buffers at the pins as they are, and their inputs are
-covered in section 3.3.
+The step leaves the root buffers at the pins as they are, and their inputs
+are covered in section 3.3.
 
 On the routed extraction, before the routed repair, the layout flow swaps
 every clock cell that serves only sinks later than 42 ps after the
 earliest ``clk_core`` sink at SS to its SLVT twin. The twin has the same
 footprint and pins, so no cell moves and no wire changes. On this layout
-the sinks spread from 386.8 to 432.7 ps (45.9 ps) before the swap and to
-428.6 ps (41.8 ps) after it, and 11 cells were swapped: the clock gate of
-bank 8, the gates of window FIFO places 3 and 14 of channel 0, six BUFx8
-buffers below the gates of places 0, 12, 16 and 20 of the same channel,
-and the leaf drivers ``clkbuf_leaf_58_clk_core`` and
-``clkbuf_leaf_60_clk_core`` (the layout flow's log of the routing stage).
+the sinks spread from 408.4 to 452.7 ps (44.2 ps) before the swap and to
+449.2 ps (40.8 ps) after it, and one cell was swapped, the leaf driver
+``clkbuf_leaf_0__012954_`` below a window FIFO gate of channel 0. The
+next step gives every clock driver whose loads read over 46 ps its SLVT
+twin, and a larger SLVT buffer if that is not enough, with the nets that
+change routed again. It swapped the gate of window FIFO place 20 of
+channel 0 (46.8 to 40.7 ps) and sized ``clkbuf_2_0__f__013050_``, on a
+sequencer queue's gated trunk that the router took 22 um longer than its
+global route, from BUFx12f to an SLVT BUFx16f (52.7 to 35.4 ps). Both
+figures are from the layout flow's log of the routing stage.
 
 3.2 Insertion delay
 -------------------
 
 The insertion delay from each clock pin to its registers is listed below.
-It is the same at both grades. The mean is the sign-off figure of run 31d,
+It is the same at both grades. The mean is the sign-off figure of run 32f,
 midway between early and late arrival as the budgets count it. The late
 and early arrivals at the registers come from the end-of-life reports
-(``runs/release31/1g4/SS_func.rpt``, ``TT_func.rpt`` and ``FF_func.rpt``).
+(``runs/release32/1g4/SS_func.rpt``, ``TT_func.rpt`` and ``FF_func.rpt``).
 The last column is the port register farthest from the mean in the
-sign-off clock check of run 31d, which holds every port register within 5%
+sign-off clock check of run 32f, which holds every port register within 5%
 of the clock's period of the mean (35.7 ps at 714 ps and 33.3 ps at 666 ps
 on ``clk_core``).
 
 ==============  ======  =========  ===============  ===============  ================  ===============
 Clock           Corner  Mean (ps)  Late, min (ps)   Late, max (ps)   Late skew (ps)    Port regs (ps)
 ==============  ======  =========  ===============  ===============  ================  ===============
-``clk_core``    SS      370.9      386.5            428.4            41.9              -16.2
-``clk_core``    TT      274.0      284.1            315.5            31.4              -13.0
-``clk_core``    FF      219.1      225.8            253.5            27.6              -11.3
-``clk_fabric``  SS      373.5      405.0            417.1            12.1              +7.1
-``clk_fabric``  TT      271.5      293.5            302.4            8.9               +5.0
-``clk_fabric``  FF      213.1      229.6            236.6            7.0               +3.7
+``clk_core``    SS      388.7      408.3            448.1            39.9              -9.4
+``clk_core``    TT      288.1      301.8            331.4            29.6              -8.1
+``clk_core``    FF      231.1      241.8            266.4            24.6              -7.4
+``clk_fabric``  SS      389.9      415.4            429.1            13.7              -9.1
+``clk_fabric``  TT      281.8      299.1            310.2            11.1              -7.1
+``clk_fabric``  FF      220.0      232.2            242.4            10.2              -6.4
 ==============  ======  =========  ===============  ===============  ================  ===============
 
 The memory clock pins arrive through their gates. Their late arrivals in
@@ -409,23 +412,21 @@ arrival of the registers of the same clock.
 ==============  ======  ====  ========  =========  ========  ============================
 Clock           Corner  Pins  Min (ps)  Mean (ps)  Max (ps)  From register late mean (ps)
 ==============  ======  ====  ========  =========  ========  ============================
-``clk_core``    SS      24    387.5     405.6      426.4     -18.4 to +20.5
-``clk_core``    TT      24    283.4     298.3      313.8     -15.9 to +14.5
-``clk_core``    FF      24    224.2     237.6      250.1     -14.7 to +11.2
-``clk_fabric``  SS      4     398.4     419.1      434.5     -10.7 to +25.4
-``clk_fabric``  TT      4     291.1     304.6      317.3     -5.7 to +20.5
-``clk_fabric``  FF      4     229.3     238.7      249.8     -3.2 to +17.3
+``clk_core``    SS      24    416.9     433.3      448.8     -8.5 to +23.4
+``clk_core``    TT      24    308.4     320.3      331.0     -6.3 to +16.3
+``clk_core``    FF      24    247.4     256.6      265.1     -4.6 to +13.1
+``clk_fabric``  SS      4     412.0     422.3      432.5     -14.5 to +6.0
+``clk_fabric``  TT      4     298.4     307.3      316.1     -9.3 to +8.4
+``clk_fabric``  FF      4     233.1     241.0      248.9     -6.6 to +9.2
 ==============  ======  ====  ========  =========  ========  ============================
 
-At SS every memory clock pin of ``clk_core`` lies inside the registers'
-window, with the tap memory of channel 2 1.0 ps after the earliest
-register (386.5 ps) and bank 13 2.0 ps before the latest. Bank 8, the
-latest memory in release 3.0, arrives at 423.8 ps behind its SLVT gate.
-The descriptor write clock of channel 3 arrives 17.4 ps after the latest
-fabric register and that of channel 0 6.6 ps before the earliest
-(``runs/release31/clock_skew.rpt``).
+At SS the memory clock pins of ``clk_core`` lie inside the registers'
+window but bank 11, which arrives 0.6 ps after the latest register
+(448.1 ps). The descriptor write clock of channel 3 arrives 3.4 ps after
+the latest fabric register and that of channel 2 3.4 ps before the
+earliest (``runs/release32/clock_skew.rpt``).
 
-The skew limit is 60 ps, and the sign-off figure of run 31d is 38.1 ps
+The skew limit is 60 ps, and the sign-off figure of run 32f is 36.0 ps
 under both configurations. The project measures the skew at SS in two
 further ways, which differ in the sinks they count and in the parasitics
 they read. Their figures are listed below.
@@ -434,16 +435,16 @@ they read. Their figures are listed below.
 Sinks                       Parasitics      ``clk_core``        ``clk_fabric``      Report
                                             late / early (ps)   late / early (ps)
 ==========================  ==============  ==================  ==================  =================================
-Registers                   sign-off        41.9 / 35.8         12.1 / 9.0          ``runs/release31/1g4/SS_func.rpt``
-Registers and memory pins   own extraction  41.9 / 37.1         36.1 / 29.3         ``runs/release31/clock_skew.rpt``
+Registers                   sign-off        39.9 / 33.4         13.7 / 10.0         ``runs/release32/1g4/SS_func.rpt``
+Registers and memory pins   own extraction  40.5 / 33.4         20.4 / 18.6         ``runs/release32/clock_skew.rpt``
 ==========================  ==============  ==================  ==================  =================================
 
 The own extraction takes the via resistance of the platform's RC settings,
 as since release 2.1, and on this layout it gives the same register skew
 as the sign-off parasitics. The late skew of ``clk_core`` over all sinks,
-41.9 ps, meets the goal of 45 ps of the specification (section 8.3), and
-the own check passes. It was 44.2 ps in release 3.0, and the layout flow
-read 45.9 ps on this layout's routed extraction before the SLVT swap of
+40.5 ps, meets the goal of 45 ps of the specification (section 8.3), and
+the own check passes. It was 41.9 ps in release 3.1, and the layout flow
+read 44.2 ps on this layout's routed extraction before the SLVT swap of
 section 3.1. The skew of ``clk_fabric`` over all sinks is set by the
 spread of the four descriptor write clocks.
 
@@ -452,7 +453,7 @@ In ``shift`` both pins are driven from one 100 MHz source and must see the
 same edge, because the shift constraints time the two clocks as one. Skew
 between the two pins is taken from the shift hold margin of the scan inputs
 and of the lockup latch. At sign-off the worst hold slack in ``shift`` is
-+17.7 ps at SS and +6.5 ps at FF (run 31d).
++23.1 ps at SS and +7.1 ps at FF (run 32f).
 
 3.3 Clock slew
 --------------
@@ -465,34 +466,32 @@ each clock with an edge at least as fast as that driver gives.
 
 The own clock slew check reads the slew at every pin of both trees
 (buffers, gates and the register and memory clock pins), on the extraction
-with via resistance, in each mode and at each corner. On the release 3.1
+with via resistance, in each mode and at each corner. On the release 3.2
 layout no pin is over the 50 ps limit, and the check passes. Its worst
-pins are listed below from run 31d, for ``func``, and ``shift`` reads the
+pins are listed below from run 32f, for ``func``, and ``shift`` reads the
 same figures at the same pins.
 
 ======  ==========  ==========  ================================================  =============================================
 Corner  Pins        Worst (ps)  Worst pin                                         Report
 ======  ==========  ==========  ================================================  =============================================
-SS      14,795      48.7        ``clkbuf_0_clk_fabric/A`` and                     ``runs/release31/clock_slew_func_SS.rpt``
-                                ``clkbuf_0_clk_core/A``
-TT      14,795      36.7        ``g_channel[3].u_channel.u_sequencer``            run 31d, not kept
-                                ``.g_queue[13].u_clock_gate.u_cell/CLK``
-FF      14,795      33.8        ``clkbuf_8_6_0_clk_core/A``                       run 31d, not kept
+SS      15,131      48.7        ``clkbuf_0_clk_core/A`` and                       ``runs/release32/clock_slew_func_SS.rpt``
+                                ``clkbuf_0_clk_fabric/A``
+TT      15,131      42.3        ``clock_balance144749/A``                         run 32f, not kept
+FF      15,131      40.2        ``clock_balance144749/A``                         run 32f, not kept
 ======  ==========  ==========  ================================================  =============================================
 
-Inside the tree the worst pin at SS is the output of the write clock gate
-of descriptor memory 0
-(``g_channel[0].u_channel.u_desc_ram.u_write_gate.u_cell/GCLK``), at
-44.2 ps. The two tree buffers that the slow corner read over the limit on
-the layout of run 22j, ``clkbuf_8_5__f_clk_core`` and
-``clkbuf_8_6_0_clk_core``, stand 25 um from their driver since the clock
-slew step of section 3.1 and are under the limit at every corner.
+Inside the tree the worst pins at SS are the inputs of two balance
+buffers, ``clock_balance144749/A`` at 47.4 ps and
+``clock_balance144747/A`` at 46.9 ps, and the memory clock gates' outputs
+read 43.8 ps at most. On the first layout of this release the write gate
+of descriptor memory 0 read 50.6 ps, 24 um from its pin, and a gated
+trunk 52.7 ps (section 3.1).
 
-The sign-off's clock check of run 31d reads the slew at the register clock
-pins at TT only, where the worst is 24.9 ps, and its electrical check
+The sign-off's clock check of run 32f reads the slew at the register clock
+pins at TT only, where the worst is 25.5 ps, and its electrical check
 holds every pin to the 90 ps data limit. The end-of-life report at SS
-reads 48.7 ps at ``clkbuf_0_clk_fabric/A`` as its worst clock pin, with
-no pin over (``runs/release31/1g4/SS_func.rpt``). The slew is the same at
+reads 48.7 ps at ``clkbuf_0_clk_core/A`` as its worst clock pin, with
+no pin over (``runs/release32/1g4/SS_func.rpt``). The slew is the same at
 both grades.
 
 4 Resets
@@ -510,7 +509,7 @@ ports behave as below (the specification, section 7.2).
 Port            ``rst_core_n`` alone                        ``rst_fabric_n`` alone
 ==============  ==========================================  ==========================================
 DAC lanes       0 on all lanes within 4 core cycles         A running channel keeps playing
-``load_ready``  0 from the second core edge after the fall  Follows the channels (the specification,
+``load_ready``  0 after the second edge after the fall      Follows the channels (the specification,
                                                             section 6)
 AHB-Lite        A pending crossing access ends with ERROR,  ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0,
                 CSR accesses are served                     no transfer until 2 edges after release
@@ -523,9 +522,11 @@ with ERROR until both have ended (*Lysekil-AWC: ports and registers*,
 section 4). The constraints bound each reset pin to its synchronizers by one
 core period (714 ps, or 666 ps in the 1.5 GHz grade) and check no hold from
 the pins, so the parent only delivers a clean level no shorter than the
-minimum length. At sign-off the worst recovery slack from a reset pin is
-+356.0 ps at SS at 1.4 GHz and +308.0 ps at 1.5 GHz, into the asynchronous
-pair of ``load_ready`` (run 31d).
+minimum length. No flop has an asynchronous clear or set, so no recovery
+or removal check applies. The worst slack on that bound is +538.5 ps at SS
+at 1.4 GHz and +490.5 ps at 1.5 GHz, from ``rst_core_n`` into the first
+stage of ``u_core_rst``, timed on the sign-off parasitics as the
+end-of-life reports are.
 
 The parent can rely on the load port across the resets as described below
 (the specification, section 6, and *Lysekil-AWC: ports and registers*,
@@ -543,33 +544,36 @@ It must count a beat as delivered only at an edge at which ``load_valid``
 and ``load_ready`` are both 1, and offer again after the reset any beat that
 was not delivered.
 
-In run 31d the testbench ran its 12 tests on the RTL under each
+In run 32f the testbench ran its 12 tests on the RTL under each
 configuration, among them the resets of the minimum length alone, together,
 in mid-traffic and in each cycle of a crossing transaction (its
 ``reset_core``, ``reset_fabric``, ``reset_both`` and ``reset_sweep`` runs),
-and every run passed. Those runs apply 714 ps in both calls, and the
-1.5 GHz call ran its workload at 666 ps for the power analysis only. The
-same 12 tests passed on the synthesized and the routed netlist under each
-configuration. Since release 3.1 the runs ``reset_core``, ``reset_fabric``
-and ``reset_both`` end with the test ``reset_load``. It cuts bursts on the
-load port with 27 resets of the minimum length, core, fabric and both,
-asserted and released at fixed and random points around a core edge, nine
-of them with ``test_mode`` at 1. During each reset it offers a new beat at
-every cycle, and in half the rounds the first beat after the reset goes to
-the word of the last beat taken before it. Every written word is then
-played back through the channels and compared with the beats that the pins
-took. The own four-state reset check found no unknown output after reset,
-and the own reset sweep passed all 1,600 of its runs
-(``runs/release31/reset_sweep.rpt``).
+and every run passed. The runs apply 714 ps in both calls, but for the
+test ``reset_ready``, which changes the core period to 666 ps and back
+while the core is in reset, and the 1.5 GHz call ran its workload at
+666 ps for the power analysis. The same 12 tests passed on the synthesized
+and the routed netlist under each configuration. The runs
+``reset_core``, ``reset_fabric`` and ``reset_both`` end with the test
+``reset_load``, and ``reset_sweep`` with ``reset_ready``. ``reset_load``
+cuts bursts on the load port with 27 resets of the minimum length, core,
+fabric and both, asserted and released at fixed and random points around
+a core edge, nine of them with ``test_mode`` at 1, offers a new beat at
+every cycle, and plays every written word back through the channels.
+``reset_ready`` drops ``rst_core_n`` at 16 points of the core cycle at
+each period with a beat offered at every edge, fails when ``load_ready``
+changes other than at a ``clk_core`` edge or stays 1 once the core reset
+holds, and plays every taken beat back. The own four-state reset check
+found no unknown output after reset, and the own reset sweep passed all
+2,000 of its runs (``runs/release32/reset_sweep.rpt``).
 
-Since release 2.1 the testbench drives every reset edge after power-up
-outside the time steps in which either clock is sampled or rises, at most
-2 ps after the time that the test asks for. Outside test mode it checks that
-``load_ready`` is 0 at the first two core samples after ``rst_core_n``
+The testbench drives every reset edge after power-up outside the time
+steps in which either clock is sampled or rises, at most 2 ps after the
+time that the test asks for. Outside test mode it checks that
+``load_ready`` is 0 at the first three core samples after ``rst_core_n``
 rises, and ``reset_both`` ends by asserting each reset with ``test_mode``
 at 1. The own reset sweep runs ``reset_core``, ``reset_sweep``,
-``reset_test_mode`` and ``reset_load`` with seeds 1 to 200 in the event and
-the compiled simulator.
+``reset_test_mode``, ``reset_load`` and ``reset_ready`` with seeds 1 to
+200 in the event and the compiled simulator.
 
 Each synchronizer's first stage has one core or fabric period, less setup,
 clock-to-output and uncertainty, to resolve, so the MTBF falls with the
@@ -577,20 +581,21 @@ core period. ``make mtbf-grades`` computes it at SS with the end-of-life
 derate and the resolution time constant (tau) raised by 11%, from tau and
 T0 of the kit's cells in circuit simulation. It assumes 1.167e8
 handshake level changes a second and 1,000 reset edges a second. The
-results of run 31d are listed below against the goal of 1e6 years
-(``runs/release31/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
+results of run 32f are listed below against the goal of 1e6 years
+(``runs/release32/mtbf_1g4.rpt`` and ``mtbf_1g5.rpt``).
 
 =======  ===========  =============  ==========================================
 Grade    Core period  Block MTBF     Weakest synchronizers
 =======  ===========  =============  ==========================================
-1.4 GHz  714 ps       2.09e8 years   ``u_core_rst_async.g_async`` 3.97e8 years,
-                                     ``u_cdc.u_req_sync`` 4.42e8 years
-1.5 GHz  666 ps       5.97e6 years   ``u_cdc.u_req_sync`` 8.64e6 years,
-                                     ``u_core_rst_async.g_async`` 1.94e7 years
+1.4 GHz  714 ps       4.66e8 years   ``u_cdc.u_req_sync`` 4.66e8 years,
+                                     ``u_core_rst.g_sync`` 5.09e13 years
+1.5 GHz  666 ps       9.12e6 years   ``u_cdc.u_req_sync`` 9.12e6 years,
+                                     ``u_core_rst.g_sync`` 9.95e11 years
 =======  ===========  =============  ==========================================
 
-At 666 ps, 100 blocks over 15 years expect 2.51e-4 failures. No sign-off
-check judges the MTBF.
+At 666 ps, 100 blocks over 15 years expect 1.64e-4 failures. No sign-off
+check judges the MTBF. The asynchronous pair of release 3.1, the weakest
+reset synchronizer then, is gone.
 
 5 Scan
 ======
@@ -603,9 +608,8 @@ stitched by location within each clock and reordered by leaf buffer after
 the clock tree (the specification, section 9). The flow writes the order as
 ``scan_order.txt`` (chain, position from ``scan_in``, instance, cell,
 clock) and the summary as ``scan_chains.txt``, both part of the hand-off.
-The chains of release 3.1 are listed below from those files of its layout
-flow. Both files equal those of release 3.0, and the lengths and polarities
-are those of releases 1.1 to 3.0.
+The chains of release 3.2 are listed below from those files of its layout
+flow. The lengths and polarities are those of releases 1.1 to 3.1.
 
 =====  ======  ===================================================  ===============
 Chain  Flops   Clocks from ``scan_in[n]`` to ``scan_out[n]``        Output inverted
@@ -624,7 +628,7 @@ invert. A bit shifted in reaches ``scan_out`` after as many shift clocks as
 the chain has flops, inverted when that number is odd, and the bit held by
 a flop leaves inverted when the flops from it to ``scan_out``, itself
 included, are odd in number. The project's scan shift check simulated
-the routed netlist through all 8 chains in run 31d, and every chain gave
+the routed netlist through all 8 chains in run 32f, and every chain gave
 its bits back after its length in shift clocks with the expected
 inversion.
 
@@ -647,30 +651,28 @@ Case analysis holds both controls in each mode, so a change of ``scan_en``
 between shift and capture is not timed by the constraints. Capture is not a
 mode of the constraints. Paths between the two clocks are not hold-checked
 in any mode, so a capture must not pulse both clocks together. The worst
-setup slack in ``shift`` is +2,271.7 ps at SS at both grades
-(``runs/release31/1g4/SS_shift.rpt``).
+setup slack in ``shift`` is +2,173.8 ps at SS at both grades
+(``runs/release32/1g4/SS_shift.rpt``).
 
 5.3 Scan enable
 ---------------
 
 ``scan_en`` has a network of its own, designed by the layout flow and held
 from placement to the routed repair (the specification, section 12.4). On
-the release 3.1 layout it drives 11,622 pins, the SE pins of 11,394 scan
-flops and 228 clock gates, through 657 buffers and no inverters, up to 18
-cells deep. 545 of the buffers are those that the scan insertion placed.
+the release 3.2 layout it drives 11,622 pins, the SE pins of 11,394 scan
+flops and 228 clock gates, through 636 buffers and no inverters, up to 18
+cells deep. 522 of the buffers are those that the scan insertion placed.
 Its delay is measured apart from the constraints, from a change at the pin
 through the driving cell of section 2.3 to every SE pin, on the sign-off
-parasitics (``make check-scan-enable`` in run 31d,
-``runs/release31/scan_enable_SS.rpt`` and
-``runs/release31/scan_enable_FF.rpt``). The results are listed below.
+parasitics (``make check-scan-enable`` in run 32f,
+``runs/release32/scan_enable_SS.rpt`` and
+``runs/release32/scan_enable_FF.rpt``). The results are listed below.
 
 ======  ===============  =====================================================================  ==============
 Corner  Latest (ps)      Pin                                                                    Worst slew (ps)
 ======  ===============  =====================================================================  ==============
-SS      854.3            ``g_channel[0].u_channel.u_window.g_fifo[14].u_clock_gate.u_cell``     79.52
-                         ``/SE``
-FF      428.2            ``g_channel[2].u_channel.u_sequencer.g_queue[1].u_clock_gate.u_cell``  47.80
-                         ``/SE``
+SS      913.2            ``g_channel[0].u_channel.u_sequencer.x_rdata[21]$_SDFFE_PP0P_/SE``     78.40
+FF      469.5            ``g_channel[0].u_channel.u_sequencer.x_rdata[21]$_SDFFE_PP0P_/SE``     54.96
 ======  ===============  =====================================================================  ==============
 
 SS includes the end-of-life derate, and the figures do not depend on the
@@ -679,8 +681,8 @@ next active edge of either clock, on the way into capture and on the way
 back to shift. That allows for the measured delay, an SE setup time of up
 to 0.21 ns in the SS libraries and a margin, and is a fifth of the 10 ns
 shift period, so a change at the falling edge of the shift clock meets it.
-The latest pin plus that setup time comes to 1.06 ns and leaves 0.94 ns of
-margin, against 0.93 ns in release 3.0. The hold side, a change of
+The latest pin plus that setup time comes to 1.12 ns and leaves 0.88 ns of
+margin, against 0.94 ns in release 3.1. The hold side, a change of
 ``scan_en`` just after an active edge, is not measured.
 
 6 Power
@@ -718,24 +720,24 @@ The power analysis adds a stated macro power to the cells' power from the
 sustained workload of the testbench at TT (0.70 V). At 1.4 GHz the limits
 state 3 mW for each bank, 1 mW for each tap memory and 0.5 mW for each
 descriptor memory (54 mW in all), and the 1.5 GHz limits scale them with
-the clock to 58 mW. Run 31d measured 90.02 mW at 1.4 GHz over that
-workload (7,064.7 ns, 636.0 nJ) and 95.79 mW at 1.5 GHz (6,737.6 ns,
-645.4 nJ). The power tables of each analysis, made by
-``flow/power_units.py`` from the instance power of run 31d and the routed
-netlist (``runs/release31/power_units.rst`` and ``power_units_1g5.rst``),
+the clock to 58 mW. Run 32f measured 89.30 mW at 1.4 GHz over that
+workload (7,064.7 ns, 630.9 nJ) and 95.03 mW at 1.5 GHz (6,737.6 ns,
+640.3 nJ). The power tables of each analysis, made by
+``flow/power_units.py`` from the instance power of run 32f and the routed
+netlist (``runs/release32/power_units.rst`` and ``power_units_1g5.rst``),
 split it by kind as below.
 
 =======================================================  ===========  ===========
 Item                                                     1.4 GHz      1.5 GHz
                                                          (mW)         (mW)
 =======================================================  ===========  ===========
-Cells, clock network                                     6.40         6.82
-Cells, register internal                                 10.49        11.12
-Cells, combinational                                     10.93        11.42
-Memories, from the kit's Liberty at the same activity    4.79         5.03
+Cells, clock network                                     5.92         6.30
+Cells, register internal                                 10.35        10.97
+Cells, combinational                                     10.85        11.34
+Memories, from the kit's Liberty at the same activity    4.79         5.02
 Memories, stated power                                   54.00        58.00
-Leakage                                                  3.41         3.41
-Total                                                    90.02        95.79
+Leakage                                                  3.40         3.40
+Total                                                    89.30        95.03
 =======================================================  ===========  ===========
 
 The same tables give each design unit's power, summed over the four
@@ -745,43 +747,42 @@ channels, as below.
 Unit            1.4 GHz      1.5 GHz      Main part at 1.4 GHz
                 (mW)         (mW)
 ==============  ===========  ===========  =====================================
-Bank array      55.86        59.65        Stated memory power, 48.00 mW
-FIR             5.65         5.88         Combinational, 2.99 mW
-Clock tree      4.92         5.25         Clock network, 4.92 mW
-Gain            4.89         5.10         Combinational, 3.09 mW
-Tap RAM         4.59         4.92         Stated memory power, 4.00 mW
-Sequencer       4.38         4.69         Register internal, 4.02 mW
-Window          3.29         3.44         Combinational, 1.50 mW
+Bank array      55.90        59.69        Stated memory power, 48.00 mW
+Clock tree      5.18         5.52         Clock network, 5.18 mW
+FIR             5.06         5.27         Combinational, 2.91 mW
+Tap RAM         4.59         4.91         Stated memory power, 4.00 mW
+Sequencer       4.34         4.64         Register internal, 3.99 mW
+Gain            4.33         4.51         Combinational, 2.91 mW
+Window          3.23         3.38         Combinational, 1.59 mW
 Descriptor RAM  2.74         2.92         Stated memory power, 2.00 mW
-Loader          1.30         1.40         Combinational, 0.92 mW
-Crossbar        1.26         1.34         Register internal, 0.72 mW
-AHB and CDC     0.42         0.44         Register internal, 0.38 mW
-Channel output  0.38         0.40         Register internal, 0.26 mW
-Other           0.35         0.37         Combinational, 0.29 mW
-Total           90.02        95.79
+Crossbar        1.28         1.36         Register internal, 0.72 mW
+Loader          1.21         1.29         Combinational, 0.84 mW
+AHB and CDC     0.41         0.43         Register internal, 0.38 mW
+Channel output  0.37         0.39         Register internal, 0.25 mW
+Other           0.66         0.70         Combinational, 0.41 mW
+Total           89.30        95.03
 ==============  ===========  ===========  =====================================
 
-The row ``Other`` holds the cells that reach no unit: the 1,599 spare cells
-and 344 clock buffers, 271 of them balance buffers. The memories' Liberty
+The row ``Other`` holds the cells that reach no unit: the 1,617 spare cells
+and 585 clock buffers, 446 of them balance buffers. The memories' Liberty
 power is placeholder internal power, which the sign-off counts on top of
 the stated power, so the total is high by up to 4.79 mW at 1.4 GHz and
-5.03 mW at 1.5 GHz. Of the 5.77 mW that the 1.5 GHz grade adds, 4.24 mW is
+5.02 mW at 1.5 GHz. Of the 5.73 mW that the 1.5 GHz grade adds, 4.23 mW is
 memory power, stated and from Liberty.
 
-The static drop was computed by the drop checks of run 31d (``make
+The static drop was computed by the drop checks of run 32f (``make
 check-ir-bumps`` at 1.4 GHz and ``make check-ir-bumps-1g5`` at 1.5 GHz, each
 with the instance power of its own configuration), fed at the bump array of
-section 6.3. At both grades the worst VDD drop is at
-``clkbuf_leaf_3_clk_core`` and the worst VSS drop at
-``clkbuf_5_1_0_clk_core``, and every rail passes
-(``runs/release31/ir_bumps.rpt`` and ``ir_bumps_1g5.rpt``). The figures
+section 6.3. At both grades the worst drop of both rails is at
+``clkbuf_9_2_0_clk_core``, and every rail passes
+(``runs/release32/ir_bumps.rpt`` and ``ir_bumps_1g5.rpt``). The figures
 are listed below against 3% per rail.
 
 =====  ====================  ====================
 Rail   1.4 GHz               1.5 GHz
 =====  ====================  ====================
-VDD    7.54 mV (1.08%)       8.06 mV (1.15%)
-VSS    8.22 mV (1.17%)       8.78 mV (1.25%)
+VDD    6.86 mV (0.98%)       7.33 mV (1.05%)
+VSS    6.62 mV (0.95%)       7.08 mV (1.01%)
 =====  ====================  ====================
 
 The 3% limit is the block's share, and the drop of the parent's grid and
@@ -799,9 +800,9 @@ is thin, at about 0.4 ohm a square. Each bump lands on a 20 um square pad of
 the redistribution layer, which is joined to every M9 strap of the pad's
 net whose centre line passes under it. The block is placed with a VDD bump
 centred 20 um in from the lower-left corner of its die, which puts 12 bumps
-of each rail on the outline of releases 2.0 to 3.1 (the own drop check of
-run 21a, on the same outline). At the power of run 31d (90.02 mW and
-95.79 mW at 0.70 V) each bump carries about 10.7 mA at 1.4 GHz and 11.4 mA
+of each rail on the outline of releases 2.0 to 3.2 (the own drop check of
+run 21a, on the same outline). At the power of run 32f (89.30 mW and
+95.03 mW at 0.70 V) each bump carries about 10.6 mA at 1.4 GHz and 11.3 mA
 at 1.5 GHz.
 
 The block's 3% covers the drop from these pads to the cells. The drop in the
@@ -831,8 +832,8 @@ latency at the block's clock pins. They leave out the following.
   ``shift`` constraints.
 - Power (section 6.2).
 - Corner spread of the wires. The kit has one set of extraction rules, so
-  the SPEF of the three corners hold the same parasitics (103.8 pF of wire
-  in run 31d) and the corners differ only in their cell libraries.
+  the SPEF of the three corners hold the same parasitics (105.5 pF of wire
+  in run 32f) and the corners differ only in their cell libraries.
 
 7.2 Memory models
 -----------------
@@ -851,10 +852,10 @@ uses the project's models of all three.
 A real memory must deliver its read data within 253 ps at the slow corner,
 derate included (218 ps x 1.16), and take its inputs with 50 ps of setup
 (the specification, section 8.1). At 666 ps the worst bank read keeps
-25.9 ps of setup slack at SS (``runs/release31/1g5/SS_func.rpt``), against
-73.9 ps at 714 ps (``runs/release31/1g4/SS_func.rpt``). It is the block's
+21.1 ps of setup slack at SS (``runs/release32/1g5/SS_func.rpt``), against
+69.1 ps at 714 ps (``runs/release32/1g4/SS_func.rpt``). It is the block's
 worst setup path at both periods, from bank 0 to
-``u_crossbar.read_data_q[53]``, so a real memory that is slower than the
+``u_crossbar.read_data_q[239]``, so a real memory that is slower than the
 derated 253 ps by more than that fails the 1.5 GHz grade first. The busy
 bit of each channel keeps a write and a read of the register file apart
 (the specification, section 7.4), not timing. The GDS must be completed
@@ -863,42 +864,84 @@ with real memory layouts before the chip's DRC and LVS.
 8 Open items
 ============
 
-The items below remain open on the release 3.1 layout, with their figures.
+The items below remain open on the release 3.2 layout, with their figures.
 
 =========================  ==================================================  ======================
 Item                       Figure                                              Source
 =========================  ==================================================  ======================
-Synchronizer MTBF          5.97e6 years at 666 ps against the goal of 1e6      section 4
+Synchronizer MTBF          9.12e6 years at 666 ps against the goal of 1e6      section 4
                            years, from circuit simulation of the kit's
                            models and judged by no sign-off check
 Memory views               typical-only timing, placeholder power              section 7.2
-Surviving mutants          2 of 30 under each configuration of run 31d, the    the specification,
-                           same two kinds as in releases 2.1 and 3.0, neither  section 9
+Surviving mutants          2 of 30 under each configuration of run 32f, the    the specification,
+                           same two kinds as in releases 2.1 to 3.1, neither   section 9
                            visible at a port under the AHB-Lite wait-state
                            rule
-Load beat in a test-mode   a loader that holds its write valid bit while the   design review,
-reset                      core reset is asserted loses the last beat only     section 9, row Y4
-                           in test mode and only after an idle edge, and
-                           ``reset_load`` catches such a copy in 5 of 20
-                           seeds and in none of the sign-off runs
+Load beat across a core    a loader that holds its write valid bit while the   design review,
+reset                      core reset holds loses the beat taken at the        section 9, row Y4
+                           second edge after the fall when the first took
+                           none, and ``reset_load`` catches such a copy in
+                           9 of 20 seeds and 1 of the 4 sign-off runs with a
+                           load phase
 Scan capture               not constrained or timed, no ATPG                   section 5
 =========================  ==================================================  ======================
 
-Two items of release 3.0 are closed. The layout holds 77 spare clusters
-and 145 spare repeaters, 1,599 cells in all (the specification, section
-11.3), and every register has a spare buffer within 10.7 um, on the placed
-layout after the clock tree stage and on the routed one. Both own spare
-reach checks pass (``runs/release31/spare_reach_placed.rpt`` and
-``spare_reach.rpt``). A loader that writes a beat refused during a core
-reset now fails the testbench, because ``reset_load`` offers a new beat at
-every cycle of the reset. The own reset probe of run 31d found such a
-copy, which passed every earlier testbench, caught by that of release 3.1
-(design review, section 7, row V5).
+The fault of release 3.1 at the load port is closed. ``load_ready`` no
+longer falls between clock edges during a core reset, and the testbench
+fails on the RTL of release 3.1 in every run of ``reset_ready`` (design
+review, section 10, row Z1). The layout holds 77 spare clusters and 154
+spare repeaters, 1,617 cells in all (the specification, section 11.3), and
+every register has a spare buffer within 10.9 um, on the placed layout
+after the clock tree stage and on the routed one
+(``runs/release32/spare_reach_placed.rpt`` and ``spare_reach.rpt``).
 
 9 History
 =========
 
-9.1 Release 3.0
+9.1 Release 3.1
+---------------
+
+Release 3.1 has the DEF SHA-256 187ae89c... Its figures come from run 31d,
+the release call, which ran ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean checkout of commit 905d7ee from an empty build folder in 89 min
+36 s. Under each configuration it gave SIGNOFF PASS with 31 checks passed,
+and every own check, the MTBF at both periods and both drop checks passed.
+Its record was taken in run 31c on the same layout. Its own check reports,
+end-of-life timing reports at both periods, MTBF reports and power tables
+are kept in ``runs/release31/``.
+
+Release 3.1 kept the RTL, the function and the outline of release 3.0. A
+repeater reserve before the clock tree stage's last legalization brought
+every register within 12 um of a spare buffer, the clock slew step moved a
+far tree buffer to a nearer net of the same arrival, a step before the
+routed repair swapped the clock cells of the latest branches to SLVT, and
+the testbench gained the test ``reset_load``. Its ``load_ready`` fell when
+``rst_core_n`` fell, between clock edges (design review, section 10, row
+Z1), which release 3.2 corrects. The table below compares release 3.1 with
+release 3.0, at 714 ps unless the 1.5 GHz grade is named.
+
+========================  ============================  ============================  =======================
+Item                      Release 3.0                   Release 3.1                   Source
+========================  ============================  ============================  =======================
+Setup slack, ``func`` SS  +78.0 ps (+30.0 ps at         +73.9 ps (+25.9 ps at         runs 30b and 31d
+                          1.5 GHz)                      1.5 GHz)
+Hold slack, worst (FF)    +6.8 ps                       +6.5 ps                       runs 30b and 31d
+Power at the workload     90.03 mW (95.80 mW at         90.02 mW (95.79 mW at         runs 30b and 31d
+                          1.5 GHz)                      1.5 GHz)
+Sign-off skew figure      40.2 ps                       38.1 ps                       runs 30b and 31d
+Skew over all sinks, SS,  44.2 ps ``clk_core``          41.9 ps ``clk_core``          ``clock_skew.rpt`` of
+late                                                                                  each release
+Spare cells               77 clusters, 143 repeaters,   77 clusters, 145 repeaters,   ``spare_reach.rpt`` of
+                          1,595 cells                   1,599 cells                   each release
+Farthest register from a  16.0 um                       10.7 um                       ``spare_reach.rpt`` of
+spare buffer                                                                          each release
+``scan_en`` latest SE     860.3 ps                      854.3 ps                      ``scan_enable_SS.rpt``
+pin, SS                                                                               of each release
+Synchronizer MTBF, SS     2.1e8 years (6.0e6 years at   2.09e8 years (5.97e6 years    ``make mtbf-grades``
+                          1.5 GHz)                      at 1.5 GHz)
+========================  ============================  ============================  =======================
+
+9.2 Release 3.0
 ---------------
 
 Release 3.0 has the DEF SHA-256 7a508a8a... Its figures come from run 30b,
@@ -1015,7 +1058,7 @@ Wire capacitance                104.1 pF                                        
 Bank read setup slack, SS       +80.8 ps (+32.8 ps at 1.5 GHz)                                          ``SS_func.rpt``
 ==============================  ======================================================================  ============================
 
-9.2 Release 2.1
+9.3 Release 2.1
 ---------------
 
 Release 2.1 has the DEF SHA-256 008e71ef... Its figures come from run 21a,
@@ -1129,7 +1172,7 @@ Wire capacitance                109.4 pF                                        
 Synchronizer MTBF, SS           2.1e8 years                                                             ``make mtbf``
 ==============================  ======================================================================  ==========================
 
-9.3 Release 2.0
+9.4 Release 2.0
 ---------------
 
 Release 2.0 is a derivative with new base masks. Its outline is smaller,
@@ -1182,7 +1225,7 @@ The spares stand in the base layers as the specification lists them
 and its output open, and carries the property ``spare_region`` with the
 placement region that holds it. ``make eco-spares`` lists them by region.
 
-9.4 Release 1.3
+9.5 Release 1.3
 ---------------
 
 Release 1.3 is the tape-out base of release 1.2 with spare cells, and on it
@@ -1227,7 +1270,7 @@ mute used 18 of them. At commit 2cf3701, which keeps release 1.3 buildable,
 ``make eco`` rebuilds the change and ``build/eco/final/eco_spares.rpt``
 lists the spares used and those left in each region.
 
-9.5 Release 1.2
+9.6 Release 1.2
 ---------------
 
 Release 1.2 is a full rebuild from the RTL (``FIR_TAPS`` = 2) that keeps the
@@ -1296,7 +1339,7 @@ and those of release 1.1 were
 the fabric tree by 8 buffers (release 1.1 by 6) and hung its 28 memory clock
 gates on 53 ``BUFx12f_ASAP7_75t_L``.
 
-9.6 Release 1.1
+9.7 Release 1.1
 ---------------
 
 Release 1.1 is the layout of release 1.0 (``FIR_TAPS`` = 2, run 8) with the

@@ -94,6 +94,8 @@ run32a    final     +25.5     0         +8.0        --        0    11,656      r
 run32b    final     +20.6     0         +8.1        --        0    11,641      run32_release.rst
 run32c    final     +20.6     0         +8.1        --        0    11,643      run32_release.rst
 run32d    record    +21.1     0         +7.1        --        --   11,656      run32_release.rst
+run32e    release   +21.1     0         +7.1        --        --   11,656      run32_release.rst
+run32f    release   +21.1     0         +7.1        --        0    11,656      run32_release.rst
 ========  ========  ========  ========  ==========  ========  ===  ==========  ======================
 
 Slack of the layout stages is the flow's own figure, and that of the
@@ -117,7 +119,7 @@ Folder              Release and run
                     at 714 ps (``1g4/``) and 666 ps (``1g5/``)
 ``release31/``      Release 3.1, runs 31c and 31d, with the end-of-life timing reports
                     at 714 ps (``1g4/``) and 666 ps (``1g5/``)
-``release32/``      Release 3.2, runs 32d and 32e, with the end-of-life timing reports
+``release32/``      Release 3.2, runs 32d and 32f, with the end-of-life timing reports
                     at 714 ps (``1g4/``) and 666 ps (``1g5/``)
 ``baseline/``       Tables of the layout before the area recovery of run 11
 ``excerpts/``       Short excerpts of sign-off logs, one file a run
