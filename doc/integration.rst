@@ -512,7 +512,8 @@ DAC lanes       0 on all lanes within 4 core cycles         A running channel ke
 ``load_ready``  0 after the second edge after the fall      Follows the channels (the specification,
                                                             section 6)
 AHB-Lite        A pending crossing access ends with ERROR,  ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0,
-                CSR accesses are served                     no transfer until 2 edges after release
+                or OKAY up to 3 ``clk_fabric`` edges after  no transfer until 2 edges after release
+                the fall, and CSR accesses are served
 ``irq``         Not cleared                                 0, with the interrupt registers cleared
 ==============  ==========================================  ==========================================
 

@@ -160,7 +160,8 @@ Load beat while any channel is active              ``load_ready`` is 0; no beat 
 Stop against the natural end of a program          Both end in IDLE; done is set once
 Trigger event while ARMING                         Ignored
 W1C write against a set event on IRQ_STATUS        Bit stays set
-Core reset with a crossing access pending          Access ends with ERROR; not replayed
+Core reset with a crossing access pending          ERROR, or OKAY if its reply reaches the fabric up to 3
+                                                   ``clk_fabric`` edges after the fall; not replayed
 Load beat in the 2 edges after a core reset falls  Taken if ``load_ready`` is 1 there, then written once
 Load beat at a later edge of a core reset          Not taken, ``load_ready`` is 0; the word is unchanged
 Fabric reset with a transaction in the core        Its reply is discarded; it is not replayed
